@@ -1,0 +1,34 @@
+{
+  "top": "node_fetcher",
+  "files": [
+    "rtl/nf_sync.sv",
+    "rtl/nf_reset_sync.sv",
+    "rtl/nf_clock_gate.sv",
+    "rtl/nf_bank_ram.sv",
+    "rtl/nf_line_ram.sv",
+    "rtl/nf_match_ram.sv",
+    "rtl/node_fetcher.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "node_fetcher_tb",
+    "files": ["tb/node_fetcher_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/nf_reference.py",
+  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/node_fetcher_func.sdc"]},
+  "goal": {"figure": "bench_pair_rate", "claimed": 1.0},
+  "lineage": {"kind": "own", "documents": []}
+}
