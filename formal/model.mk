@@ -1,0 +1,72 @@
+# ============================================================================
+# model.mk : throughput model and protocol model checks
+# ============================================================================
+
+MODEL_DIR      ?= build/model
+FORMAL_DIR     := $(MODEL_DIR)/formal
+RUMUR_FLAGS    := --threads 4 --deadlock-detection off --max-errors 20
+MODEL_CFLAGS   := -O2 -mcx16
+MODEL_TIMEOUT  := 300
+
+# Each check is "model variant expectation": pass, or the error text that the
+# variant must report. A variant changes one constant of the model.
+MODEL_CHECKS := \
+	line_protocol:base:pass \
+	line_protocol:CANCEL=0:paired_with_a_new_request \
+	pairing_pipeline:base:pass \
+	pairing_pipeline:PREV_VALID=0:ray_without_a_new-line_flag \
+	pairing_pipeline:FORGET_CLEARS=0:ray_without_a_new-line_flag \
+	pairing_pipeline:BYPASS=0:line_to_pair_over_five_cycles
+
+.PHONY: model model-throughput model-formal
+
+model: model-throughput model-formal
+
+# ----------------------------------------------------------------------------
+# Throughput
+# ----------------------------------------------------------------------------
+
+model-throughput:
+	mkdir -p $(MODEL_DIR)
+	python3 model/nf_throughput.py > $(MODEL_DIR)/throughput.txt
+	tail -n 2 $(MODEL_DIR)/throughput.txt
+
+# ----------------------------------------------------------------------------
+# Murphi models
+# ----------------------------------------------------------------------------
+
+model-formal:
+	mkdir -p $(FORMAL_DIR)
+	@status=0; \
+	for check in $(MODEL_CHECKS); do \
+	  name=$${check%%:*}; rest=$${check#*:}; variant=$${rest%%:*}; expect=$${rest#*:}; \
+	  tag=$$name; source=formal/$$name.m; \
+	  if [ "$$variant" != base ]; then \
+	    constant=$${variant%%=*}; value=$${variant#*=}; tag=$${name}_$$constant; \
+	    sed -E "s/^( *$$constant:) *[0-9]+;/\1 $$value;/" $$source > $(FORMAL_DIR)/$$tag.m; \
+	    grep -Eq "^ *$$constant: $$value;" $(FORMAL_DIR)/$$tag.m || { echo "FAIL $$tag: no constant $$constant"; status=1; continue; }; \
+	    source=$(FORMAL_DIR)/$$tag.m; \
+	  fi; \
+	  rumur $(RUMUR_FLAGS) --output $(FORMAL_DIR)/$$tag.c $$source \
+	    && gcc $(MODEL_CFLAGS) -o $(FORMAL_DIR)/$$tag $(FORMAL_DIR)/$$tag.c -lpthread \
+	    || { echo "FAIL $$tag: does not build"; status=1; continue; }; \
+	  timeout $(MODEL_TIMEOUT) $(FORMAL_DIR)/$$tag > $(FORMAL_DIR)/$$tag.log 2>&1; result=$$?; \
+	  states=$$(grep -o '[0-9]* states' $(FORMAL_DIR)/$$tag.log | tail -n 1); \
+	  if [ $$result -eq 124 ]; then \
+	    echo "FAIL $$tag: over $(MODEL_TIMEOUT) s"; status=1; \
+	  elif [ "$$expect" = pass ]; then \
+	    if [ $$result -eq 0 ] && grep -q "No error found" $(FORMAL_DIR)/$$tag.log; then \
+	      echo "PASS $$tag: $$states, no error"; \
+	    else \
+	      echo "FAIL $$tag: see $(FORMAL_DIR)/$$tag.log"; status=1; \
+	    fi; \
+	  else \
+	    message=$$(echo $$expect | tr _ ' '); \
+	    if [ $$result -ne 0 ] && grep -q "$$message" $(FORMAL_DIR)/$$tag.log; then \
+	      echo "PASS $$tag: counterexample found ($$message)"; \
+	    else \
+	      echo "FAIL $$tag: expected the error '$$message'"; status=1; \
+	    fi; \
+	  fi; \
+	done; \
+	exit $$status
