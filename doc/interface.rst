@@ -113,7 +113,7 @@ The following rules hold for the credits.
 
 * At most ``CREDIT_CAP`` credits are unused at the L1 at any time, where a
   credit is unused from its pulse until the line that spends it arrives.
-  ``CREDIT_CAP`` is 4, and ``L1_CREDIT_LATENCY`` is 8 cycles (section 6 of the specification derives both).
+  ``CREDIT_CAP`` is 8, and ``L1_CREDIT_LATENCY`` is 8 cycles (section 6 of the specification derives both).
 * The number of credits granted and not yet freed never exceeds 64. A slot is
   freed when the pairing unit has read its line and moved on to the next
   line.
@@ -249,22 +249,24 @@ with ``ring_in_valid`` high. A cycle with ``ring_in_valid`` low ends a frame.
 ====== ==================================================================
 Byte   Content
 ====== ==================================================================
-0      command, bit 7 write (1) or read (0), bit 6 done, bits 5:0 zero
-1      hop count
+0      command, bit 7 write (1) or read (0), bits 6:0 zero
+1      bit 7 done, bits 6:0 hop count
 2      register address
 3      data, written value or read value
 ====== ==================================================================
 
 Every byte leaves on ``ring_out_valid`` and ``ring_out_data`` one
-``ring_clk`` cycle after it arrived. A node that sees a frame with done clear
-and hop count 0 is its target. The target sets done in byte 0, performs the
-write, or replaces byte 3 with the register's value for a read, and passes the
-other bytes unchanged. Any other node passes a frame with done clear with its
-hop count decremented by one, and a frame with done set unchanged.
+``ring_clk`` cycle after it arrived. A node that sees byte 1 with done clear
+and hop count 0 is the frame's target. The target sets done, so that byte 1
+leaves as 0x80, performs the write, or replaces byte 3 with the register's
+value for a read, and passes the other bytes unchanged. Any other node passes
+a frame with done clear with its hop count decremented by one, and a frame
+with done set unchanged. Done sits in byte 1 because byte 0 has already left
+the node when the hop count arrives. The hop count reaches 127 nodes.
 
-A burst of fewer than four bytes changes no register, although bytes 0 and 1
-are changed as they pass. Bytes after the fourth pass unchanged and change
-nothing.
+A burst of fewer than four bytes changes no register, although byte 1 is
+changed as it passes. The write takes effect when byte 3 arrives. Bytes after
+the fourth pass unchanged and change nothing.
 
 6.2 Registers
 -------------
@@ -297,7 +299,8 @@ the core reset. The outstanding count is requests transferred minus lines
 received since the last core reset. A write to ``SNAPSHOT`` clears its bit 0
 and requests a snapshot. The core copies all four values at one edge of
 ``clk``, and bit 0 of ``SNAPSHOT`` then reads 1. The values stay until the next
-snapshot.
+snapshot. A snapshot that a core reset interrupts may hold a mix of old and
+cleared values, and the next snapshot is exact again.
 
 7 Configuration in the core
 ===========================
