@@ -1,0 +1,121 @@
+# ============================================================================
+# tools.mk : tool commands for synthesis, equivalence, layout and simulation
+# ============================================================================
+
+# Keep the including Makefile's first target as the default
+TOOLS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+GATESYN     = gatesyn
+EQCHECK     = eqcheck
+PNR_EXE     = laypnr
+PNR_THREADS = 4
+PNR         = $(PNR_EXE) -exit -no_init -no_splash -threads $(PNR_THREADS)
+SIM         = poppy
+PYTHON      = python3
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+DESIGN_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES  := $(wildcard constraints/*.sdc)
+
+# Rewrites a stamp of its inputs' checksums only when one of them changed, so
+# that targets behind it are rebuilt by content, not by date.
+define CONTENT_STAMP
+	@mkdir -p $(@D)
+	@{ $(1); sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR     = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/checked $(SYNTH_DIR)/units/cells_by_unit.txt
+
+$(SYNTH_DIR)/synth.inputs: tools/synth.tcl design.json $(RTL_FILES) $(SDC_FILES) FORCE
+	$(call CONTENT_STAMP,$(GATESYN) --version)
+
+$(SYNTH_NETLIST) $(SYNTH_DIR)/liberty.txt &: $(SYNTH_DIR)/synth.inputs
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) -files $(SYNTH_DIR)/files.txt > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $(SYNTH_NETLIST); exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# A second build keeps every module's border, only to count cells by unit
+$(SYNTH_DIR)/units/cells_by_unit.txt: $(SYNTH_DIR)/synth.inputs
+	mkdir -p $(SYNTH_DIR)/units
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/units/files.txt
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR)/units -files $(SYNTH_DIR)/units/files.txt -units \
+	    > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; }
+
+# Each of the 28 head compares keeps an equal net that logic reads, and SLVT
+# cells stay within a quarter of all cells.
+$(SYNTH_DIR)/checked: $(SYNTH_NETLIST) tools/equal_nets.py
+	$(PYTHON) tools/equal_nets.py $(SYNTH_NETLIST) > $(SYNTH_DIR)/equal_nets.txt || { cat $(SYNTH_DIR)/equal_nets.txt; exit 1; }
+	@head -1 $(SYNTH_DIR)/equal_nets.txt
+	@cat $(SYNTH_DIR)/vt.txt
+	@awk '$$1 == "SLVT" && $$3 + 0 > 25 { print "SLVT share " $$3 " is over 25%"; bad = 1 } END { exit bad }' $(SYNTH_DIR)/vt.txt
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Equivalence with the RTL
+# ----------------------------------------------------------------------------
+# $(call EQUIV_NETLIST,NAME,NETLIST,HELD_INPUTS,DROPPED_OUTPUTS) defines the
+# target equiv-NAME. Held inputs are NAME=VALUE words (scan_en=0 once chains are
+# stitched); dropped outputs leave both designs, as scan_out does once the
+# chains drive it. eqcheck refuses symbolic links and inputs in its own folder,
+# so it runs in the real folder with its inputs in in/.
+
+EQ_DIR       = build/eq
+EQ_WALL_S    = 3600
+EQ_THREADS   = 8
+EQ_CLOCKS    = clk ring_clk
+EQ_IGNORED   = TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
+
+define EQUIV_NETLIST
+.PHONY: equiv-$(1)
+equiv-$(1): $(EQ_DIR)/$(1)/passed
+
+$(EQ_DIR)/$(1)/eq.inputs: $(2) $(RTL_FILES) design.json $(SYNTH_DIR)/liberty.txt tools/eqcheck/job.py tools/eqcheck/drop_ports.py FORCE
+	$$(call CONTENT_STAMP,$(GATESYN) --version; $(EQCHECK) --version; echo $(3) $(4) $(EQ_WALL_S))
+
+$(EQ_DIR)/$(1)/passed: $(EQ_DIR)/$(1)/eq.inputs
+	rm -rf $(EQ_DIR)/$(1)/in $(EQ_DIR)/$(1)/work $$@
+	mkdir -p $(EQ_DIR)/$(1)/in $(EQ_DIR)/$(1)/work
+	$(GATESYN) ref --top $(DESIGN_TOP) $$(addprefix --lib ,$$(shell cat $(SYNTH_DIR)/liberty.txt)) \
+	    $(addprefix --remove-port ,$(4)) --findings $(EQ_DIR)/$(1)/in/reference.findings \
+	    -o $(EQ_DIR)/$(1)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/$(1)/reference.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/$(1)/reference.log; exit 1; }
+	$(if $(4),$(PYTHON) tools/eqcheck/drop_ports.py --top $(DESIGN_TOP) $(addprefix --port ,$(4)) $(2) $(EQ_DIR)/$(1)/in/netlist.v,cp $(2) $(EQ_DIR)/$(1)/in/netlist.v)
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/$(1)/in/hints
+	$(PYTHON) tools/eqcheck/job.py --top $(DESIGN_TOP) --reference in/reference.v --netlist in/netlist.v \
+	    --findings $(EQ_DIR)/$(1)/in/reference.findings $$(addprefix --lib ,$$(shell cat $(SYNTH_DIR)/liberty.txt)) \
+	    $(addprefix --clock ,$(EQ_CLOCKS)) $(addprefix --hold ,$(3)) --hints in/hints \
+	    $(addprefix --ignore ,$(EQ_IGNORED)) \
+	    --wall $(EQ_WALL_S) --threads $(EQ_THREADS) --report work/report.json --log work/eqcheck.log \
+	    -o $(EQ_DIR)/$(1)/job.yaml
+	cd "$$$$(readlink -f $(EQ_DIR)/$(1))" && $(EQCHECK) --config job.yaml > work/eqcheck.out 2>&1 \
+	    || { tail -20 work/eqcheck.out; exit 1; }
+	@grep Verdict $(EQ_DIR)/$(1)/work/eqcheck.out
+	@touch $$@
+endef
+
+PLACED_NETLIST = build/layout/placed.v
+
+$(eval $(call EQUIV_NETLIST,synth,$(SYNTH_NETLIST),,))
+$(eval $(call EQUIV_NETLIST,placed,$(PLACED_NETLIST),scan_en=0,scan_out))
+
+.DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
