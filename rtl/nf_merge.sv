@@ -45,6 +45,8 @@ module nf_merge #(
   logic [7:0]             head_load;
 
   logic [6:0][7:0]        less;
+  // Kept by name: the tie rule of a later stepping is built on these nets
+  (* keep *)
   logic [6:0][7:0]        equal;
   logic [7:0][7:0]        beats;
   logic [7:0]             win;

@@ -1,0 +1,19 @@
+# ============================================================================
+# picture.tcl : picture of the placed layout
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $layout_dir/placed.def
+
+# Cells and macros only: supply straps and pin shapes would hide the placement
+save_image -width 2400 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {{Shape Types/Pins} false} \
+    -display_option {{Misc/Instances/Names} false} \
+    $layout_dir/placed.png

@@ -1,0 +1,132 @@
+# ============================================================================
+# settings.tcl : layout settings, arranged by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and files
+# ----------------------------------------------------------------------------
+set design                 node_fetcher
+set flow_dir               [file dirname [file normalize [info script]]]
+set repo_dir               [file dirname $flow_dir]
+set platform_dir           $::env(FLOW_HOME)/platforms/asap7
+set layout_dir             [file normalize [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "$repo_dir/build/layout"}]]
+set report_dir             $layout_dir/reports
+set netlist_file           [file normalize [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$repo_dir/build/synth/node_fetcher.v"}]]
+set sdc_file               [file normalize [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$repo_dir/constraints/node_fetcher_func.sdc"}]]
+set thread_count           4
+
+set tech_lef               $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs              [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_names            {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64}
+set macro_lefs             [lmap name $macro_names {string cat $platform_dir/lef/$name.lef}]
+
+# Slow corner only; the macros have a typical view alone
+set liberty_files          {}
+foreach vt {LVT SLVT RVT} {
+    foreach {group stamp} {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120} {
+        lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${stamp}.lib.gz
+    }
+    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach name $macro_names {
+    lappend liberty_files $platform_dir/lib/NLDM/$name.lib
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+# Repair keeps to LVT and SLVT, and to flops that have a scan twin
+set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICGx*DC* *_R}
+set rc_file                $platform_dir/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set start_utilization      0.46
+set aspect_ratio           4.0
+set site_name              asap7sc7p5t
+set site_width             0.054
+set row_height             0.270
+set core_margin            1.08
+
+# West to east; each pair stands with its pin edges facing one channel
+set macro_row              {
+    {line_lane 0 MY} {line_lane 1 R0} {bank 0 MY} {bank 1 R0} {bank 2 MY} {bank 3 R0}
+    merge
+    {bank 4 MY} {bank 5 R0} {bank 6 MY} {bank 7 R0} {line_lane 2 MY} {line_lane 3 R0}
+}
+set macro_master(bank)        fakeram_256x64
+set macro_master(line_lane)   fakeram7_64x256
+set macro_master(match_queue) fakeregfile_128x64
+set pin_channel_width      7.02
+set macro_halo             2.16
+set min_cell_channel       14.0
+set macro_grid_x           0.054
+# Macro origins on the M4 pitch put the macros' M4 pins on tracks
+set macro_grid_y           0.048
+
+set tap_master             TAPCELL_ASAP7_75t_R
+set tap_distance           25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set vertical_pin_layers    {M5 M7}
+set horizontal_pin_layers  {M4 M6}
+set pin_min_tracks         2
+set centre_pin_pitch       0.192
+set line_pin_pitch         0.096
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width             0.018
+set m5_strap_width         0.12
+set m5_strap_pitch         10.8
+set m6_strap_width         0.288
+set m6_strap_pitch         10.8
+set m7_strap_width         0.544
+set m7_strap_pitch         40.0
+set m8_strap_width         1.6
+set m8_strap_pitch         21.6
+set m9_strap_width         1.6
+set m9_strap_pitch         40.0
+set m6_m7_cut_pitch        0.078
+set m8_m9_cut_pitch        0.114
+# M1 holds the cells' pins and rails, so signals start on M2
+set signal_layers          M2-M7
+set clock_layers           M4-M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_twin(DFFHQNx1)    SDFHx1
+set scan_twin(DFFHQNx2)    SDFHx2
+set scan_twin(DFFHQNx3)    SDFHx3
+set scan_twin(DFFHQx4)     SDFHx4
+set scan_twin(DFFLQNx1)    SDFLx1
+set scan_twin(DFFLQNx2)    SDFLx2
+set scan_twin(DFFLQNx3)    SDFLx3
+set scan_twin(DFFLQx4)     SDFLx4
+
+# First stages of synchronizers stay plain flops: their input is asynchronous
+set sync_first_stages      {
+    {{(reset|rst)[^.]*\.meta(\$|_reg|\[|$)}  "first stage of a reset synchronizer"}
+    {{\.meta(\$|_reg|\[|$)}                "first stage of a crossing synchronizer"}
+}
+set scan_tie_cell          TIELOx1_ASAP7_75t_L
+set scan_inverter          INVx2_ASAP7_75t_L
+set core_chain_count       23
+set ring_chain_index       23
+set max_chain_length       800
+set scan_stripe_width      10.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density          0.62
+set eco_density            50
+set place_seed             1
