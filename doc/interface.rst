@@ -113,7 +113,8 @@ The following rules hold for the credits.
 
 * At most ``CREDIT_CAP`` credits are unused at the L1 at any time, where a
   credit is unused from its pulse until the line that spends it arrives.
-  ``CREDIT_CAP`` is 8, and ``L1_CREDIT_LATENCY`` is 8 cycles (section 6 of the specification derives both).
+  ``CREDIT_CAP`` is 8, and ``L1_CREDIT_LATENCY`` is 8 cycles (section 6 of
+  the node fetcher specification derives both).
 * The number of credits granted and not yet freed never exceeds 64. A slot is
   freed when the pairing unit has read its line and moved on to the next
   line.
@@ -131,7 +132,7 @@ The L1 owners agree to two rules, without which the port does not work.
   request from before the reset is sent after it.
 * The L1 sends a line at most ``L1_CREDIT_LATENCY`` cycles after the later of
   the credit pulse and the line's data becoming ready in the L1. The rate of
-  section 9 holds only when this is met.
+  section 5 holds only when this is met.
 
 4 Function
 ==========

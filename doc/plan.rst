@@ -1,5 +1,5 @@
 .. ============================================================================
-.. plan.rst : node fetcher specification and plan
+.. plan.rst : node fetcher specification, floorplan and clocking
 .. ============================================================================
 
 ==========================
@@ -9,17 +9,911 @@ Node fetcher specification
 1 Design
 ========
 
-The node fetcher is the ray-stream front end of a ray-tracing unit. It
-groups rays by node line address, fetches each node line once from the node
-L1 cache and streams every ray with its node line to the intersection units
-at one pair per cycle. It is one flat block, ``node_fetcher``, in ASAP7 at
-900 MHz, with 13 SRAM macros and about 48,000 placed standard cells, in a
-long outline between the traversal scheduler to the north and the node L1
-to the south. The ports, ring registers and ordering rules are given in the
-node fetcher interface description, which is part of this specification.
+The node fetcher ``node_fetcher`` is the ray-stream front end of a GPU
+ray-tracing unit. It takes rays from the traversal scheduler, sorts them by
+node line address into runs, merges the runs of eight pending banks in address
+order, requests each node line once from the node L1 cache and sends every ray
+with its 128-byte node line to the intersection units, one pair per cycle at
+900 MHz. It is one flat block in ASAP7 with 13 SRAM macros and about 48,000
+placed standard cells, in a 4:1 outline between the scheduler to the north and
+the L1 to the south. Its one parameter ``RUN_LENGTH`` (default 32, legal 16 to
+48) sets the largest run. The ports, the ring registers and every ordering
+rule are given in the node fetcher interface description, which is part of
+this specification.
 
-2 Verification workload
-=======================
+2 Block diagram and data flow
+=============================
+
+A ray enters at the intake on the north edge and is sorted by the run former
+in the north band. Each closed run drains into one of the eight pending banks,
+which stand in a row of macros across the middle of the die. The merge unit
+keeps the head of every bank of the current generation and issues the lowest
+address every cycle. The node requester in the south band sends each new
+address to the L1 on the south edge, and every issued ray waits in the match
+queue until its line is there. Node lines return on the south edge into four
+line columns at the two ends of the die. Each column carries one 256-bit
+quarter of the line from its capture register through its line buffer SRAM and
+staging registers to its quarter of the pair register, whose pins lie on the
+north edge above it. The pairing unit reads the match queue in order, chooses
+the staged line for each ray and hands the pair to the pair register. The
+control ring enters on the east edge.
+
+The path of a ray and of a line is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 10 30
+
+   * - Step
+     - Unit
+     - Width
+     - Place
+   * - 1
+     - intake, two-entry skid buffer
+     - 64
+     - north band, centre
+   * - 2
+     - run former, collect buffer and three drain buffers
+     - 64
+     - north band, centre
+   * - 3
+     - pending banks B0 to B7
+     - 64
+     - macro row, four on each side of the merge region
+   * - 4
+     - merge unit, prefetch FIFOs, heads, issue queue
+     - 64
+     - merge region and the south band below it
+   * - 5
+     - node requester and request FIFO
+     - 24
+     - south band, centre
+   * - 6
+     - match queue
+     - 64 + 1
+     - macro in the merge region
+   * - 7
+     - line capture, one register a quarter
+     - 4 x 256
+     - south band, below each line buffer
+   * - 8
+     - line buffers LB0 to LB3 and staging registers
+     - 4 x 256
+     - the four line columns at the die's ends
+   * - 9
+     - pair register, ray part and four line quarters
+     - 64 + 4 x 256
+     - north band, centre and above each line buffer
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The first full synthesis, at ``RUN_LENGTH`` 32, gives 43,657 standard cells and
+13 macros, 18,309 of the cells registers, and 19,735.9 um2 including the
+macros' Liberty area. Its flat netlist keeps only the 28 comparator modules, so
+the counts by unit in the following table come from a synthesis of the same
+design with every unit kept whole. That run gives 45,128 cells, because no
+optimization crosses a unit boundary there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 26 8 8
+
+   * - Unit (instance)
+     - Function
+     - Main state
+     - Cells
+     - Flops
+   * - intake (``u_intake``)
+     - skid buffer behind ``ray_ready``, which comes from a flop, and the idle
+       counter that places close events in the ray stream
+     - 2 x 64 flops, 8-bit idle count
+     - 500
+     - 144
+   * - run former (``u_run_former``)
+     - stable insertion sort into a collect buffer, move of a closed run into
+       a free drain buffer, drain one ray a cycle into its bank, bank rotation
+     - collect buffer and 3 drain buffers of ``RUN_LENGTH`` x 64 flops
+     - 17,025
+     - 8,397
+   * - generation queue (``u_generation_queue``)
+     - closed generations in order, with bank mask and ray count, written
+       when no drain buffer holds one of their runs
+     - 8 entries
+     - 642
+     - 146
+   * - bank controllers (``u_bank_0`` to ``u_bank_7``)
+     - one SRAM port each, reads win over drain writes, space reserved per
+       run, run lengths queued to mark each run's last ray
+     - pointers, 4 run lengths each
+     - 3,738
+     - 608
+   * - merge unit (``u_merge``)
+     - per bank a prefetch FIFO and a head, 28 pairwise compares, pick of
+       the lowest head of the current generation, start delay, issue queue
+     - 8 x 4 x 65 FIFO flops, 8 x 65 head flops, 2 x 64 issue flops
+     - 9,138
+     - 2,891
+   * - node requester (``u_requester``)
+     - new-line detection with a valid bit, request FIFO, outstanding count
+     - 4 x 24 flops, 8-bit count
+     - 546
+     - 138
+   * - match queue (``u_match_queue``)
+     - issued rays in order in a two-port SRAM, new-line flag in flops
+     - 128 x 64 SRAM, 128 flag flops
+     - 710
+     - 151
+   * - line lanes (``u_line_lane_0`` to ``u_line_lane_3``)
+     - capture, line buffer quarter, three staging registers, line quarter
+       of the pair register
+     - 5 x 256 flops each
+     - 10,311
+     - 5,120
+   * - pairing unit (``u_pairing``)
+     - match queue read ahead, staging order and bypass, line buffer control,
+       ray part of the pair register, slot release, empty rule
+     - 3 x 65 flops, 64 pair flops
+     - 720
+     - 316
+   * - credits (``u_credit``)
+     - credit pulses to the L1 under the cap and the slot count
+     - 4-bit unused and 7-bit taken counters
+     - 87
+     - 14
+   * - control ring (``u_ring``)
+     - ring node, registers, configuration and snapshot crossings, event
+       counters
+     - 380 flops
+     - 1,643
+     - 380
+   * - reset synchronizers and glue
+     - two reset synchronizers, top-level wiring
+     - 4 flops
+     - 68
+     - 4
+
+3.2 Merge loop
+--------------
+
+Each bank has a head register of 65 bits (the ray and a last-of-run flag)
+behind its prefetch FIFO. The 28 comparator modules ``nf_head_compare``
+(``u_compare_i_j``) compare the eight head addresses in pairs, each with a
+separate less-than and equal output. Bank *i* beats bank *j* when its address
+is lower, or equal with *i* < *j*. The winner is the bank of the current
+generation's mask that beats every other bank of the mask. In the same cycle
+it is popped, its head reloads from its FIFO, and the winning ray enters a
+two-entry issue queue, so ``issue_ready`` never reaches the loop. The path from
+a head register through compare, pick and head reload closes in one cycle,
+since the pair rate halves otherwise. A head flagged last of its run leaves the
+mask when it is popped. The last pick of a generation is known from the
+generation's ray count, so the next written generation takes over at the same
+edge without a bubble.
+
+3.3 Runs and generations
+------------------------
+
+A run closes when it holds ``RUN_LEN`` rays, taken when its first ray arrives,
+or at a close event if it holds a ray (the node fetcher interface description,
+section 4.1). It then moves to a free drain buffer when three conditions hold:
+its bank has room for a whole run, no other drain buffer still writes that
+bank, and the generation queue has a free entry. A generation closes at eight
+runs, or at a close event if it holds at least one run, whether or not the
+event also closed a run. Run *k* of a generation goes to bank (*s* + *k*) mod
+8, and the bank pointer simply continues from one generation to the next, so a
+generation after an idle close starts in the bank after the previous
+generation's last run. Each bank queues up to four run lengths and marks each
+run's last ray as it is read.
+
+3.4 Start delay
+---------------
+
+A generation that becomes written while the merge unit is idle waits
+``RUN_LENGTH`` + 16 cycles (48 at 32) before its first issue. The delay uses
+the parameter, not the ring's ``RUN_LEN``. No delay applies when the merge
+moves straight from one generation to the next. The delay is slack against the
+drain of a later generation's last run, which loses write cycles to merge
+reads of its bank. It costs only latency after an idle period.
+
+3.5 Bank port arbitration
+-------------------------
+
+A bank reads when it holds a ray and its prefetch FIFO has room, where the
+room counts reads still in flight. A drain write takes the port only in a
+cycle without a read, so reads win and the drain waits. Space is reserved for
+a whole run when the run is assigned, and a bank takes a new run only while at
+most 256 minus ``RUN_LENGTH`` entries are reserved, so a drain never waits for
+space. Two drain buffers never write one bank at once, which keeps the runs of
+one bank in generation order when the banks are full.
+
+3.6 Line path
+-------------
+
+Each quarter *q* of the line (``line_data[256q +: 256]``) runs in its own lane
+``u_line_lane_q``, and one control set from the pairing unit drives all four.
+The stages are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 50
+
+   * - Edge
+     - Stage
+     - Rule
+   * - 0
+     - capture register
+     - loaded through a clock gate enabled by ``line_valid``
+   * - 1
+     - line buffer write
+     - slot = line number mod 64, in the cycle after capture, and a write
+       wins over a read
+   * - 1 or later
+     - staging, three registers
+     - loaded from capture (bypass) or, in the cycle after a read, from the
+       SRAM output
+   * - next
+     - pair register quarter
+     - reloaded only when the pair register takes a ray that starts a new
+       line
+
+The bypass loads capture straight into a staging register when the arriving
+line is the next one to stage, a staging register is free (counting
+reservations and the register that the pair register empties in that cycle),
+and no line buffer read is under way. Any other line is read from the line
+buffer in a cycle without a write. Only one staging register loads at an edge,
+so the three share one input multiplexer. From the edge that samples
+``line_valid`` to the edge that transfers the first pair, a line takes 3
+cycles through the bypass and 5 cycles through the line buffer. Read data is
+registered in the cycle it appears, because the macro's output is unknown in
+any other cycle.
+
+The node requester marks each issued ray with a new-line flag when its address
+differs from the previous issued ray's, or when its valid bit is clear after
+reset or after the empty rule. The pairing unit moves to the next staged line
+on a ray with the flag and frees the old slot. When no ray is held anywhere
+for four cycles, one registered signal makes the requester and the pairing
+unit forget the previous address in the same cycle and frees the held slot.
+The node fetcher interface description, section 4.6, leaves the outcome free
+within 8 cycles of the fetcher becoming empty.
+
+3.7 Credits
+-----------
+
+The credit unit grants at most one credit a cycle while fewer than
+``CREDIT_CAP`` (8) credits are unused and fewer than 64 slots are taken. A
+credit counts as unused from its decision, one cycle before its pulse on
+``line_credit``, until the edge that samples its line. A slot is taken from
+its credit until the pairing unit frees it. The first grant is decided in the
+fourth cycle after the core reset ends, so the first pulse leaves in the
+fifth. Section 6 derives the cap.
+
+4 Memories
+==========
+
+Every memory stands behind its own wrapper module, and the macro instance
+inside is named ``u_ram``. The memories are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 18 14 14 32
+
+   * - Use
+     - Count
+     - Macro (wrapper)
+     - Size (um)
+     - Signal pins
+     - Ports
+   * - pending banks B0 to B7
+     - 8
+     - ``fakeram_256x64`` (``nf_bank_ram``)
+     - 16.72 x 42.00
+     - 139
+     - one read or write port, 256 x 64
+   * - line buffer LB0 to LB3
+     - 4
+     - ``fakeram7_64x256`` (``nf_line_ram``)
+     - 33.25 x 46.80
+     - 521
+     - one read or write port, 64 x 256
+   * - match queue
+     - 1
+     - ``fakeregfile_128x64`` (``nf_match_ram``)
+     - 8.36 x 33.60
+     - 210
+     - one read port and one write port, 128 x 64
+
+A write overwrites the addressed word. A read gives the word in the cycle
+after the edge that samples it, and the output is unknown in any cycle that
+follows no read. The project's own behavioural models follow this rule and are
+named as the macro models in the sign-off configuration, because the kit's
+models are missing, have other ports or OR a write into the old word. All pins
+are on one edge on M4, and the macros obstruct M1 to M4 only.
+
+The macros have a typical Liberty view alone, with 218 ps from clock to output
+and 50 ps of setup and of hold. Sign-off derates them by 10% both ways, so the
+late clock to output is 240 ps. Every timing figure that rests on these views
+is an estimate. For static IR each macro is taken at full activity as 2.5 mW
+(256 x 64), 4 mW (64 x 256) and 2 mW (128 x 64), 38 mW in all.
+
+5 Sizes and margins
+===================
+
+5.1 Outline
+-----------
+
+The core is sized from the first full synthesis at the starting utilization of
+46%, with the area that each flop gains as a scan flop counted in, because the
+swap follows the floorplan. The arithmetic is given in the following table.
+
+============================================= =============
+Item                                          Value
+============================================= =============
+standard cells, first full synthesis          7,888.2 um2
+growth of the flops to scan flops             1,334.4 um2
+macros (LEF)                                  12,123.2 um2
+sum                                           21,345.9 um2
+core area = sum / 0.46                        46,404.1 um2
+core height = sqrt(area / 4), 399 rows        107.73 um
+core width = 4 x height, 7,980 sites          430.92 um
+die with a 1.08 um margin                     433.08 x 109.89 um
+utilization after the scan swap               46.19 %
+utilization at the first placement            46.94 %
+============================================= =============
+
+The first estimate of about 7,100 um2 of cells gave 410 um x 102 um. The
+synthesized cells are larger, and the outline grew with them.
+
+5.2 Macro row and channels
+--------------------------
+
+The macro row takes the full core width, as the following table shows.
+
+============================================ ==========
+Item                                         Width (um)
+============================================ ==========
+line buffers, 4 x 33.25                      133.00
+pending banks, 8 x 16.72                     133.76
+pin channels, 6 x 7.02                       42.12
+merge region between B3 and B4               121.84
+grid snapping                                0.20
+core width                                   430.92
+============================================ ==========
+
+Each pin channel is shared by the facing pin edges of two macros. A line buffer
+pair puts 1,042 pins into its 7.02 um channel over 46.8 um of height and a
+bank pair 278 pins over 42.0 um. A channel under 14 um cannot hold tapped rows,
+so all six channels carry routes only, under a hard placement blockage. The
+logic bands above and below the row are 30.47 um high at the line buffers and
+32.87 um at the banks. The match queue stands in the middle of the merge
+region and leaves about 56.7 um of it on each side. The farthest bank pin edges
+(B0 and B7) lie 125 um from the middle of the merge region.
+
+5.3 Buffers and queues
+----------------------
+
+The depths of the buffers and queues are given in the following table, with
+the reason for each. The throughput figures are from the cycle-level model
+(Throughput and protocol models, sections 2 and 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 54
+
+   * - Item
+     - Size
+     - Basis
+   * - intake skid buffer
+     - 2
+     - ``ray_ready`` comes from a flop, so one entry takes the ray offered
+       while ready falls
+   * - drain buffers
+     - 3
+     - with 2 the descending order stalls the intake 23 times at run length
+       32 and 48, with 3 never
+   * - bank space per run
+     - ``RUN_LENGTH``
+     - reserved at assignment, a new run while at most 224 of 256 entries
+       are reserved at 32
+   * - run lengths per bank
+     - 4
+     - a bank with four runs queued takes no new run, and the model's
+       sustained peak of 113 entries at run length 48 is under three runs
+   * - generation queue
+     - 8
+     - 3-bit generation tags, and a new generation waits while all eight
+       entries are taken
+   * - prefetch FIFO per bank
+     - 4
+     - a read reaches the head 3 cycles after it is decided, and the depth
+       must exceed that latency (depth 3 gives 0.762 pairs per cycle)
+   * - issue queue
+     - 2
+     - keeps ``issue_ready`` out of the merge loop
+   * - request FIFO
+     - 4
+     - output register and three entries, so ``req_ready`` meets only one
+       clock gate and a few pointer flops
+   * - match queue
+     - 128
+     - the rate stays 1.000 up to an L1 hit latency of 120 cycles, with a
+       peak of 124 entries
+   * - match queue read ahead
+     - 3
+     - covers the SRAM read and its data register at one ray a cycle
+   * - line buffer
+     - 64
+     - one slot per credit, freed when the pairing unit moves on
+   * - staging registers per quarter
+     - 3
+     - with 2, a burst of hits after an L1 miss costs 66 bubbles, with 3 none
+   * - ``CREDIT_CAP``
+     - 8
+     - section 6
+
+5.4 Run length
+--------------
+
+``RUN_LENGTH`` sets the run former's size and changes node reuse, not the pair
+rate. The rule is to take the value within 16 to 48 that brings the placed
+cell count nearest 48,000. Trial syntheses give about 490 cells for each step
+of ``RUN_LENGTH``, nearly all of them in the collect and drain buffers. At the
+first placement the block has 47,326 cells at 32, which is 674 cells or about
+1.4 steps below the target, and the clock tree and hold repair will still add
+cells. RUN_LENGTH is 32.
+
+6 Credits and the L1 latency
+============================
+
+The line return has no ready, so the fetcher paces the L1 by credits. The
+agreed latency ``L1_CREDIT_LATENCY`` is 8 cycles, from a credit pulse leaving
+the block to ``line_valid`` at the block, for a line whose data is ready. The
+fetcher samples ``line_valid``, lowers its unused count at that edge, decides a
+new credit in the next cycle and sends it from a flop in the cycle after. A
+credit therefore returns to the L1 10 cycles after the previous use of it, and
+a cap of *C* credits supplies at most *C* / 10 lines a cycle.
+
+One pair a cycle at an average of four rays per line needs 0.25 lines a cycle
+on average, and more during local runs of lines with few rays, because in
+steady state a line arrives only a few cycles before its first ray reaches the
+pairing unit. The caps that the model tried are given in the following table
+(Throughput and protocol models, section 2.4).
+
+========== =========== ========================= =================
+Cap        Line limit  Sustained rate (6 seeds)  Single-ray lines
+========== =========== ========================= =================
+2          0.20        0.561 to 0.578            0.200
+3          0.30        0.9996 to 0.9998          0.300
+4          0.40        0.9998 to 1.0000          0.400
+7          0.70        1.0000, no bubble         0.700
+8          0.80        1.0000, no bubble         0.800
+========== =========== ========================= =================
+
+A cap of 2 fails outright, since 0.20 lines a cycle is below the average need.
+A cap of 4 carries the average but still loses up to 4 cycles in local runs of
+short lines, and 3 loses up to 9. A cap of 7 is the smallest with no bubble on
+six seeds, and 8 is chosen, which supplies 0.8 lines a cycle, 3.2 times the
+average need. Lines of a single ray then run at 0.8 pairs a cycle. The unused
+count needs 4 bits. An L1 slower than the agreed latency lengthens the loop
+and lowers the limit to 8 / (latency + 2), so the interface description makes
+the latency a rule for the L1 (the node fetcher interface description,
+section 3.3).
+
+7 Clocks, resets and crossings
+==============================
+
+7.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their periods are given in the
+following table.
+
+=============== ======================= ============= ==============
+Clock           Domain                  ``func``      ``shift``
+=============== ======================= ============= ==============
+``clk``         every unit but the ring 1.111 ns      10 ns
+``ring_clk``    ring node and registers 10 ns         10 ns
+=============== ======================= ============= ==============
+
+In ``func`` both ``scan_en`` and ``test_mode`` are held low, and in ``shift``
+both are high.
+
+7.2 Resets
+----------
+
+Each domain has a two-flop reset synchronizer (``u_core_reset``,
+``u_ring_reset``) whose flops have no reset of their own. Every other flop that
+needs a reset takes the synchronized reset of its domain synchronously,
+because ASAP7 has no scan flop with an asynchronous reset. With ``test_mode``
+high the synchronizer is bypassed and the pin resets the domain directly. The
+core is in reset from the second edge of ``clk`` after ``rst_n`` falls to the
+second edge after it rises (the node fetcher interface description, section
+8.1). While the core is in reset ``ray_ready``, ``req_valid``, ``pair_valid``
+and ``line_credit`` are low, so no port accepts or offers a transfer. The L1's
+return side shares ``rst_n``, so no line arrives then either.
+
+7.3 Crossings
+-------------
+
+The crossings are listed in the following table. Each single-bit signal enters
+a two-flop synchronizer ``nf_sync``, and the data it qualifies is held stable
+until the synchronized bit has changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 26 40
+
+   * - Signal
+     - Direction
+     - Qualifies
+     - Rule
+   * - ``config_toggle``
+     - ring to core
+     - ``CONTROL`` bit 0, ``RUN_LEN``, ``IDLE_CLOSE``
+     - flips at the edge that changes a held value, once as the ring reset
+       ends, and in every ring cycle that sees a reload request
+   * - ``reload_request``
+     - core to ring
+     - none
+     - raised two cycles after the core reset ends, held until the core has
+       taken a toggle flip
+   * - ``snapshot_request``
+     - ring to core
+     - none
+     - four-phase handshake, raised by a write to ``SNAPSHOT``
+   * - ``snapshot_acknowledge``
+     - core to ring
+     - held counters and outstanding count
+     - the core copies all four values at one edge, the ring copies them
+       after the acknowledge
+
+Every data path of a crossing is bounded to one core period, 1,111 ps, in the
+constraints, and no hold relation is timed between the clocks. After a core
+reset the reload takes at most about 36 cycles of ``clk`` at the functional
+clocks, most of them the three ring cycles of the request's synchronizer and
+the toggle's flip, well inside the 64 cycles that the node fetcher interface
+description allows (section 7.1).
+
+7.4 Reset of one domain alone
+-----------------------------
+
+A core reset alone clears every ray, request, line, credit, the outstanding
+count and the event counters, and the L1 cancels every request it has
+accepted. When it ends, the core requests its configuration and keeps
+``ray_ready`` low until the copy has arrived. The ring keeps its registers.
+
+A ring reset alone returns every ring register to its reset value and drops
+the frames that arrive during it. As it ends, the ring flips the toggle once,
+so the core loads the reset values. Rays in the core carry on.
+
+8 Floorplan
+===========
+
+8.1 Macro row
+-------------
+
+All thirteen macros stand in one row on the horizontal centre line. The row is
+laid from the two ends towards the middle, and every origin is snapped to the
+site grid in x and to the M4 pitch in y, so the macros' M4 pins sit on tracks.
+Orientations alternate MY (pins east) and R0 (pins west), so each pair faces
+one pin channel and neighbouring pairs stand back to back. The row as built is
+given in the following table.
+
+================ ============= ====== ================== ==========
+Macro            Instance      Orient x (um)             Pin edge
+================ ============= ====== ================== ==========
+LB0              line lane 0   MY     1.08 to 34.33      east
+LB1              line lane 1   R0     41.36 to 74.61     west
+B0               bank 0        MY     74.63 to 91.35     east
+B1               bank 1        R0     98.39 to 115.11    west
+B2               bank 2        MY     115.13 to 131.85   east
+B3               bank 3        R0     138.89 to 155.61   west
+match queue      match queue   R0     212.33 to 220.69   west
+B4               bank 4        MY     277.45 to 294.17   east
+B5               bank 5        R0     301.21 to 317.93   west
+B6               bank 6        MY     317.95 to 334.67   east
+B7               bank 7        R0     341.71 to 358.43   west
+LB2              line lane 2   MY     358.45 to 391.70   east
+LB3              line lane 3   R0     398.74 to 431.99   west
+================ ============= ====== ================== ==========
+
+A halo of 2.16 um around each macro is kept free of cells, and taps stand every
+25 um in the rows.
+
+8.2 Regions
+-----------
+
+No placement region is set. The pins and the macros pull each unit to its
+place, and the first placement put them as the following table shows (mean
+position of each unit's named registers).
+
+======================== ========================================= ============
+Unit                     Place                                     Mean (um)
+======================== ========================================= ============
+intake                   north band, centre                        228, 97
+run former               north band, centre                        224, 87
+merge unit               south band below the merge region         180, 19
+bank controllers         beside their banks and in the merge area  234, 41
+generation queue         south band, centre                        241, 8
+node requester           south band, at its pins                   215, 6
+pairing unit             merge region                              222, 46
+line lanes 0 to 3        one column on each line buffer            22 to 408
+control ring             south band, east of the centre            328, 20
+======================== ========================================= ============
+
+The 1,024-bit line path thus stays in four vertical columns at the ends and
+never crosses the merge region.
+
+8.3 Pins and layers
+-------------------
+
+Signals use M2 to M7, since M1 holds the cells' pins and rails, and M8 and M9
+carry power alone. Pins stand on the die edge on the nearest track of their
+layer, alternating between two layers, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 12 14 28
+
+   * - Group
+     - Edge
+     - Layers
+     - Pitch (um)
+     - Span
+   * - ray intake (66 pins)
+     - north
+     - M5, M7
+     - 0.192
+     - 12.7 um west of the centre
+   * - ``pair_valid``, ``pair_ready``, ``pair_data[63:0]``
+     - north
+     - M5, M7
+     - 0.192
+     - 12.7 um east of the centre
+   * - ``pair_data`` line quarter *q* (256 pins each)
+     - north
+     - M5, M7
+     - 0.096
+     - 24.6 um over LB *q*
+   * - node request, ``line_valid``, ``line_credit`` (28 pins)
+     - south
+     - M5, M7
+     - 0.192
+     - 5.4 um at the centre
+   * - ``line_data`` quarter *q* (256 pins each)
+     - south
+     - M5, M7
+     - 0.096
+     - 24.6 um under LB *q*
+   * - clocks, resets, ring, scan (72 pins)
+     - east
+     - M4, M6
+     - 1.221
+     - 87.9 um, clocks and resets at mid-height
+
+The north edge holds 1,156 pins and the south edge 1,052, at most 10.4 a um
+where the edge allows 18.2 a um on two layers at two tracks of spacing.
+
+8.4 Power grid
+--------------
+
+The grid runs from the cell rails to an M8 and M9 mesh, as the following table
+shows. The M5 straps run over the macros, whose obstructions end at M4, and
+take the macros' M4 supply pins. M7 has only the few straps that join M6 to
+M8, so the line columns keep its tracks.
+
+======== ============ ============ ============ ==========================
+Layer    Direction    Width (um)   Pitch (um)   Use
+======== ============ ============ ============ ==========================
+M1, M2   horizontal   0.018        0.270        rails on every row
+M5       vertical     0.120        10.8         straps, macro supply pins
+M6       horizontal   0.288        10.8         straps
+M7       vertical     0.544        40.0         joins M6 to M8
+M8       horizontal   1.600        21.6         mesh
+M9       vertical     1.600        40.0         mesh and supply pins
+======== ============ ============ ============ ==========================
+
+The chip's supply reaches the block on M9 alone. The block's supply pins are
+its eleven VDD straps (at x = 31.08 um and every 40 um east of it) and eleven
+VSS straps (20 um to the west of each), each 1.6 um wide and as tall as the
+core, and the chip's grid feeds them along their length. These are the feed
+points of the static IR analysis.
+
+8.5 Static IR budget
+--------------------
+
+The limit is a drop of 3% on each rail. The drops of the chip and the block
+add, so the block's 3% is counted from its M9 pins, and the chip keeps its own
+share above them. Static IR is computed at the typical corner, whose 0.7 V
+supply gives 21 mV on VDD and 21 mV on VSS.
+
+The SRAMs at full activity take 38 mW, or 54 mA at 0.7 V, as the following
+table shows. The cells add their power at the workload's activity, which the
+sign-off power run measures.
+
+================== ====== ========== ============ ==========================
+Macro              Count  Power (mW) Current (mA) Nearest M9 VDD straps
+================== ====== ========== ============ ==========================
+fakeram_256x64     8      2.5 each   3.6 each     one per bank pair
+fakeram7_64x256    4      4.0 each   5.7 each     two per line buffer pair
+fakeregfile_128x64 1      2.0        2.9          two within 20 um
+total              13     38.0       54.3
+================== ====== ========== ============ ==========================
+
+The densest load is each line buffer pair, 11.4 mA under two M9 straps, so
+about 5.7 mA a strap before the cells are counted. The whole path from an M9
+strap down to a line buffer's M4 pins must then stay under 21 mV / 5.7 mA, about
+3.7 ohm, and the block as a whole under 21 mV / 54 mA, about 0.39 ohm. The
+SRAM powers are the requirement's figures, and the cells' power comes from the
+sign-off power run at the workload's activity.
+
+8.6 Clock tree
+--------------
+
+The clock tree is planned as follows and is not built yet. ``clk`` enters at
+mid-height on the east edge and feeds a balanced tree from a trunk along the
+middle of the die, which branches north and south into the logic bands, so the
+port registers at both ends arrive within 55 ps (5% of the period) of the
+mean. The clock gates sit at the roots of their register groups. The SRAM
+clock pins hang on the same tree and are placed to arrive about 50 ps before
+the registers' mean. Their 1,792 input pins then get their 50 ps of hold (an
+estimate on the typical view) from the clock instead of from about 9,000 hold buffers that the routing-only
+channels could not hold, and the SRAM read paths pay for it from their slack.
+``ring_clk`` has its own small tree near the control ring in the south band.
+
+9 Timing budgets
+================
+
+The period is 1,111 ps, with 33 ps of setup uncertainty, 8 ps of hold
+uncertainty and 5% OCV on cells and nets, which leaves about 1,000 ps of logic
+and wire for a path between registers. The port budgets are external delays
+counted from the mean clock arrival at the block's registers, with a minimum
+of 0 ps. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads
+4 fF. The budgets inside the block are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Path
+     - Outside
+     - Inside budget
+   * - merge loop, head to compare, pick and head reload
+     - none
+     - 800 ps at placement, leaving room for the clock tree, routing and
+       ECO A
+   * - bank SRAM read into the prefetch FIFO
+     - none
+     - one cycle, 240 ps derated clock to output (an estimate on the typical
+       view) plus up to 125 um of wire
+   * - ``ray_valid``, ``ray_data`` in, ``ray_ready`` out
+     - 445 ps
+     - 1,111 - 445 - 33 = 633 ps, less 5% OCV, about 600 ps
+   * - ``req_valid``, ``req_addr`` out
+     - 445 ps
+     - 633 ps less OCV from the output register
+   * - ``req_ready`` to the request output register's clock gate
+     - 445 ps
+     - 633 ps less OCV and about 100 ps for the gate's earlier clock pin and
+       setup, about 500 ps
+   * - ``line_data`` to the capture registers
+     - 500 ps
+     - 1,111 - 500 - 33 = 578 ps less OCV, pins directly below each column
+   * - ``line_valid`` to the capture registers' clock gates
+     - 500 ps
+     - 578 ps less OCV and about 100 ps, about 450 ps over about 200 um
+       from the south centre to the outer columns
+   * - ``line_credit`` out
+     - 445 ps
+     - 633 ps less OCV from its flop
+   * - ``pair_valid``, ``pair_data`` out
+     - 555 ps
+     - 1,111 - 555 - 33 = 523 ps less OCV from the pair register
+   * - ``pair_ready`` to the pair register's clock gates
+     - 555 ps
+     - 523 ps less OCV and about 100 ps, about 400 ps over about 200 um from
+       the north centre to the outer columns, through one AND-OR before each
+       gate
+   * - ring ports
+     - 4 ns
+     - 10,000 - 4,000 - 33 = 5,967 ps
+
+The clock gates' enable paths are the tightest at the ports, because a gate's
+clock pin sits earlier in the tree than the registers it feeds and its latch
+needs the enable before that earlier edge. ``pair_ready`` therefore meets only
+one gate level in each lane, as (``pair_ready`` and armed) or armed while
+empty, with both armed terms from flops.
+
+At the first placement, with ideal clocks and wires estimated from placement,
+the worst setup slack is 77.8 ps and the total negative slack 0. The worst
+path is the merge loop, from ``head_ray[449]`` through ``u_compare_2_7`` to
+``head_ray[451]``, which arrives at 962.7 ps against its 800 ps budget. Placed
+timing with scan flops, clock gates, OCV and uncertainty must come within 55 ps
+of the period before RTL freeze.
+
+10 Test and clock gating
+========================
+
+Every flop is a scan flop except the first stages of the reset and crossing
+synchronizers, which see asynchronous inputs. At the first placement 18,299
+flops are scan flops and six stay plain, as the following table shows.
+
+================================================== ==========================
+Plain flop                                         Reason
+================================================== ==========================
+``u_core_reset.meta``, ``u_ring_reset.meta``       first stage of a reset
+                                                   synchronizer
+``u_ring.u_config.u_toggle_sync.meta``,            first stage of a crossing
+``u_ring.u_config.u_reload_sync.meta``             synchronizer
+``u_ring.u_snapshot.u_request_sync.meta``,         first stage of a crossing
+``u_ring.u_snapshot.u_acknowledge_sync.meta``      synchronizer
+================================================== ==========================
+
+The flops are swapped to scan flops after the power grid and stitched by
+placed location after the first global placement, into 23 core chains on
+``clk`` and one ring chain on ``ring_clk``, as the following table shows. No
+chain reaches a synchronizer's first stage, since those flops are on none.
+
+========== ============ ============ ================
+Chains     Clock        Flops each   Flops in all
+========== ============ ============ ================
+0 to 21    ``clk``      789          17,358
+22         ``clk``      790          790
+23         ``ring_clk`` 151          151
+========== ============ ============ ================
+
+Clock gates (``ICGx1_ASAP7_75t_L`` behind ``nf_clock_gate``) sit on every group
+of registers with a common enable, 94 in all, as the following table shows.
+``scan_en`` holds every gate open.
+
+================================================ ====== ==========================
+Register group                                   Gates  Enable
+================================================ ====== ==========================
+collect buffer entries                           32     an insert that moves the entry
+drain buffer stores                              3      load of a closed run
+prefetch FIFO entries                            32     write into the entry
+request output register                          1      pop, or a push while empty
+capture, three staging, pair quarter, per lane   20     line_valid, stage load,
+                                                        pair load
+match queue read ahead, pair ray part            4      read data, pop
+snapshot held values, ring copy                  2      take, capture
+================================================ ====== ==========================
+
+LVT is the default and SLVT is used only where timing repair needs it, at most
+25% of all cells. The first full synthesis has 710 SLVT cells, 1.63%.
+
+11 ECO readiness
+================
+
+ECO A rotates the tie priority of the merge unit to start after the last tie
+winner. The base keeps each bank pair's compare in its own module with
+separate less-than and equal outputs, and the first full synthesis shows 28
+distinct equal nets, one for each ``u_compare_i_j``. The rotation then adds a
+three-bit pointer of the last winner and one AND-OR term for each pair on the
+equal outputs, about 120 gates of the 150 allowed. It changes the merge loop
+itself, so the loop keeps slack for it (section 9).
+
+ECO B adds a ring-programmable 7-bit cap on outstanding requests, default 64,
+at the reserved ring address 0x03, which reads as zero in the base. The cap
+crosses to the core as held data under the configuration toggle, like the
+other configuration. The requester compares its outstanding count with the cap
+and stops loading new requests into its output register at the cap, so
+``req_valid`` never falls before a transfer, and ``issue_ready`` falls as the
+request FIFO fills. The base already counts outstanding requests and reports
+the count on the ring.
+
+Global placement holds the density at 50% in the merge region (x = 157.8 um to
+275.3 um) and in the south band below it, where the node requester sits, so
+the new cells of both ECOs fit beside their logic without moving more than 500
+instances. The new flops join existing clock leaves and scan chains.
+
+12 Verification
+===============
+
+12.1 Workload
+-------------
 
 The sustained workload offers a ray every cycle, holds ``pair_ready`` and
 ``req_ready`` high and answers requests from an in-order L1 model whose
@@ -33,3 +927,108 @@ rays average at least four per node line within each generation. The figure
 Further runs use random, ascending and descending address orders, lines of a
 single ray, and an L1 miss followed by a burst of hits, and print their own
 rates for the record.
+
+12.2 Testbench runs
+-------------------
+
+The self-checking testbench ``node_fetcher_tb`` is written from the interface
+description and checks every pair, request and credit against its own model
+of the rules, in every run. Its runs are selected by plusargs, as the
+following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - the sustained workload, ``FIGURE pair_rate``, and the activity for power
+   * - ``+test=orders``
+     - random, ascending and descending orders, single-ray lines, L1 misses
+       followed by hits, each with its rate
+   * - ``+test=bursts``
+     - bursts shorter than a run closed by the idle count, bursts of one to
+       nine whole runs, an idle count of one
+   * - ``+test=backpressure``
+     - stalls on the request and pair ports, gaps in the source, long stalls
+       with single-ray lines
+   * - ``+test=core_reset``
+     - core resets in mid-traffic with misses owed and credits held, after an
+       odd and an even number of ring writes, with the intake disabled, and
+       during a ring frame, with traffic in the first cycles after each
+   * - ``+test=ring_reset``
+     - ring resets in mid-traffic after odd and even numbers of writes, and
+       with the intake disabled
+   * - ``+test=ring``
+     - reset values, unlisted addresses, frames for other nodes, done frames,
+       short and long bursts, configuration changes under traffic
+   * - ``+test=ties``
+     - equal addresses across banks and within runs, start banks moved by
+       idle closes
+   * - ``+test=empty``
+     - rays at the last address around the empty rule, with node memory
+       changed between them
+   * - ``+test=random``
+     - 40 random episodes mixing all of the above
+
+12.3 Models
+-----------
+
+The cycle-level throughput model sized the buffers before the RTL, and the
+reference model gives the pair order, the request sequence and the line of
+each pair from the transfers at the intake. Two Murphi models check the line
+protocol with resets and the pairing pipeline cycle by cycle, each with the
+variants that must fail (Throughput and protocol models, section 5).
+
+12.4 Where each check runs
+--------------------------
+
+The checks run as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Where
+     - Checks
+   * - every landing (CI)
+     - ``signoff run signoff/node_fetcher.toml --only lock,design,bench``,
+       mutants and, from RTL freeze, coverage, the flow through global
+       placement, equivalence of its netlist with the RTL, ``signoff run
+       --early`` on the placed database, and the floorplan and scan check
+   * - ``make model``
+     - throughput model, reference checks, both Murphi models and their
+       failing variants
+   * - ``make signoff``
+     - clean rebuild of the base and the ECO revision to GDS,
+       ``signoff run`` on each, the scan shift simulation through every
+       chain, the four-state reset simulation and flat timing
+
+The first full synthesis, the flow through detailed placement, the floorplan
+check and an early sign-off run on the synthesized netlist have been run. The
+clock tree, routing, the hand-off views and the full sign-off have not.
+
+13 Risks
+========
+
+The merge loop is the critical path. At the first placement it takes 962.7 ps
+against its 800 ps budget, so it has not yet the room planned for the clock
+tree, routing and ECO A, and the loop must be shortened or placed tighter
+before RTL freeze.
+
+The 1,024 ``line_data`` inputs have 0 ps of minimum input delay, and at the
+first placement each capture flop misses hold by 8 ps with ideal clocks. After
+the clock tree each is expected to need a small delay in the south band below
+its line buffer.
+
+The line buffer pin channels carry 1,042 pins each in 7.02 um and the line
+columns run over the line buffers on M5 and M7, so these are the densest
+routes. The first placement's routability check finds them clean.
+
+The SRAM input hold is met by clock arrival rather than buffers, which works
+only if the clock tree places the SRAM clock pins early as planned.
+
+The static IR budget carries 38 mW of SRAM power through 1.6 um M9 straps at a
+40 um pitch. Every SRAM timing and power figure rests on typical-only views
+and is an estimate.

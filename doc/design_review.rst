@@ -1,0 +1,227 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ============================================================================
+
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it step by
+step. Their findings are DR-1 to DR-9 in the following table. A second reading
+of the plan found DR-10 to DR-13, and the throughput and protocol models found
+M-1 to M-6, each of which changed the design. Bench runs are named by their
+plusargs, and the models by the sections of Throughput and protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 37 8 26 20
+
+   * - Finding
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1 bank ports over-subscribed by the drain
+     - At ``RUN_LENGTH`` 32 with a ray every cycle, run *k* of the next
+       generation drains into bank *k* one write a cycle while the merge
+       reads that bank about once in eight cycles and wins. The drain takes
+       about 36 cycles, so ``ray_ready`` falls for 4 cycles in every 36, which
+       gives 0.89 pairs a cycle on random addresses and 0.76 on descending
+       ones.
+     - high
+     - Several drain buffers write different banks at once while reads win,
+       and the merge starts a generation only when all its runs are
+       written. The throughput model sized three drain buffers and a
+       prefetch depth of 4.
+     - ``+test=orders`` (random, ascending and descending rates),
+       ``+test=workload``, model sections 2.2 and 3
+   * - DR-2 idle-closed generations all in bank 0
+     - Bursts of 24 rays with 8 idle cycles at ``IDLE_CLOSE`` 8 make every
+       generation one run in bank 0, whose single port then carries every
+       write and read. At most 0.5 pairs a cycle leave of 0.75 offered, and
+       bank 0 fills while 1,792 entries stay free.
+     - medium
+     - Each generation starts in the bank after the previous generation's
+       last run, and the run-length queues are tagged by generation instead
+       of holding empty runs.
+     - ``+test=bursts`` (at least 0.70 of 0.75), model section 3 (every bank
+       written 1,536 times)
+   * - DR-3 line buffer writes starve reads in return bursts
+     - Lines of one ray each return on consecutive cycles while the pairing
+       unit waits for line A. A is captured at edge 1 and written at 2, B and
+       C win edges 3 and 4, and A is read at 5 and paired at 6, over the
+       5-cycle limit. Unstaged read data is also lost under ``pair_ready``
+       low, since the macro's output is unknown without a read.
+     - high
+     - Credits are paced by a cap, staged next lines wait in the line
+       columns, a bypass runs from the capture register, and read data is
+       registered when it appears. The credit rule is in the interface
+       description.
+     - ``+test=orders`` (single-ray lines, misses then hits), the bench's
+       line-to-pair check in every run, pairing pipeline model
+   * - DR-4 the kit's bank model ORs writes
+     - The shipped 256 x 64 model writes ``wd_in | mem[addr_in]``. In four
+       states the first ray read back has unknown bits and ``pair_valid``
+       goes unknown, and in two states the 257th ray of a bank reads back
+       ORed with the first.
+     - medium
+     - The project's own models of all three macros overwrite on a write and
+       give unknown data without a read, and the sign-off configuration names
+       them as the macro models.
+     - every bench run on RTL, the sign-off gate simulation, the four-state
+       reset simulation
+   * - DR-5 a core reset alone breaks the credited port
+     - The L1 holds 20 credits and owes 30 lines when ``rst_n`` pulses for 4
+       cycles without resetting the L1. Four lines arrive in reset and are
+       lost, the fetcher grants 64 new credits (80 held for 64 slots), owed
+       lines pair with new rays, and the outstanding count wraps from 0 to
+       230, which would stall ECO B's cap for good.
+     - high
+     - The L1's return side is reset by the same ``rst_n``, the first credit
+       leaves a fixed 5 cycles after the reset ends, and credits and the
+       outstanding count reset together.
+     - line protocol model, ``+test=core_reset`` (reset with misses owed and
+       credits held)
+   * - DR-6 first ray at the reset value of the previous address
+     - Both previous-address registers reset to 0 and the first ray after
+       reset is at address 0, often the root node. No request is sent, the
+       pairing unit does not advance, and every later ray is paired with the
+       wrong slot or waits forever.
+     - high
+     - A valid bit beside each previous address, cleared by reset, makes the
+       first ray after reset always new.
+     - ``+test=core_reset`` (first ray at address 0), pairing pipeline model
+       variant without the valid bit
+   * - DR-7 a reset of one domain skips the reload
+     - The ring writes ``RUN_LEN`` and then ``IDLE_CLOSE``, so the toggle goes
+       0, 1, 0. A core reset returns the core's copy to its defaults and its
+       toggle copy to 0, and no reload follows, so the core runs at run
+       length 32 while the ring reads back 16. A ring reset after an even
+       number of writes leaves the core with stale values.
+     - medium
+     - The ring flips the toggle once as its reset ends. After its own reset
+       the core requests a reload and keeps ``ray_ready`` low until the
+       configuration has arrived.
+     - ``+test=core_reset`` and ``+test=ring_reset`` (after odd and even
+       numbers of writes)
+   * - DR-8 ECO A depends on equal nets that synthesis removes
+     - With ties to the lowest bank, "*i* beats *j*" is head *i* <= head *j*,
+       so flat synthesis builds one compare a pair and no equal net
+       survives. ECO A would then rebuild 28 equality compares of 24 bits,
+       about 870 gates against the 150 allowed.
+     - medium
+     - Each pair's compare is its own module ``nf_head_compare`` with
+       less-than and equal outputs, kept through synthesis.
+     - equal-net query of the synthesized netlist (28 distinct nets in the
+       first full synthesis), ECO A's gate count in its sign-off run
+   * - DR-9 SRAM input hold would need thousands of buffers
+     - The macros took 275 um of the 410 um row and the merge region about
+       80 um, leaving about 45 um for all channels, which then cannot hold
+       cells. The 1,792 SRAM input pins each need 50 ps of hold, about five
+       buffers a pin, roughly 9,000 buffers.
+     - medium
+     - Channels under 14 um carry routes only. The SRAM clock pins are
+       planned about 50 ps before the registers' mean, paid from the read
+       paths' slack. Clock-gate enable budgets count the gate's earlier
+       clock pin and setup, about 100 ps.
+     - floorplan check (6 channels under 14 um, no cells in them), first
+       placement's routability check, hold buffers and fast-corner hold after
+       the clock tree (not run yet)
+   * - DR-10 a burst ending on a run boundary is never issued
+     - 64 rays at run length 32 are followed by idle time. The second run
+       closes by length, so the idle close event finds no open run. If only
+       a run closed by the event closed its generation, the generation of two
+       runs would never close and its rays would never be issued.
+     - high
+     - A close event closes the generation when it holds at least one run,
+       whether or not the event also closed a run.
+     - ``+test=bursts`` (bursts of one to nine whole runs, each issued after
+       the idle count)
+   * - DR-11 old misses pair with new rays after a core reset
+     - Request A is accepted by the L1 as a miss. ``rst_n`` pulses before A's
+       line returns, the fetcher sends request B, whose number after reset
+       equals A's, and grants its first credit. The L1 returns A's line
+       against it, and the fetcher pairs it with B's rays.
+     - high
+     - ``rst_n`` cancels every request the L1 has accepted, misses in flight
+       included. No line of a request from before a reset is sent after it.
+     - line protocol model and its variant that keeps accepted requests,
+       ``+test=core_reset`` (misses held across the reset)
+   * - DR-12 two credits cannot carry the rate
+     - With two credits unused at the L1 and a credit loop over eight
+       cycles, fewer than 2 / 8 = 0.25 lines a cycle return. At the agreed
+       8-cycle L1 latency the loop is 10 cycles, and the sustained workload
+       runs at 0.56 to 0.58 pairs a cycle.
+     - high
+     - ``CREDIT_CAP`` is 8, and ``L1_CREDIT_LATENCY`` of 8 cycles is a rule
+       for the L1, which gives 0.8 lines a cycle.
+     - model section 2.4, ``+test=workload``, ``+test=orders`` (single-ray
+       lines at 0.8)
+   * - DR-13 the last line is reused after idle time
+     - A ray at address X is paired and the fetcher goes idle while node
+       memory at X changes between frames. The next ray at X equals the
+       previous address, so it is not requested and gets the old line.
+     - medium
+     - After four cycles with no ray held anywhere, the requester and the
+       pairing unit forget the previous address in the same cycle and the
+       held slot is freed. The interface description leaves the outcome free
+       within 8 cycles of the fetcher becoming empty.
+     - ``+test=empty``, pairing pipeline model variant in which the forget
+       keeps the valid bit
+   * - M-1 two drain buffers stall the intake
+     - With two drain buffers, descending addresses at run length 32 and 48
+       stall the intake 23 times, because a closed run finds both drain
+       buffers still writing.
+     - medium
+     - Three drain buffers.
+     - model section 2.2, ``+test=orders`` (descending rate)
+   * - M-2 bubbles at generation changes
+     - A generation that becomes written while the merge is idle starts at
+       once. The last run of a later generation, whose drain lost writes to
+       merge reads of its bank, is then not written when the merge reaches
+       it, which costs up to 27 bubbles at run length 32 on mixed orders.
+     - medium
+     - A generation that finds the merge idle waits ``RUN_LENGTH`` + 16
+       cycles before its first issue.
+     - model section 2.5, ``+test=workload``
+   * - M-3 a later run overtakes an earlier one in its bank
+     - With the pending banks full, a stalled drain is overtaken by the run
+       eight places behind it, which goes to the same bank, so the bank holds
+       a later generation first and the merge sees a head outside its
+       generation.
+     - high
+     - A closed run does not move into a drain buffer while another drain
+       buffer still writes the same bank, and space for a whole run is
+       reserved when the run is assigned.
+     - throughput model runs checked against the reference model, no bench
+       run fills every bank yet
+   * - M-4 two staging registers and a narrow bypass
+     - After an L1 miss the waiting hits return back to back while both
+       staging registers are full, so every line goes through the line
+       buffer and 66 bubbles follow. A bypass only for the line the pairing
+       unit waits for gives 9 to 11 cycles from line to pair in return
+       bursts.
+     - high
+     - Three staging registers per quarter, a bypass whenever capture holds
+       the next line to stage and a staging register is free, and reads
+       decided on counts at the start of the cycle.
+     - model section 2.6, pairing pipeline model and its variant without the
+       bypass, ``+test=orders`` (misses then hits), the bench's line-to-pair
+       check
+   * - M-5 a cap of 4 loses cycles on short lines
+     - At the agreed 8-cycle latency a cap of 4 carries the average 0.25
+       lines a cycle but loses up to 4 cycles in local runs of short lines,
+       and a cap of 3 up to 9.
+     - medium
+     - ``CREDIT_CAP`` 8, where 7 is the smallest cap without a bubble on six
+       seeds.
+     - model section 2.4, ``+test=workload``
+   * - M-6 lines and credits in flight across a reset
+     - A line already on the wires when ``rst_n`` is asserted arrives after
+       the reset with no request outstanding, and the outstanding count
+       wraps.
+     - high
+     - ``rst_n`` also clears the credits and lines in flight between the
+       block and the L1, and cancels every request the L1 has accepted.
+     - line protocol model, ``+test=core_reset``

@@ -1,0 +1,242 @@
+.. ============================================================================
+.. integration.rst : notes for chip integration of the node fetcher
+.. ============================================================================
+
+=========================
+Node fetcher integration
+=========================
+
+1 Block
+=======
+
+The node fetcher ``node_fetcher`` is one flat hard block, placed once in each
+of the 96 ray-tracing units in the slot between the traversal scheduler to the
+north and the node L1 cache to the south. It has one supply pair (VDD, VSS),
+two asynchronous clocks and one parameter, ``RUN_LENGTH``, which is 32 in the
+hard block. Its function, ports and registers are given in the node fetcher
+interface description, and its floorplan and clocking in the node fetcher
+specification.
+
+2 Placement in the slot
+=======================
+
+The block is placed unrotated, with its long edges north and south, as the
+following table gives.
+
+=============================== ======================
+Item                            Value
+=============================== ======================
+die                             433.08 x 109.89 um
+core                            430.92 x 107.73 um
+core offset from the die edge   1.08 um on every side
+aspect of the core              4.0
+signal layers used inside       M2 to M7
+supply layers                   M8 and M9, supply only
+=============================== ======================
+
+The block uses every signal layer up to M7 over its whole area, so the chip
+routes no signal across it. M8 and M9 over the block carry only the block's
+own supply mesh.
+
+3 Pins
+======
+
+The pins stand on the die edge, on the routing tracks of their layer, as the
+following table shows. The line quarters follow the four line buffers, so the
+L1 and the intersection units see each 256-bit quarter at the same place on
+both edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 38
+
+   * - Pins
+     - Edge
+     - Layers
+     - Position (x or y from the die origin)
+   * - ``ray_valid``, ``ray_ready``, ``ray_data[63:0]``
+     - north
+     - M5, M7
+     - x = 203.9 to 216.5 um
+   * - ``pair_valid``, ``pair_ready``, ``pair_data[63:0]``
+     - north
+     - M5, M7
+     - x = 216.5 to 229.2 um
+   * - ``pair_data[64+256q +: 256]`` for *q* = 0 to 3
+     - north
+     - M5, M7
+     - 24.6 um spans from x = 5.4, 45.7, 362.8 and 403.1 um
+   * - ``req_valid``, ``req_ready``, ``req_addr[23:0]``, ``line_valid``,
+       ``line_credit``
+     - south
+     - M5, M7
+     - x = 213.9 to 219.2 um
+   * - ``line_data[256q +: 256]`` for *q* = 0 to 3
+     - south
+     - M5, M7
+     - 24.6 um spans from x = 5.4, 45.7, 362.8 and 403.1 um
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ring, ``clk``, ``rst_n``,
+       ``ring_clk``, ``ring_rst_n``, ``scan_out``
+     - east
+     - M4, M6
+     - y = 11.0 to 98.9 um, clocks and resets at mid-height
+
+Line pins stand at a pitch of 0.096 um and the other north and south pins at
+0.192 um. Pins alternate between their two layers.
+
+4 L1 rules
+==========
+
+The line return is credited and has no ready, so the L1's return side must
+keep the following rules (the node fetcher interface description, section
+3.3).
+
+* The L1's return side is reset by the same ``rst_n`` as the block. A reset
+  cancels every request the L1 has accepted and not answered, misses in
+  flight included, and every credit it holds. No line of a request from before
+  a reset is sent after it, and no line arrives while ``rst_n`` holds the
+  block in reset.
+* Each pulse of ``line_credit`` grants one credit, and the L1 sends one line
+  for each credit, by ``line_valid`` high for one cycle. A line without a
+  credit breaks the protocol.
+* Lines return in request order, so the *n*-th line after a reset belongs to
+  the *n*-th request after it.
+* At most ``CREDIT_CAP`` (8) credits are unused at the L1 at any time.
+* The L1 sends a line at most ``L1_CREDIT_LATENCY`` (8) cycles after the
+  later of its credit pulse and its data becoming ready. The block's rate of
+  one pair a cycle holds only when this is met, because the credit loop is
+  then 10 cycles and 8 credits supply 0.8 lines a cycle (the node fetcher
+  specification, section 6).
+
+The first credit after a core reset leaves in the fifth cycle after the reset
+ends. ``req_valid`` and ``req_addr`` follow the usual valid and ready rules,
+and ``req_ready`` may be held low at any time.
+
+5 Resets
+========
+
+Each domain has its own active-low reset, taken through a two-flop
+synchronizer of its clock, so both clocks must run while a reset is asserted.
+The core is in reset from the second edge of ``clk`` after ``rst_n`` falls to
+the second edge after it rises, and ``rst_n`` must stay low for at least 4
+cycles of ``clk``. During a core reset ``ray_ready``, ``req_valid``,
+``pair_valid`` and ``line_credit`` are low. During a ring reset
+``ring_out_valid`` is low and arriving frames are dropped.
+
+The two resets may be released in either order. After the core reset ends
+the core asks the ring for its configuration and keeps ``ray_ready`` low
+until the copy has arrived, which takes at most 64 cycles of ``clk`` once both
+domains are out of reset. Either reset may also be asserted alone in
+mid-traffic, with the outcomes given in the node fetcher interface
+description, section 8. A core reset alone needs the L1's return side reset
+with it, which the shared ``rst_n`` gives.
+
+6 Control ring
+==============
+
+The block is one node of the 8-bit daisy-chained control ring, entered on
+``ring_in_valid`` and ``ring_in_data`` and left on ``ring_out_valid`` and
+``ring_out_data``, all on the east edge and on ``ring_clk``. Every byte leaves
+one ``ring_clk`` cycle after it arrives. A frame reaches this block when its
+hop count is 0 on arrival, so the ring master addresses the block by the
+number of nodes ahead of it in the chip's chain. The frame format and the
+register map are given in the node fetcher interface description, section 6.
+
+7 Scan
+======
+
+The block has 24 chains, each from ``scan_in[i]`` to ``scan_out[i]``, as the
+following table shows. In shift ``scan_en`` and ``test_mode`` are high and
+both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so
+the tester drives each reset directly on its own clock.
+
+========= ============ ==========
+Chain     Clock        Flops
+========= ============ ==========
+0 to 21   ``clk``      789 each
+22        ``clk``      790
+23        ``ring_clk`` 151
+========= ============ ==========
+
+Chain 23 shifts on ``ring_clk`` and must be hooked to a tester channel timed
+on that clock. The chains are stitched by placed location after the first
+placement, so ``scan_out`` is tied low in the RTL and driven only in the
+netlist from the layout. The lengths above are those of the first placement.
+In the functional mode ``scan_en`` and ``test_mode`` must be held low.
+
+8 Supply
+========
+
+The chip's supply reaches the block on M9 alone. The block's supply pins are
+M9 straps as tall as the core, 1.6 um wide, as the following table shows. The
+chip's grid must meet every strap along its length.
+
+===== ========== ======================================================
+Net   Straps     x of the strap centres (um)
+===== ========== ======================================================
+VDD   11         31.08, then every 40 um up to 431.08
+VSS   11         11.08, then every 40 um up to 411.08
+===== ========== ======================================================
+
+The block's static IR limit is 3% on each rail, counted from these pins, so
+the chip's own drop down to M9 adds to it and must come from the chip's share.
+The 13 SRAMs take 38 mW at full activity, 11.4 mA of it under the two line
+buffers at each end of the block. The block's total power at the workload's
+activity comes from the sign-off power run and is not measured yet.
+
+9 Clocks and port timing
+========================
+
+The clocks are given in the following table. They are asynchronous to each
+other, and both enter on the east edge at mid-height.
+
+============ ============== ============== ================================
+Clock        Functional     Scan shift     Loads
+============ ============== ============== ================================
+``clk``      1.111 ns       10 ns          every unit but the ring
+``ring_clk`` 10 ns          10 ns          ring node, registers, chain 23
+============ ============== ============== ================================
+
+The port budgets are external delays counted from the mean arrival of the
+clock at the block's registers, with a minimum of 0 ps, so the chip must
+deliver each clock to the block with the insertion delay that its own timing
+assumes. Every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every
+output as loaded by 4 fF. The budgets are given in the following table.
+
+=========================================== ========= =========
+Ports                                       Input     Output
+=========================================== ========= =========
+ray intake (``ray_*``)                      445 ps    445 ps
+node request (``req_*``)                    445 ps    445 ps
+line return (``line_valid``, ``line_data``) 500 ps
+credits (``line_credit``)                             445 ps
+pair output (``pair_*``)                    555 ps    555 ps
+control ring (``ring_in*``, ``ring_out*``)  4 ns      4 ns
+=========================================== ========= =========
+
+The block's clock tree is planned to bring its port registers within 55 ps of
+the mean arrival. ``rst_n`` and ``ring_rst_n`` are asynchronous to both
+clocks.
+
+10 Hand-off views
+=================
+
+The views for the chip are built from the routed block, as the following
+table shows. Only the constraints exist so far. The clock tree and routing
+have not been run, so the views that rest on them are not built yet.
+
+=========== ======================== ===========================================
+View        Content                  Status
+=========== ======================== ===========================================
+GDS         layout with macros       not built yet
+LEF         abstract, pins and       not built yet
+            obstructions
+Liberty     timing model of the      not built yet
+            block
+netlist     final netlist with scan  not built yet, only the placed netlist of
+            chains                   the first placement exists
+SPEF        extracted parasitics     not built yet
+SDC         constraints by mode      the block's constraints for the functional
+                                     and shift modes exist, and the hand-off
+                                     copy is made with the other views
+=========== ======================== ===========================================
