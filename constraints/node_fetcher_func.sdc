@@ -60,7 +60,24 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $crossi
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Scan ports
-# With scan_en at 0 the chains carry no data; the shift mode times these ports.
-set_false_path -from [get_ports {scan_in[*]}]
-# With scan_en at 0 the chains carry no data; the shift mode times these ports.
-set_false_path -to [get_ports {scan_out[*]}]
+# Chains 0 to 22 shift on clk and chain 23 on ring_clk
+set core_chains {}
+for {set chain 0} {$chain < 23} {incr chain} {
+    lappend core_chains $chain
+}
+set core_scan_in  [get_ports [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]
+set core_scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
+
+# With scan_en at 0 no scan input reaches a register. The delays keep every
+# input constrained, and the shift mode times the chains.
+set_input_delay  {*}$core_outside -max 555  $core_scan_in
+set_input_delay  {*}$core_outside -min 0    $core_scan_in
+set_input_delay  {*}$ring_outside -max 5000 [get_ports {scan_in[23]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[23]}]
+
+# Each scan output follows the last register of its chain. It carries no
+# functional data, so it is held to half a period of that chain's clock.
+set_output_delay {*}$core_outside -max 555  $core_scan_out
+set_output_delay {*}$core_outside -min 0    $core_scan_out
+set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[23]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[23]}]
