@@ -119,3 +119,14 @@ $(eval $(call EQUIV_NETLIST,synth,$(SYNTH_NETLIST),,))
 $(eval $(call EQUIV_NETLIST,placed,$(PLACED_NETLIST),scan_en=0,scan_out))
 
 .DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
+
+# ----------------------------------------------------------------------------
+# Tool presence
+# ----------------------------------------------------------------------------
+# A missing tool fails here, before any step that needs it
+.PHONY: check-tools
+check-tools:
+	@for tool in signoff $(GATESYN) $(PNR_EXE) $(EQCHECK) $(SIM) openroad $(PYTHON); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	    echo "found $$tool"; \
+	done
