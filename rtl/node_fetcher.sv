@@ -61,6 +61,25 @@ module node_fetcher #(
   assign scan_out = '0;
 
   // ==========================================================================
+  // Port handshakes held off in reset
+  // ==========================================================================
+
+  // The domain's registers take the reset one edge after the synchronizer
+  // asserts it, so these outputs are forced low from the synchronizer itself
+  // and no port takes a transfer while the logic behind it is in reset.
+  logic unit_ray_ready;
+  logic unit_req_valid;
+  logic unit_line_credit;
+  logic unit_pair_valid;
+  logic unit_ring_out_valid;
+
+  assign ray_ready      = unit_ray_ready & core_rst_n;
+  assign req_valid      = unit_req_valid & core_rst_n;
+  assign line_credit    = unit_line_credit & core_rst_n;
+  assign pair_valid     = unit_pair_valid & core_rst_n;
+  assign ring_out_valid = unit_ring_out_valid & ring_domain_rst_n;
+
+  // ==========================================================================
   // Sorter
   // ==========================================================================
 
@@ -81,7 +100,7 @@ module node_fetcher #(
     .scan_en        (scan_en),
     .ray_valid      (ray_valid),
     .ray_data       (ray_data),
-    .ray_ready      (ray_ready),
+    .ray_ready      (unit_ray_ready),
     .cfg_accept     (cfg_accept),
     .cfg_run_length (cfg_run_length),
     .cfg_idle_close (cfg_idle_close),
@@ -108,13 +127,13 @@ module node_fetcher #(
     .issue_ray     (issue_ray),
     .issue_ready   (issue_ready),
     .sorter_busy   (sorter_busy),
-    .req_valid     (req_valid),
+    .req_valid     (unit_req_valid),
     .req_addr      (req_addr),
     .req_ready     (req_ready),
     .line_valid    (line_valid),
     .line_data     (line_data),
-    .line_credit   (line_credit),
-    .pair_valid    (pair_valid),
+    .line_credit   (unit_line_credit),
+    .pair_valid    (unit_pair_valid),
     .pair_data     (pair_data),
     .pair_ready    (pair_ready),
     .pair_event    (pair_event),
@@ -136,7 +155,7 @@ module node_fetcher #(
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_valid (unit_ring_out_valid),
     .ring_out_data  (ring_out_data),
     .cfg_accept     (cfg_accept),
     .cfg_run_length (cfg_run_length),
