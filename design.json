@@ -64,7 +64,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=orders",
+      "+test=bursts",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=ties",
+      "+test=empty",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=models"
     ]
   },
   "spec": "doc/plan.rst",

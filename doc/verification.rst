@@ -1,0 +1,170 @@
+.. ============================================================================
+.. verification.rst : testbench of the node fetcher and its runs
+.. ============================================================================
+
+=========================
+Node fetcher verification
+=========================
+
+1 Testbench
+===========
+
+The top-level testbench ``node_fetcher_tb`` (``tb/node_fetcher_tb.sv``) is
+written from the specification alone. It drives the block through its ports,
+with ``clk`` at the period of ``+period_ns`` (1.111 ns by default) and
+``ring_clk`` at 10 ns, started 0.4 ps off the core clock's picosecond grid so
+that the two never share an edge. It instantiates ``node_fetcher`` as ``dut``
+with ``RUN_LENGTH`` at its default of 32 and uses the project's models of the
+three SRAM macros and of the clock gate cell.
+
+The testbench holds the following agents, all synchronous to their clock.
+
+================ ==============================================================
+Agent            Behaviour
+================ ==============================================================
+ray source       offers rays from a script of addresses and gaps, holds a ray
+                 until it is taken, and inserts random gaps on request
+pair sink        drives ``pair_ready`` high, low at random, or low for a stall
+L1 model         accepts requests with random stalls, answers them in order
+                 from a node memory image as of the request, with a request
+                 latency per request (misses included) and a credit-to-line
+                 latency of 1 to 8 cycles, and sends a line only against a
+                 credit it holds; ``rst_n`` drops its requests and credits
+ring driver      sends frames of 1 to 6 bytes, checks every byte one
+                 ``ring_clk`` cycle later, and keeps a model of the registers
+reference model  predicts runs, generations, banks and the issue order from the
+                 observed ray transfers and the configuration in force, and
+                 from that the request sequence and the line of every pair
+================ ==============================================================
+
+Each ray carries a serial number in its ray ID and traversal state, so that
+every pair names its ray. Each node line is a hash of its address and of a
+version of the node memory, which the tests change only while the fetcher is
+empty.
+
+2 Checks
+========
+
+The checks in the following table run in every run, at every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Check
+     - Interface description section
+   * - every pair carries the predicted ray, in order, exactly once
+     - 4.1 to 4.5
+   * - every pair carries the line of its group's request, as the node memory was at the request
+     - 3.3, 4.5, 4.6
+   * - every request has the predicted address, and the request for the first ray after an empty fetcher is free only within 8 cycles of becoming empty
+     - 4.4, 4.6
+   * - no pair leaves before its generation has closed
+     - 4.2
+   * - the first pair of a line leaves within 5 cycles when the output was ready and no earlier pair was waiting
+     - 4.5
+   * - at most 8 credits are unused at the L1
+     - 3.3
+   * - credits granted less slots freed are at most 64
+     - 3.3
+   * - the first credit comes within 8 cycles of the end of a core reset
+     - 3.3, 8.1
+   * - ``ray_ready``, ``req_valid``, ``pair_valid`` and ``line_credit`` are low from the edge after the second edge with ``rst_n`` low to the second edge after it rises
+     - 8.1
+   * - ``ray_ready`` rises within 66 cycles of a core reset or an enabling write, and stays low from 66 cycles after a write of 0 to ``CONTROL`` and after a core reset with ``CONTROL`` at 0
+     - 7.1, 7.2
+   * - every ring byte leaves one ``ring_clk`` cycle later with the target's changes, registers read back as written, and ``ring_out_valid`` is low in a ring reset
+     - 6.1, 6.2, 8.2
+   * - no control output is unknown out of reset
+     - 8.1
+
+Three figures in these checks are the testbench's own, because the
+specification leaves them open. The slot check allows 8 lines to be freed
+ahead of the last pair that has left, since the depth of the pairing pipeline
+is not specified. The intake checks add 2 cycles to the load time of 64 cycles
+for the ``ray_ready`` flop and the sampling edge. A snapshot taken under
+traffic is checked against the range of counts seen while it was taken, and
+exactly only when the fetcher has been quiet for 60 cycles.
+
+The outcomes that section 7.4 leaves free are avoided rather than predicted.
+Before a ring write to ``RUN_LEN`` or ``IDLE_CLOSE`` that changes a value, and
+before a ring reset that changes one, the source pauses until the idle close
+event of the old count lies more than 64 cycles back, and it starts again 72
+cycles after the write. The testbench then takes the new value in force.
+
+3 Runs
+======
+
+The runs are selected by ``+test`` and listed in ``design.json``, as the
+following table shows. The last column names the rows of the design review that each
+run covers. Rows DR-8 and DR-9 concern the netlist and the clock tree and have
+no run, and row DR-4 is covered by every run, which uses the project's macro
+models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Run
+     - Content
+     - Sections
+     - Review rows
+   * - ``+test=workload``
+     - a ray every cycle, 64 lines per 256 rays, L1 latency 16 to 48 cycles, ``FIGURE pair_rate`` (must be 1.0), an exact snapshot at the end
+     - 5, plan 12.1
+     - DR-1, DR-3
+   * - ``+test=orders``
+     - random, ascending and descending orders at four rays a line, single-ray lines, a miss before 31 hits, each with its rate
+     - 5
+     - DR-1, DR-3
+   * - ``+test=bursts``
+     - bursts of 24 rays with 8 idle cycles at an idle count of 8 (a rate of at least 0.70 of the 0.75 offered), gaps one short of the count, bursts of one to nine whole runs, a run length of 16, an idle count of 1
+     - 4.1, 4.2
+     - DR-2
+   * - ``+test=backpressure``
+     - random stalls on ``req_ready`` and ``pair_ready``, gaps in ``ray_valid``, long stalls of each port with single-ray lines, misses of 120 cycles
+     - 3.2, 3.3
+     - DR-3
+   * - ``+test=core_reset``
+     - core resets with misses owed and credits held, after 1, 2 and 3 ring writes, with the intake disabled and during a ring frame, with a ray at address 0 offered from the first cycle after each reset
+     - 7.1, 7.2, 8.1
+     - DR-5, DR-6, DR-7
+   * - ``+test=ring_reset``
+     - ring resets in mid-traffic at the reset values, after 1 and 2 writes, with a frame inside the reset and with the intake disabled, and a read in the first ring cycle after each reset
+     - 7.1, 8.2
+     - DR-7
+   * - ``+test=ring``
+     - reset values, unlisted and reserved addresses, frames for other nodes and done frames, bursts of 1 to 3 and of 6 bytes, ``RUN_LEN`` of 0, 1, 7, 16 and 255, ``IDLE_CLOSE`` of 0, 3 and 40, the intake disabled under traffic, snapshots under traffic and when quiet
+     - 6.1 to 6.3, 7.3
+     - 
+   * - ``+test=ties``
+     - runs of 4, 1 and 32 rays over two or three addresses, start banks moved by idle closes
+     - 4.3, 4.7
+     - 
+   * - ``+test=empty``
+     - rays at the last address 1 to 40 cycles after the fetcher empties, node memory changed in between, an idle count of 1
+     - 4.6
+     - 
+   * - ``+test=random +seed=1`` and ``+test=random +seed=2``
+     - 40 random episodes mixing the above, with resets of either domain and changes of the configuration
+     - all
+     - DR-5, DR-7
+   * - ``+test=models``
+     - the four counterexamples of the protocol models: a miss held across a core reset, address 0 first after a reset, the same address after the forget, and the lines of two single-ray requests returned in consecutive cycles
+     - 3.3, 4.5, 4.6, 8.1
+     - DR-3, DR-5, DR-6
+
+Every run has a watchdog, which fails the run after 20,000 cycles without a
+transfer or a ring frame and at a cycle limit of its own. A run ends with
+``BENCH PASS``, or with ``BENCH FAIL`` and ``$error`` after its first five
+errors. Each run also prints ``FIGURE cycles``.
+
+4 Running
+=========
+
+The sign-off bench check builds the testbench with Verilator and runs every
+entry of ``design.json`` from the project's root. A run can also be made by
+hand with the design's files, the macro models in ``tb/macros`` and the clock
+gate model in ``tb/cells``. The plusarg ``+debug`` prints every transfer. The
+project's simulator and Verilator give the same run for the same ``+seed``,
+because each agent draws from a random stream of its own.
