@@ -48,6 +48,14 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# The scan ports carry no functional data. In the functional mode they are
+# held to half a period of their chain's clock, so that every port is timed.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
