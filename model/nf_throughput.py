@@ -41,9 +41,12 @@ class Config:
     credit_to_line:   int = 8      # credit pulse leaving the block to line_valid at the block
     first_credit:     int = 4
     line_slots:       int = 64
-    staging:          int = 3
+    staging:          int = 5
     bypass:           str = "next"
     hit_latency:      int = 24     # request transfer to line_valid
+    hit_latency_max:  int = 0      # above hit_latency, each request draws from hit_latency..this
+    credit_wait_min:  int = 0      # above 0, each line leaves this..credit_to_line after its data and credit
+    l1_seed:          int = 1
     idle_close:       int = 16
     forget_delay:     int = 4
     start_delay:      int = -1     # RUN_LENGTH + 16 when negative
@@ -139,6 +142,11 @@ def simulate(config, workload, cycle_limit=None):
     # L1 and credits
     l1_pending = collections.deque()
     l1_credits = collections.deque()
+    l1_random = random.Random(config.l1_seed)
+    l1_drawn = config.credit_wait_min > 0
+    l1_last_ready = -1
+    l1_last_send = -1
+    l1_send = None
     granted = 0
     received = 0
     freed = 0
@@ -146,6 +154,7 @@ def simulate(config, workload, cycle_limit=None):
 
     # line path and pairing
     capture = None
+    port_read = False
     lines_written = 0
     line_address = {}
     arrival = {}
@@ -159,6 +168,7 @@ def simulate(config, workload, cycle_limit=None):
     latency_awaited = []
     latency_all = []
     pair_stall = collections.Counter()
+    stall_kind = {}
     pairs = []
     pair_cycles = []
     pair_lines = []
@@ -215,7 +225,7 @@ def simulate(config, workload, cycle_limit=None):
                 and granted - received < config.credit_cap
                 and granted - config.line_slots < freed):
             granted += 1
-            l1_credits.append(cycle + 1 + config.credit_to_line)
+            l1_credits.append(cycle + 1 + (0 if l1_drawn else config.credit_to_line))
         unused_peak = max(unused_peak, granted - received)
 
         merge_reason = ""
@@ -253,6 +263,8 @@ def simulate(config, workload, cycle_limit=None):
                         loaded += 1
                     else:
                         pair_stall["line"] += 1
+                        late = arrival.get(wanted, cycle) > cycle - 2
+                        stall_kind[cycle] = "line late" if late else "line held"
                 else:
                     match.popleft()
                     next_pair = (ray, current_line)
@@ -269,16 +281,34 @@ def simulate(config, workload, cycle_limit=None):
                           and staging_count < config.staging)
             if config.bypass == "awaited":
                 may_bypass = may_bypass and line == line_start + 1
+            # a read loads staging at this edge, as the bypass would
+            may_bypass = may_bypass and not port_read
+            port_read = False
             if may_bypass:
                 staging[line] = cycle + 1
                 next_stage += 1
         elif next_stage < lines_written and staging_count < config.staging:
             staging[next_stage] = cycle + 2
             next_stage += 1
+            port_read = True
+        else:
+            port_read = False
 
-        # line return
+        # line return; an L1 with drawn latencies sends in order, each line a
+        # drawn wait after both its data and a credit are there
         capture = None
-        if l1_pending and l1_pending[0][0] <= cycle and l1_credits and l1_credits[0] <= cycle:
+        if l1_drawn and l1_send is None and l1_pending and l1_credits:
+            wait = l1_random.randint(config.credit_wait_min, config.credit_to_line)
+            l1_send = max(max(l1_pending[0][0], l1_credits[0]) + wait, l1_last_send + 1)
+        if l1_drawn:
+            returning = l1_send is not None and l1_send <= cycle
+            if returning:
+                l1_last_send = cycle
+                l1_send = None
+        else:
+            returning = (l1_pending and l1_pending[0][0] <= cycle
+                         and l1_credits and l1_credits[0] <= cycle)
+        if returning:
             _, line, address = l1_pending.popleft()
             l1_credits.popleft()
             if line != received:
@@ -292,8 +322,15 @@ def simulate(config, workload, cycle_limit=None):
         # request port
         if request_fifo and request_fifo[0][0] <= cycle:
             _, address, line = request_fifo.popleft()
-            latency = workload.miss.get(line, config.hit_latency)
-            l1_pending.append((cycle + latency, line, address))
+            latency = config.hit_latency
+            if config.hit_latency_max > config.hit_latency:
+                latency = l1_random.randint(config.hit_latency, config.hit_latency_max)
+            latency = workload.miss.get(line, latency)
+            ready = cycle + latency
+            if l1_drawn:
+                ready = max(ready, l1_last_ready + 1)
+                l1_last_ready = ready
+            l1_pending.append((ready, line, address))
             requests.append(address)
 
         # node requester
@@ -461,7 +498,7 @@ def simulate(config, workload, cycle_limit=None):
         "bank_peak": bank_peak, "match_peak": match_peak, "unused_peak": unused_peak,
         "drain_blocked": drain_blocked,
         "forgets": forgets,
-        "generations": len(generations), "arrival": arrival,
+        "generations": len(generations), "arrival": arrival, "stall_kind": stall_kind,
     }
 
 
@@ -576,6 +613,12 @@ def measure(config, workload, result):
         window_cycles = cycles[last] - cycles[first]
     else:
         window_pairs, window_cycles = count, max(1, result["cycles"])
+    seen = set(cycles)
+    held = 0
+    if count > 2002:
+        for cycle in range(cycles[first], cycles[last]):
+            if cycle not in seen and result["stall_kind"].get(cycle - 1) == "line held":
+                held += 1
     expected = reference(result["transfers"], config.run_length, config.idle_close,
                          pair_cycles=cycles, forget_delay=config.forget_delay)
     mismatch = []
@@ -599,6 +642,7 @@ def measure(config, workload, result):
         "name": workload.name,
         "rate": window_pairs / window_cycles,
         "bubbles": window_cycles - window_pairs,
+        "held": held,
         "rays_per_line": count / max(1, len(result["requests"])),
         "awaited": max(result["latency_awaited"], default=0),
         "awaited_count": len(result["latency_awaited"]),
@@ -641,6 +685,15 @@ def chosen(**changes):
     return dataclasses.replace(Config(), **changes)
 
 
+# An in-order L1 with latencies of 16 to 48 cycles and credit waits of 1 to 8
+VARYING_RAYS = 12288
+VARYING_SEEDS = (1, 2, 3, 4, 5, 6)
+
+
+def varying(seed, **changes):
+    return chosen(hit_latency=16, hit_latency_max=48, credit_wait_min=1, l1_seed=seed, **changes)
+
+
 def main_jobs():
     jobs = []
     for run_length in (16, 24, 32, 48):
@@ -667,6 +720,10 @@ def main_jobs():
                       seed=17, ready=0.7)))
     jobs.append((("other", "return bursts after empty, address 0 first"), chosen(),
                  dict(kind="return", count=4096, seed=18, gap=200)))
+    for seed in VARYING_SEEDS:
+        jobs.append((("varying", seed), varying(seed),
+                     dict(kind="sustained", order="random", run_length=32, count=VARYING_RAYS,
+                          seed=100 + seed)))
     return jobs
 
 
@@ -714,6 +771,11 @@ def sizing_jobs():
         jobs.append((("hit", latency), chosen(hit_latency=latency),
                      dict(kind="sustained", order="random", run_length=32,
                           count=SUSTAINED_RAYS, seed=61)))
+    for staging in (3, 4, 5, 6):
+        for seed in range(1, 21):
+            jobs.append((("varying staging", staging, seed), varying(seed, staging=staging),
+                         dict(kind="sustained", order="random", run_length=32, count=VARYING_RAYS,
+                              seed=100 + seed)))
     return jobs
 
 
@@ -765,6 +827,18 @@ def main():
     print_table("Sustained workload: a ray every cycle, pair_ready high",
                 ("RUN_LENGTH", "order", "rays/line", "pair_rate", "bubbles", "intake stalls",
                  "line to pair", "match peak", "bank peak", "reference"), rows)
+
+    rows = []
+    for seed in VARYING_SEEDS:
+        result = by_label[("varying", seed)]
+        sustained_ok &= result["held"] == 0 and result["check"] == "ok"
+        rows.append((seed, f"{result['rays_per_line']:.2f}", f"{result['rate']:.6f}", result["bubbles"],
+                     result["held"], result["bubbles"] - result["held"], result["unused_peak"],
+                     result["match_peak"], result["check"]))
+    print_table("Varying L1: in order, latency 16 to 48, credit wait 1 to 8, RUN_LENGTH 32, "
+                f"{VARYING_RAYS} rays",
+                ("L1 seed", "rays/line", "pair_rate", "bubbles", "line held", "line late",
+                 "unused peak", "match peak", "reference"), rows)
 
     rows = []
     for label in [label for label in by_label if label[0] == "other"]:
@@ -831,6 +905,18 @@ def main():
         print_table("Line staging (pair_rate for sustained random, single-ray lines, one miss)",
                     ("bypass", "staging", "pair_rate", "after miss", "line to pair",
                      "return burst max"), rows)
+
+        rows = []
+        for staging in (3, 4, 5, 6):
+            picked = [by_label[("varying staging", staging, seed)] for seed in range(1, 21)]
+            rows.append((staging, sum(1 for result in picked if result["held"]),
+                         sum(result["held"] for result in picked),
+                         max(result["held"] for result in picked),
+                         sum(1 for result in picked if result["bubbles"] == 0)))
+        print_table("Staging registers under the varying L1 (20 seeds, bubbles with the awaited line "
+                    "already held in the line buffer)",
+                    ("staging", "seeds with held bubbles", "held bubbles", "worst seed",
+                     "seeds at 1.000"), rows)
 
         rows = []
         for latency in (24, 64, 96, 112, 120):

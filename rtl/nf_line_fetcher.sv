@@ -2,7 +2,10 @@
 // nf_line_fetcher.sv : node requests, line buffer and pair output
 // ============================================================================
 module nf_line_fetcher #(
-  parameter int CREDIT_CAP = 8
+  parameter int CREDIT_CAP = 8,
+  // Writes win the line buffer port, so a burst of returned lines holds off
+  // every read. Five staging registers keep one pair a cycle through it.
+  parameter int STAGES     = 5
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -35,15 +38,15 @@ module nf_line_fetcher #(
   logic        queue_read_new_line;
   logic        queue_nonempty;
 
-  logic        ram_write;
-  logic        ram_read;
-  logic [5:0]  ram_address;
-  logic [2:0]  stage_load;
-  logic        stage_from_capture;
-  logic [1:0]  pair_select;
-  logic        pair_armed;
-  logic        pair_armed_empty;
-  logic        slot_free;
+  logic                      ram_write;
+  logic                      ram_read;
+  logic [5:0]                ram_address;
+  logic [STAGES-1:0]         stage_load;
+  logic                      stage_from_capture;
+  logic [$clog2(STAGES)-1:0] pair_select;
+  logic                      pair_armed;
+  logic                      pair_armed_empty;
+  logic                      slot_free;
 
   // ==========================================================================
   // Node requests and match queue
@@ -86,7 +89,9 @@ module nf_line_fetcher #(
   // Pairing control and credits
   // ==========================================================================
 
-  nf_pairing u_pairing (
+  nf_pairing #(
+    .STAGES (STAGES)
+  ) u_pairing (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
@@ -128,7 +133,9 @@ module nf_line_fetcher #(
   // Line lanes
   // ==========================================================================
 
-  nf_line_lane u_line_lane_0 (
+  nf_line_lane #(
+    .STAGES (STAGES)
+  ) u_line_lane_0 (
     .clk                (clk),
     .scan_en            (scan_en),
     .line_valid         (line_valid),
@@ -145,7 +152,9 @@ module nf_line_fetcher #(
     .pair_quarter       (pair_data[319:64])
   );
 
-  nf_line_lane u_line_lane_1 (
+  nf_line_lane #(
+    .STAGES (STAGES)
+  ) u_line_lane_1 (
     .clk                (clk),
     .scan_en            (scan_en),
     .line_valid         (line_valid),
@@ -162,7 +171,9 @@ module nf_line_fetcher #(
     .pair_quarter       (pair_data[575:320])
   );
 
-  nf_line_lane u_line_lane_2 (
+  nf_line_lane #(
+    .STAGES (STAGES)
+  ) u_line_lane_2 (
     .clk                (clk),
     .scan_en            (scan_en),
     .line_valid         (line_valid),
@@ -179,7 +190,9 @@ module nf_line_fetcher #(
     .pair_quarter       (pair_data[831:576])
   );
 
-  nf_line_lane u_line_lane_3 (
+  nf_line_lane #(
+    .STAGES (STAGES)
+  ) u_line_lane_3 (
     .clk                (clk),
     .scan_en            (scan_en),
     .line_valid         (line_valid),

@@ -1,36 +1,33 @@
 // ============================================================================
 // nf_line_lane.sv : one line quarter, capture to pair register
 // ============================================================================
-module nf_line_lane (
-  input  logic         clk,
-  input  logic         scan_en,
-  input  logic         line_valid,
-  input  logic [255:0] line_quarter,
-  input  logic         ram_write,
-  input  logic         ram_read,
-  input  logic [5:0]   ram_address,
-  input  logic [2:0]   stage_load,
-  input  logic         stage_from_capture,
-  input  logic [1:0]   pair_select,
-  input  logic         pair_ready,
-  input  logic         pair_armed,
-  input  logic         pair_armed_empty,
-  output logic [255:0] pair_quarter
+module nf_line_lane #(
+  parameter int STAGES = 5
+) (
+  input  logic                      clk,
+  input  logic                      scan_en,
+  input  logic                      line_valid,
+  input  logic [255:0]              line_quarter,
+  input  logic                      ram_write,
+  input  logic                      ram_read,
+  input  logic [5:0]                ram_address,
+  input  logic [STAGES-1:0]         stage_load,
+  input  logic                      stage_from_capture,
+  input  logic [$clog2(STAGES)-1:0] pair_select,
+  input  logic                      pair_ready,
+  input  logic                      pair_armed,
+  input  logic                      pair_armed_empty,
+  output logic [255:0]              pair_quarter
 );
 
-  logic         capture_clk;
-  logic [255:0] capture;
-  logic [255:0] read_data;
-  logic         stage_clk_0;
-  logic         stage_clk_1;
-  logic         stage_clk_2;
-  logic [255:0] stage_0;
-  logic [255:0] stage_1;
-  logic [255:0] stage_2;
-  logic [255:0] stage_input;
-  logic [255:0] stage_selected;
-  logic         pair_load;
-  logic         pair_clk;
+  logic              capture_clk;
+  logic [255:0]      capture;
+  logic [255:0]      read_data;
+  logic [255:0]      stage_lines [STAGES];
+  logic [255:0]      stage_input;
+  logic [255:0]      stage_selected;
+  logic              pair_load;
+  logic              pair_clk;
 
   // ==========================================================================
   // Capture register
@@ -69,37 +66,22 @@ module nf_line_lane (
   // At most one staging register loads in a cycle, so they share one input.
   assign stage_input = stage_from_capture ? capture : read_data;
 
-  nf_clock_gate u_stage_gate_0 (
-    .clk       (clk),
-    .enable    (stage_load[0]),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clk_0)
-  );
+  for (genvar k = 0; k < STAGES; k++) begin : g_stage
+    logic         stage_clk;
+    logic [255:0] stage;
 
-  nf_clock_gate u_stage_gate_1 (
-    .clk       (clk),
-    .enable    (stage_load[1]),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clk_1)
-  );
+    nf_clock_gate u_stage_gate (
+      .clk       (clk),
+      .enable    (stage_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
 
-  nf_clock_gate u_stage_gate_2 (
-    .clk       (clk),
-    .enable    (stage_load[2]),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clk_2)
-  );
+    always_ff @(posedge stage_clk) begin
+      stage <= stage_input;
+    end
 
-  always_ff @(posedge stage_clk_0) begin
-    stage_0 <= stage_input;
-  end
-
-  always_ff @(posedge stage_clk_1) begin
-    stage_1 <= stage_input;
-  end
-
-  always_ff @(posedge stage_clk_2) begin
-    stage_2 <= stage_input;
+    assign stage_lines[k] = stage;
   end
 
   // ==========================================================================
@@ -116,13 +98,7 @@ module nf_line_lane (
     .gated_clk (pair_clk)
   );
 
-  always_comb begin
-    case (pair_select)
-      2'd1:    stage_selected = stage_1;
-      2'd2:    stage_selected = stage_2;
-      default: stage_selected = stage_0;
-    endcase
-  end
+  assign stage_selected = stage_lines[pair_select];
 
   always_ff @(posedge pair_clk) begin
     pair_quarter <= stage_selected;

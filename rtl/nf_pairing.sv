@@ -1,39 +1,50 @@
 // ============================================================================
 // nf_pairing.sv : pairing control, line staging order, pair ray part
 // ============================================================================
-module nf_pairing (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        sorter_busy,
-  input  logic        issue_valid,
-  input  logic        requests_empty,
-  output logic        forget,
-  input  logic        queue_nonempty,
-  output logic        queue_read,
-  input  logic [63:0] queue_ray,
-  input  logic        queue_new_line,
-  input  logic        line_valid,
-  output logic        ram_write,
-  output logic        ram_read,
-  output logic [5:0]  ram_address,
-  output logic [2:0]  stage_load,
-  output logic        stage_from_capture,
-  output logic [1:0]  pair_select,
-  output logic        pair_armed,
-  output logic        pair_armed_empty,
-  input  logic        pair_ready,
-  output logic        pair_valid,
-  output logic [63:0] pair_ray,
-  output logic        pair_event,
-  output logic        slot_free
+module nf_pairing #(
+  parameter int STAGES = 5
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      sorter_busy,
+  input  logic                      issue_valid,
+  input  logic                      requests_empty,
+  output logic                      forget,
+  input  logic                      queue_nonempty,
+  output logic                      queue_read,
+  input  logic [63:0]               queue_ray,
+  input  logic                      queue_new_line,
+  input  logic                      line_valid,
+  output logic                      ram_write,
+  output logic                      ram_read,
+  output logic [5:0]                ram_address,
+  output logic [STAGES-1:0]         stage_load,
+  output logic                      stage_from_capture,
+  output logic [$clog2(STAGES)-1:0] pair_select,
+  output logic                      pair_armed,
+  output logic                      pair_armed_empty,
+  input  logic                      pair_ready,
+  output logic                      pair_valid,
+  output logic [63:0]               pair_ray,
+  output logic                      pair_event,
+  output logic                      slot_free
 );
 
   localparam int PREFETCH_DEPTH = 3;
   localparam int EMPTY_CYCLES   = 4;
+  localparam int STAGE_BITS     = $clog2(STAGES);
 
   function automatic logic [1:0] next_entry(input logic [1:0] entry);
     return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  function automatic logic [STAGE_BITS-1:0] next_staging(input logic [STAGE_BITS-1:0] entry);
+    return (entry == STAGE_BITS'(STAGES - 1)) ? '0 : entry + 1'b1;
+  endfunction
+
+  function automatic logic [STAGES-1:0] rotate(input logic [STAGES-1:0] entries);
+    return {entries[STAGES-2:0], entries[STAGES-1]};
   endfunction
 
   logic [64:0]               prefetch_0;
@@ -70,25 +81,25 @@ module nf_pairing (
   logic        armed_pop;
   logic        armed_next;
 
-  logic [6:0]  arrive_index;
-  logic [6:0]  next_stage;
-  logic [6:0]  next_stage_base;
-  logic        stage_advance;
-  logic [1:0]  stage_head;
-  logic [1:0]  stage_after_head;
-  logic [1:0]  stage_tail;
-  logic [2:0]  stage_busy;
-  logic [2:0]  stage_claim;
-  logic [2:0]  stage_present;
-  logic [2:0]  stage_filled;
-  logic [2:0]  stage_taken;
-  logic [2:0]  stage_bypass;
-  logic [1:0]  read_target;
-  logic        room;
-  logic        waiting;
-  logic        bypass;
-  logic        fetch;
-  logic        reserve;
+  logic [6:0]            arrive_index;
+  logic [6:0]            next_stage;
+  logic [6:0]            next_stage_base;
+  logic                  stage_advance;
+  logic [STAGE_BITS-1:0] stage_head;
+  logic [STAGE_BITS-1:0] stage_after_head;
+  logic [STAGES-1:0]     stage_tail;
+  logic [STAGES-1:0]     stage_busy;
+  logic [STAGES-1:0]     stage_claim;
+  logic [STAGES-1:0]     stage_present;
+  logic [STAGES-1:0]     stage_filled;
+  logic [STAGES-1:0]     stage_taken;
+  logic [STAGES-1:0]     stage_bypass;
+  logic [STAGES-1:0]     read_target;
+  logic                  room;
+  logic                  waiting;
+  logic                  bypass;
+  logic                  fetch;
+  logic                  reserve;
 
   logic        current_valid;
   logic        holding;
@@ -205,10 +216,10 @@ module nf_pairing (
   assign filled_pop       = (prefetch_count > 2'd1) | read_pending;
   assign new_line_hold    = (prefetch_count != 2'd0) ? candidate_new_line : queue_new_line;
   assign new_line_pop     = (prefetch_count > 2'd1) ? new_line_after_head : queue_new_line;
-  assign stage_after_head = next_entry(stage_head);
+  assign stage_after_head = next_staging(stage_head);
   assign stage_filled     = stage_present | stage_load;
-  assign staged_hold      = |(stage_filled & (3'b001 << stage_head));
-  assign staged_other     = |(stage_filled & (3'b001 << stage_after_head));
+  assign staged_hold      = |(stage_filled & (STAGES'(1) << stage_head));
+  assign staged_other     = |(stage_filled & (STAGES'(1) << stage_after_head));
   assign staged_pop       = candidate_new_line ? staged_other : staged_hold;
 
   assign candidate_hold = filled_hold & (!new_line_hold | staged_hold);
@@ -264,8 +275,10 @@ module nf_pairing (
   // straight to staging, and any other is read from the line buffer in a
   // cycle without a write. No line bypasses during a read, so that only one
   // staging register loads in a cycle. The pairing unit never waits for such
-  // a line, because the line being read comes before it.
-  assign room    = !(&stage_busy) | consume;
+  // a line, because the line being read comes before it. A staging register
+  // freed by the pair register counts from the next cycle, which keeps
+  // pair_ready off the reservation.
+  assign room    = !(&stage_busy);
   assign waiting = next_stage != arrive_index;
   assign bypass  = line_valid & !waiting & room & !ram_read;
   assign fetch   = !line_valid & waiting & room;
@@ -282,7 +295,7 @@ module nf_pairing (
   end
 
   // The reservation is added in the next cycle, because it depends on
-  // pair_ready, which arrives too late for a carry chain
+  // line_valid, which arrives too late for a carry chain
   assign next_stage = next_stage_base + 7'(stage_advance);
 
   always_ff @(posedge clk) begin
@@ -295,11 +308,13 @@ module nf_pairing (
     end
   end
 
+  // The tail is one-hot, so that a reservation, which follows pair_ready,
+  // only rotates it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_tail <= '0;
+      stage_tail <= STAGES'(1);
     end else if (reserve) begin
-      stage_tail <= next_entry(stage_tail);
+      stage_tail <= rotate(stage_tail);
     end
   end
 
@@ -313,9 +328,9 @@ module nf_pairing (
 
   // A staging register is busy from its reservation until the pair register
   // takes its line
-  assign stage_taken  = {3{consume}} & (3'b001 << stage_head);
-  assign stage_bypass = {3{bypass}} & (3'b001 << stage_tail);
-  assign stage_claim  = {3{reserve}} & (3'b001 << stage_tail);
+  assign stage_taken  = {STAGES{consume}} & (STAGES'(1) << stage_head);
+  assign stage_bypass = {STAGES{bypass}} & stage_tail;
+  assign stage_claim  = {STAGES{reserve}} & stage_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,7 +368,7 @@ module nf_pairing (
       ram_read           <= fetch;
       ram_address        <= line_valid ? arrive_index[5:0] : next_stage[5:0];
       read_target        <= stage_tail;
-      stage_load         <= stage_bypass | ({3{ram_read}} & (3'b001 << read_target));
+      stage_load         <= stage_bypass | ({STAGES{ram_read}} & read_target);
       stage_from_capture <= bypass;
     end
   end
