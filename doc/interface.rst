@@ -301,7 +301,9 @@ received since the last core reset. A write to ``SNAPSHOT`` clears its bit 0
 and requests a snapshot. The core copies all four values at one edge of
 ``clk``, and bit 0 of ``SNAPSHOT`` then reads 1. The values stay until the next
 snapshot. A snapshot that a core reset interrupts may hold a mix of old and
-cleared values, and the next snapshot is exact again.
+cleared values, and the next snapshot is exact again. While the core is in
+reset no snapshot is taken, and bit 0 of ``SNAPSHOT`` reads 1 only after the
+core has left reset and copied the values.
 
 7 Configuration in the core
 ===========================
@@ -362,11 +364,12 @@ requested whatever its address, and its generation starts at bank 0.
 
 ``ring_rst_n`` passes through a two-flop synchronizer on ``ring_clk``. A ring
 reset returns every ring register to its reset value, and ``ring_out_valid``
-is low during it. Frames that arrive during it are dropped. As the ring
-reset ends, the core loads the reset values (section 7.1), so a ring reset in
-mid-traffic changes the core's run length and idle count to their reset
-values, with the free windows of section 7.4. Rays in the core are not
-affected.
+is low during it. Frames that arrive during it are dropped. During a ring reset
+the core may keep its copy or load the reset values. From 64 cycles of
+``clk`` after the ring reset ends the reset values apply (section 7.1), so a
+ring reset in mid-traffic changes the core's enable, run length and idle
+count to their reset values, with the free windows of section 7.4. Rays in
+the core are not affected.
 
 8.3 Scan
 --------

@@ -30,7 +30,7 @@ L1 model         accepts requests with random stalls, answers them in order
                  latency per request (misses included) and a credit-to-line
                  latency of 1 to 8 cycles, and sends a line only against a
                  credit it holds; ``rst_n`` drops its requests and credits
-ring driver      sends frames of 1 to 6 bytes, checks every byte one
+ring driver      sends frames of 1 to 8 bytes, checks every byte one
                  ``ring_clk`` cycle later, and keeps a model of the registers
 reference model  predicts runs, generations, banks and the issue order from the
                  observed ray transfers and the configuration in force, and
@@ -71,17 +71,22 @@ The checks in the following table run in every run, at every edge.
      - 3.3, 8.1
    * - ``ray_ready``, ``req_valid``, ``pair_valid`` and ``line_credit`` are low from the edge after the second edge with ``rst_n`` low to the second edge after it rises
      - 8.1
+   * - with ``test_mode`` high, the same ports and ``ring_out_valid`` are low from the edge after the first edge with the reset pin low to the first edge after it rises
+     - 8.1, 8.2, 8.3
    * - ``ray_ready`` rises within 66 cycles of a core reset or an enabling write, and stays low from 66 cycles after a write of 0 to ``CONTROL`` and after a core reset with ``CONTROL`` at 0
      - 7.1, 7.2
    * - every ring byte leaves one ``ring_clk`` cycle later with the target's changes, registers read back as written, and ``ring_out_valid`` is low in a ring reset
      - 6.1, 6.2, 8.2
+   * - each count of a snapshot that a core reset interrupts is its value before the reset or zero, and the next snapshot is exact
+     - 6.3
    * - no control output is unknown out of reset
      - 8.1
 
 Three figures in these checks are the testbench's own, because the
 specification leaves them open. The slot check allows 8 lines to be freed
 ahead of the last pair that has left, since the depth of the pairing pipeline
-is not specified. The intake checks add 2 cycles to the load time of 64 cycles
+is not specified. A frame that a ring reset cuts is not checked, since the
+bytes before the reset leave and the rest are dropped. The intake checks add 2 cycles to the load time of 64 cycles
 for the ``ray_ready`` flop and the sampling edge. A snapshot taken under
 traffic is checked against the range of counts seen while it was taken, and
 exactly only when the fetcher has been quiet for 60 cycles.
@@ -118,7 +123,7 @@ models.
      - 5
      - DR-1, DR-3
    * - ``+test=bursts``
-     - bursts of 24 rays with 8 idle cycles at an idle count of 8 (a rate of at least 0.70 of the 0.75 offered), gaps one short of the count, bursts of one to nine whole runs, a run length of 16, an idle count of 1
+     - bursts of 24 rays with 8 idle cycles at an idle count of 8 (a rate of at least 0.70 of the 0.75 offered), gaps one short of the count, bursts of one to nine whole runs, a run length of 16, run lengths of 12 and 27 with gaps shorter than the idle count, an idle count of 1
      - 4.1, 4.2
      - DR-2
    * - ``+test=backpressure``
@@ -126,15 +131,15 @@ models.
      - 3.2, 3.3
      - DR-3
    * - ``+test=core_reset``
-     - core resets with misses owed and credits held, after 1, 2 and 3 ring writes, with the intake disabled and during a ring frame, with a ray at address 0 offered from the first cycle after each reset
+     - core resets with misses owed and credits held, after 1, 2 and 3 ring writes, with the intake disabled and during a ring frame, with a ray at address 0 offered from the first cycle after each reset, a reset straight from the pin in test mode under traffic, and snapshots interrupted by core resets 0 to 36 cycles after the write
      - 7.1, 7.2, 8.1
      - DR-5, DR-6, DR-7
    * - ``+test=ring_reset``
-     - ring resets in mid-traffic at the reset values, after 1 and 2 writes, with a frame inside the reset and with the intake disabled, and a read in the first ring cycle after each reset
+     - ring resets in mid-traffic at the reset values, after 1 and 2 writes, with a frame inside the reset and with the intake disabled, a read in the first ring cycle after each reset, and a reset straight from the pin in test mode that cuts a read frame
      - 7.1, 8.2
      - DR-7
    * - ``+test=ring``
-     - reset values, unlisted and reserved addresses, frames for other nodes and done frames, bursts of 1 to 3 and of 6 bytes, ``RUN_LEN`` of 0, 1, 7, 16 and 255, ``IDLE_CLOSE`` of 0, 3 and 40, the intake disabled under traffic, snapshots under traffic and when quiet
+     - reset values, unlisted and reserved addresses, frames for other nodes and done frames, bursts of 1 to 3, 5, 6 and 8 bytes, ``RUN_LEN`` of 0, 1, 7, 16, 33 and 255, ``IDLE_CLOSE`` of 0, 3 and 40, the intake disabled under traffic, snapshots under traffic and when quiet
      - 6.1 to 6.3, 7.3
      - 
    * - ``+test=ties``

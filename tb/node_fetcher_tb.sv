@@ -657,12 +657,17 @@ module node_fetcher_tb;
     source_item_t item;
 
     cycle++;
-    in_reset         = !core_sync2;
-    reset_begins     = core_sync2 && !core_sync1;
-    reset_ends       = !core_sync2 && core_sync1;
     if (core_sync1 && !rst_n) begin
       reset_fall_cycle = cycle - 1;
     end
+
+    // In test mode the pin resets the core at the edge that samples it
+    if (test_mode) begin
+      core_sync1 = rst_n;
+    end
+    in_reset         = !core_sync2;
+    reset_begins     = core_sync2 && !core_sync1;
+    reset_ends       = !core_sync2 && core_sync1;
     core_sync2       = core_sync1;
     core_sync1       = rst_n;
     live             = core_started && !in_reset;
@@ -909,6 +914,7 @@ module node_fetcher_tb;
     int          length;
     longint      start_at;
     bit          dropped;
+    bit          cut;
   } frame_t;
 
   frame_t      ring_queue [$];
@@ -965,6 +971,12 @@ module node_fetcher_tb;
       if (ring_observed_count != 0) begin
         fail("ring frame sent during the ring reset was passed on");
       end
+      ring_done_count++;
+      return;
+    end
+
+    // The bytes before a reset that cut the frame left, the rest were dropped
+    if (ring_frame.cut) begin
       ring_done_count++;
       return;
     end
@@ -1029,6 +1041,9 @@ module node_fetcher_tb;
     bit reset_begins;
     bit reset_ends;
     ring_cycle++;
+    if (test_mode) begin
+      ring_sync1 = ring_rst_n;
+    end
     in_reset     = !ring_sync2;
     reset_begins = ring_sync2 && !ring_sync1;
     reset_ends   = !ring_sync2 && ring_sync1;
@@ -1055,6 +1070,9 @@ module node_fetcher_tb;
     if (reset_begins) begin
       ring_resets += ring_started ? 1 : 0;
       shadow_reset();
+      if (ring_busy) begin
+        ring_frame.cut = 1'b1;
+      end
       ring_in_reset_now = 1'b1;
       ready_forbidden   = -1;
     end
@@ -1168,7 +1186,7 @@ module node_fetcher_tb;
     task ring_send(input logic [63:0] bytes, input int length, input longint start_at, output logic [63:0] result);
       int target;
       target = ring_done_count + 1;
-      ring_queue.push_back('{bytes: bytes, length: length, start_at: start_at, dropped: 1'b0});
+      ring_queue.push_back('{bytes: bytes, length: length, start_at: start_at, dropped: 1'b0, cut: 1'b0});
       while (ring_done_count < target) begin
         @(negedge clk);
       end
@@ -1252,6 +1270,85 @@ module node_fetcher_tb;
       while (!(ring_sync2 && ring_cycle > ring_reset_end)) begin
         @(negedge clk);
       end
+    endtask
+
+    // In test mode the pins reset their domains without the synchronizers,
+    // so the ports are low from the edge after the first one that samples
+    // the pin low.
+    task core_reset_direct(int low_cycles);
+      @(negedge clk);
+      test_mode <= 1'b1;
+      wait_core(2);
+      rst_n <= 1'b0;
+      wait_core(low_cycles);
+      rst_n <= 1'b1;
+      wait_core(3);
+      test_mode <= 1'b0;
+    endtask
+
+    task ring_reset_direct(int low_cycles);
+      logic [63:0] result;
+      $display("ring reset in test mode at cycle %0d", cycle);
+      @(negedge ring_clk);
+      test_mode <= 1'b1;
+      fork
+        ring_send({32'd0, 8'h00, IDLE_CLOSE, 8'h00, 8'h00}, 4, 0, result);
+        begin
+          while (!ring_sending) begin
+            @(negedge ring_clk);
+          end
+          wait_ring(2);
+          ring_rst_n <= 1'b0;
+          wait_ring(low_cycles);
+          ring_rst_n <= 1'b1;
+        end
+      join
+      wait_ring(3);
+      test_mode <= 1'b0;
+    endtask
+
+    // Each value of a snapshot that a core reset interrupts is the old count or
+    // zero, and the next snapshot is exact
+    task snapshot_interrupted(int offset);
+      logic [7:0]  data;
+      logic [31:0] value;
+      longint      old_counts [3];
+      int          polls;
+      old_counts[0] = rays_accepted;
+      old_counts[1] = pair_index;
+      old_counts[2] = request_address.size();
+      fork
+        ring_write(SNAPSHOT, 8'h01);
+        begin
+          while (!(ring_busy && ring_cycle >= ring_fourth_byte)) begin
+            @(negedge clk);
+          end
+          wait_core(offset);
+          core_reset(4 + offset % 3, -1);
+        end
+      join
+      polls = 0;
+      do begin
+        ring_read(SNAPSHOT, data);
+        polls++;
+      end while (!data[0] && polls < 20);
+      if (!data[0]) begin
+        fail($sformatf("SNAPSHOT bit 0 never read 1 after a snapshot that a core reset %0d cycles after the write interrupted", offset));
+      end
+      ring_read(OUTSTANDING, data);
+      if (data != 8'h00) begin
+        fail($sformatf("interrupted snapshot: OUTSTANDING reads %02h on a quiet fetcher", data));
+      end
+      for (int counter = 0; counter < 3; counter++) begin
+        for (int k = 0; k < 4; k++) begin
+          ring_read(RAY_COUNT + 8'(4 * counter + k), data);
+          value[8*k +: 8] = data;
+        end
+        if (value != 32'd0 && value != 32'(old_counts[counter])) begin
+          fail($sformatf("interrupted snapshot: counter %02h reads %0d, neither %0d nor 0", RAY_COUNT + 8'(4 * counter), value, old_counts[counter]));
+        end
+      end
+      snapshot_check(1'b1);
     endtask
 
     task ring_reset_quiet(bit frame_inside);
@@ -1510,7 +1607,9 @@ module node_fetcher_tb;
     endtask
 
     task test_bursts();
-      int micro;
+      int         micro;
+      logic [7:0] lengths [2];
+      lengths = '{8'd12, 8'd27};
       start_up(1'b1);
       change_config(IDLE_CLOSE, 8'd8);
 
@@ -1546,6 +1645,19 @@ module node_fetcher_tb;
         offer_gap(9 + runs);
       end
       drain();
+
+      // Run lengths with bit 3 set, rays offered with gaps shorter than the idle count
+      foreach (lengths[k]) begin
+        change_config(RUN_LEN, lengths[k]);
+        for (int i = 0; i < 400; i++) begin
+          offer_ray(24'h050000 + 24'(random_below(SEQUENCE, 40)));
+          if (random_chance(SEQUENCE, 30)) begin
+            offer_gap(random_range(SEQUENCE, 1, 6));
+          end
+        end
+        drain();
+      end
+      change_config(RUN_LEN, 8'd16);
 
       // Idle count of one
       change_config(IDLE_CLOSE, 8'd1);
@@ -1664,6 +1776,21 @@ module node_fetcher_tb;
       drain();
       wait_core(60);
       snapshot_check(1'b1);
+
+      // Reset straight from the pin in test mode, under traffic
+      offer_pool(800, 64, 256);
+      wait_core(300);
+      core_reset_direct(4);
+      offer_pool(300, 64, 256);
+      drain();
+
+      // Snapshots interrupted by core resets at offsets across the crossing
+      for (int offset = 0; offset <= 36; offset += 3) begin
+        offer_pool(40 + offset, 16, 64);
+        drain();
+        wait_core(60);
+        snapshot_interrupted(offset);
+      end
     endtask
 
     task test_ring_reset();
@@ -1677,6 +1804,13 @@ module node_fetcher_tb;
       ring_check(RUN_LEN, 8'd32);
       ring_check(OUTSTANDING, 8'h00);
       ring_check(RAY_COUNT, 8'h00);
+      drain();
+
+      // Reset straight from the pin in test mode, cutting a frame
+      offer_pool(600, 64, 256);
+      wait_core(200);
+      ring_reset_direct(6);
+      ring_check(IDLE_CLOSE, 8'h10);
       drain();
 
       // Odd number of ring writes before the reset
@@ -1752,7 +1886,10 @@ module node_fetcher_tb;
       ring_send({32'd0, 8'h07, RUN_LEN, 8'h00, 8'h80}, 2, 0, result);
       ring_send({32'd0, 8'h07, RUN_LEN, 8'h03, 8'h80}, 2, 0, result);
       ring_send({32'd0, 8'h07, RUN_LEN, 8'h00, 8'h80}, 1, 0, result);
+      ring_send({24'd0, 8'h80, 8'h00, IDLE_CLOSE, 8'h00, 8'h00}, 5, 0, result);
+      ring_send({8'h05, RUN_LEN, 8'h00, 8'h80, 8'h10, IDLE_CLOSE, 8'h00, 8'h80}, 8, 0, result);
       ring_check(RUN_LEN, 8'(RUN_LENGTH));
+      ring_check(IDLE_CLOSE, 8'h10);
       snapshot_check(1'b0);
       drain();
 
@@ -1761,6 +1898,9 @@ module node_fetcher_tb;
       offer_pool(600, 48, 192);
       change_config(RUN_LEN, 8'd255);
       ring_check(RUN_LEN, 8'd255);
+      offer_pool(600, 64, 256);
+      change_config(RUN_LEN, 8'(RUN_LENGTH + 1));
+      ring_check(RUN_LEN, 8'(RUN_LENGTH + 1));
       offer_pool(600, 64, 256);
       change_config(RUN_LEN, 8'd1);
       offer_narrow(300, 24'h000100, 6);
