@@ -14,8 +14,15 @@ written from the specification alone. It drives the block through its ports,
 with ``clk`` at the period of ``+period_ns`` (1.111 ns by default) and
 ``ring_clk`` at 10 ns, started 0.4 ps off the core clock's picosecond grid so
 that the two never share an edge. It instantiates ``node_fetcher`` as ``dut``
-with ``RUN_LENGTH`` at its default of 32 and uses the project's models of the
-three SRAM macros and of the clock gate cell.
+with its default parameter and uses the project's models of the three SRAM
+macros and of the clock gate cell.
+
+The testbench cannot see ``RUN_LENGTH``. After the first reset of every run it
+reads ``RUN_LEN``, which resets to ``RUN_LENGTH``, and takes that value as the
+design's run length. The run fails at once when the value lies outside 16 to
+48. The reference model's clamp of ``RUN_LEN``, the runs that offer whole runs
+or generations and the writes that restore the reset value all use the value
+read, and the run prints it as ``FIGURE run_length``.
 
 The testbench holds the following agents, all synchronous to their clock.
 
@@ -115,15 +122,15 @@ models.
      - Sections
      - Review rows
    * - ``+test=workload``
-     - a ray every cycle, 64 lines per 256 rays, L1 latency 16 to 48 cycles, ``FIGURE pair_rate`` (must be 1.0), an exact snapshot at the end
+     - a ray every cycle in whole generations of 8 x ``RUN_LENGTH`` rays, at least 12,288 rays in all, each generation drawn from 2 x ``RUN_LENGTH`` lines of its own, L1 latency 16 to 48 cycles, ``FIGURE rays_per_line`` over all generations and ``FIGURE least_rays_per_line`` for the sparsest (under 4.0 fails the run), ``FIGURE pair_rate`` (must be 1.0), an exact snapshot at the end
      - 5, plan 12.1
      - DR-1, DR-3
    * - ``+test=orders``
-     - random, ascending and descending orders at four rays a line, single-ray lines, a miss before 31 hits, each with its rate
+     - random, ascending and descending orders at exactly four rays a line within each generation, single-ray lines, a miss before 31 hits over 2 x ``RUN_LENGTH`` lines a generation, each with its rate
      - 5
      - DR-1, DR-3
    * - ``+test=bursts``
-     - bursts of 24 rays with 8 idle cycles at an idle count of 8 (a rate of at least 0.70 of the 0.75 offered), gaps one short of the count, bursts of one to nine whole runs, a run length of 16, run lengths of 12 and 27 with gaps shorter than the idle count, an idle count of 1
+     - bursts of 24 rays, or ``RUN_LENGTH`` - 1 when that is fewer, with 8 idle cycles at an idle count of 8, which must pass at least 14/15 of the rate offered (0.70 of 0.75 for 24 rays), gaps one short of the count, bursts of one to nine whole runs, a run length of 16, run lengths of 12 and 27 (15 when ``RUN_LENGTH`` is below 27) with gaps shorter than the idle count, an idle count of 1
      - 4.1, 4.2
      - DR-2
    * - ``+test=backpressure``
@@ -139,11 +146,11 @@ models.
      - 7.1, 8.2
      - DR-7
    * - ``+test=ring``
-     - reset values, unlisted and reserved addresses, frames for other nodes and done frames, bursts of 1 to 3, 5, 6 and 8 bytes, ``RUN_LEN`` of 0, 1, 7, 16, 33 and 255, ``IDLE_CLOSE`` of 0, 3 and 40, the intake disabled under traffic, snapshots under traffic and when quiet
+     - reset values, unlisted and reserved addresses, frames for other nodes and done frames, bursts of 1 to 3, 5, 6 and 8 bytes, ``RUN_LEN`` of 0, 1, 7, 16, ``RUN_LENGTH`` + 1 and 255, ``IDLE_CLOSE`` of 0, 3 and 40, the intake disabled under traffic, snapshots under traffic and when quiet
      - 6.1 to 6.3, 7.3
      - 
    * - ``+test=ties``
-     - runs of 4, 1 and 32 rays over two or three addresses, start banks moved by idle closes
+     - runs of 4, 1 and ``RUN_LENGTH`` rays over two or three addresses, start banks moved by idle closes
      - 4.3, 4.7
      - 
    * - ``+test=empty``
@@ -163,6 +170,9 @@ Every run has a watchdog, which fails the run after 20,000 cycles without a
 transfer or a ring frame and at a cycle limit of its own. A run ends with
 ``BENCH PASS``, or with ``BENCH FAIL`` and ``$error`` after its first five
 errors. Each run also prints ``FIGURE cycles``.
+
+The sizes of the runs follow the run length read at start-up, so that each
+run tests the same cases at any ``RUN_LENGTH`` from 16 to 48.
 
 4 Running
 =========

@@ -8,7 +8,6 @@ module node_fetcher_tb;
   // ==========================================================================
   // Figures of the specification
   // ==========================================================================
-  localparam int RUN_LENGTH        = 32;
   localparam int CREDIT_CAP        = 8;
   localparam int L1_CREDIT_LATENCY = 8;
   localparam int LINE_SLOTS        = 64;
@@ -18,6 +17,8 @@ module node_fetcher_tb;
   localparam int FIRST_CREDIT      = 8;
   localparam int RUNS_PER_GEN      = 8;
   localparam int BANKS             = 8;
+  localparam int RUN_LENGTH_LOW    = 16;
+  localparam int RUN_LENGTH_HIGH   = 48;
 
   // The specification bounds no read-ahead of the pairing unit, so the slot
   // check lets this many freed lines hide behind pairs that have not left.
@@ -27,6 +28,9 @@ module node_fetcher_tb;
   localparam int LOAD_MARGIN       = 2;
 
   localparam int MAX_ERRORS        = 5;
+
+  // Rays of the sustained workload, rounded up to whole generations
+  localparam int WORKLOAD_RAYS     = 12288;
 
   // Request classes of issued rays
   localparam int NEW  = 0;
@@ -280,6 +284,11 @@ module node_fetcher_tb;
   // ==========================================================================
   // Ring register model
   // ==========================================================================
+  // The bench cannot see the parameter, so it reads RUN_LEN after the first
+  // reset and takes that as the design's RUN_LENGTH.
+  int         run_length       = RUN_LENGTH_HIGH;
+  bit         run_length_known = 1'b0;
+
   logic [7:0] shadow_control;
   logic [7:0] shadow_run_length;
   logic [7:0] shadow_idle_close;
@@ -288,7 +297,7 @@ module node_fetcher_tb;
 
   function automatic void shadow_reset();
     shadow_control    = 8'h01;
-    shadow_run_length = 8'(RUN_LENGTH);
+    shadow_run_length = 8'(run_length);
     shadow_idle_close = 8'h10;
     snapshot_cleared  = 1'b1;
     config_writes     = 0;
@@ -298,8 +307,8 @@ module node_fetcher_tb;
     if (value == 0) begin
       return 1;
     end
-    if (int'(value) > RUN_LENGTH) begin
-      return RUN_LENGTH;
+    if (int'(value) > run_length) begin
+      return run_length;
     end
     return int'(value);
   endfunction
@@ -354,6 +363,11 @@ module node_fetcher_tb;
   longint      watch_pair;
   longint      watch_deadline;
   int          generations_closed = 0;
+  bit          count_lines        = 1'b0;
+  longint      counted_rays;
+  longint      counted_lines;
+  int          least_rays;
+  int          least_lines;
 
   function automatic void config_from_shadow();
     config_run_length = effective_run_length(shadow_run_length);
@@ -411,8 +425,21 @@ module node_fetcher_tb;
   endfunction
 
   function automatic void close_generation();
+    int lines;
+    lines = 0;
     foreach (open_generation[i]) begin
+      if (i == 0 || open_generation[i].ray[23:0] != open_generation[i-1].ray[23:0]) begin
+        lines++;
+      end
       push_issued(open_generation[i].ray);
+    end
+    if (count_lines && lines > 0) begin
+      counted_rays  += open_generation.size();
+      counted_lines += lines;
+      if (least_lines == 0 || open_generation.size() * least_lines < least_rays * lines) begin
+        least_rays  = open_generation.size();
+        least_lines = lines;
+      end
     end
     open_generation.delete();
     generation_start = (generation_start + generation_runs) % BANKS;
@@ -939,7 +966,10 @@ module node_fetcher_tb;
     value = 8'h00;
     case (address)
       CONTROL:    value = {7'd0, shadow_control[0]};
-      RUN_LEN:    value = shadow_run_length;
+      RUN_LEN:    begin
+        value = shadow_run_length;
+        return run_length_known;
+      end
       IDLE_CLOSE: value = shadow_idle_close;
       8'h04, 8'h05, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h11, 8'h12, 8'h13:
         return snapshot_cleared;
@@ -1389,6 +1419,52 @@ module node_fetcher_tb;
           abort = 1'b1;
         end
       end
+      learn_run_length();
+    endtask
+
+    task learn_run_length();
+      logic [7:0] data;
+      ring_read(RUN_LEN, data);
+      if ($isunknown(data) || int'(data) < RUN_LENGTH_LOW || int'(data) > RUN_LENGTH_HIGH) begin
+        fail($sformatf("RUN_LEN reads %02h after reset, outside the legal RUN_LENGTH of %0d to %0d",
+                       data, RUN_LENGTH_LOW, RUN_LENGTH_HIGH));
+        abort = 1'b1;
+        return;
+      end
+      run_length        = int'(data);
+      run_length_known  = 1'b1;
+      shadow_run_length = data;
+      config_from_shadow();
+      $display("FIGURE run_length %0d", run_length);
+    endtask
+
+    // Whole generations of full runs, at least the given number of rays
+    function int generation_rays(int rays);
+      int generation;
+      generation = RUNS_PER_GEN * run_length;
+      return ((rays + generation - 1) / generation) * generation;
+    endfunction
+
+    task count_lines_start();
+      count_lines   = 1'b1;
+      counted_rays  = 0;
+      counted_lines = 0;
+      least_rays    = 0;
+      least_lines   = 0;
+    endtask
+
+    // Rays per line within each generation, over all and at the least
+    task count_lines_stop();
+      count_lines = 1'b0;
+      if (counted_lines == 0) begin
+        fail("no generation was counted for the rays per line");
+        return;
+      end
+      $display("FIGURE rays_per_line %0d.%03d", counted_rays / counted_lines, ((counted_rays * 1000) / counted_lines) % 1000);
+      $display("FIGURE least_rays_per_line %0d.%03d", least_rays / least_lines, ((least_rays * 1000) / least_lines) % 1000);
+      if (least_rays < 4 * least_lines) begin
+        fail($sformatf("a workload generation holds %0d rays over %0d lines, under four a line", least_rays, least_lines));
+      end
     endtask
 
     task measure_start();
@@ -1487,7 +1563,7 @@ module node_fetcher_tb;
     // ==========================================================================
     // Address patterns
     // ==========================================================================
-    // Each group of 256 rays draws from 64 lines, four rays a line on average
+    // Each group of rays draws from a pool of its own lines
     task offer_pool(int count, int lines, int group);
       logic [23:0] pool [$];
       for (int i = 0; i < count; i++) begin
@@ -1501,7 +1577,8 @@ module node_fetcher_tb;
       end
     endtask
 
-    // Exactly four rays a line, in a random order within each group
+    // Exactly four rays a line, in a random order within each group of a
+    // multiple of four rays
     task offer_shuffled(int count, int group);
       logic [23:0] order [$];
       logic [23:0] base;
@@ -1567,9 +1644,12 @@ module node_fetcher_tb;
       start_up(1'b1);
       l1_latency_min = 16;
       l1_latency_max = 48;
+      // A group is one generation, 8 runs of RUN_LENGTH rays over 2 x RUN_LENGTH lines
       measure_start();
-      offer_pool(12288, 64, 256);
+      count_lines_start();
+      offer_pool(generation_rays(WORKLOAD_RAYS), 2 * run_length, RUNS_PER_GEN * run_length);
       drain();
+      count_lines_stop();
       // The sign-off goal holds the rate to 1.0; a failed run here would drop the figure
       measure_stop("pair_rate", 1'b0);
       wait_core(60);
@@ -1581,15 +1661,15 @@ module node_fetcher_tb;
       l1_latency_min = 16;
       l1_latency_max = 32;
       measure_start();
-      offer_shuffled(4096, 256);
+      offer_shuffled(generation_rays(4096), RUNS_PER_GEN * run_length);
       drain();
       measure_stop("random_rate", 1'b0);
       measure_start();
-      offer_sloped(4096, 4, 24'h100000, 1);
+      offer_sloped(generation_rays(4096), 4, 24'h100000, 1);
       drain();
       measure_stop("ascending_rate", 1'b0);
       measure_start();
-      offer_sloped(4096, 4, 24'hF00000, -1);
+      offer_sloped(generation_rays(4096), 4, 24'hF00000, -1);
       drain();
       measure_stop("descending_rate", 1'b0);
       measure_start();
@@ -1601,29 +1681,34 @@ module node_fetcher_tb;
       l1_miss_every   = 32;
       l1_miss_latency = 90;
       measure_start();
-      offer_pool(4096, 64, 256);
+      offer_pool(generation_rays(4096), 2 * run_length, RUNS_PER_GEN * run_length);
       drain();
       measure_stop("miss_burst_rate", 1'b0);
     endtask
 
     task test_bursts();
       int         micro;
+      int         burst_rays;
+      int         offered;
       logic [7:0] lengths [2];
-      lengths = '{8'd12, 8'd27};
       start_up(1'b1);
+      lengths = '{8'd12, (run_length >= 27) ? 8'd27 : 8'd15};
       change_config(IDLE_CLOSE, 8'd8);
 
       // Bursts shorter than a run, closed by the idle count
+      burst_rays = (run_length > 24) ? 24 : run_length - 1;
+      offered    = (burst_rays * 1000000) / (burst_rays + 8);
       measure_start();
-      for (int burst = 0; burst < 120; burst++) begin
-        offer_pool(24, 6, 24);
+      for (int burst = 0; burst < (2880 + burst_rays - 1) / burst_rays; burst++) begin
+        offer_pool(burst_rays, burst_rays / 4, burst_rays);
         offer_gap(8);
       end
       drain();
       micro = measured_micro();
       measure_stop("short_burst_rate", 1'b0);
-      if (micro < 700000) begin
-        fail($sformatf("bursts of 24 rays closed by the idle count pass only 0.%06d pairs per cycle of 0.75 offered", micro));
+      if (micro * 15 < offered * 14) begin
+        fail($sformatf("bursts of %0d rays closed by the idle count pass only 0.%06d pairs per cycle of 0.%06d offered",
+                       burst_rays, micro, offered));
       end
 
       // One edge short of the idle count closes nothing
@@ -1635,7 +1720,7 @@ module node_fetcher_tb;
 
       // Bursts of whole runs, issued after the idle count
       for (int runs = 1; runs <= 9; runs++) begin
-        offer_narrow(runs * RUN_LENGTH, 24'h020000 + 24'(runs * 64), 40);
+        offer_narrow(runs * run_length, 24'h020000 + 24'(runs * 64), 40);
         offer_gap(40);
       end
       drain();
@@ -1750,7 +1835,7 @@ module node_fetcher_tb;
       reset_under_load(7);
       offer_narrow(400, 24'h000000, 8);
       drain();
-      change_config(RUN_LEN, 8'd32);
+      change_config(RUN_LEN, 8'(run_length));
 
       // Intake disabled across a core reset
       ring_write(CONTROL, 8'h00);
@@ -1769,7 +1854,7 @@ module node_fetcher_tb;
       offer_pool(400, 64, 256);
       wait_core(150);
       fork
-        ring_check(RUN_LEN, 8'd32);
+        ring_check(RUN_LEN, 8'(run_length));
         core_reset(5, 0);
       join
       offer_pool(300, 64, 256);
@@ -1801,7 +1886,7 @@ module node_fetcher_tb;
       offer_pool(1500, 64, 256);
       wait_core(400);
       ring_reset(5, 1'b1, 1'b1);
-      ring_check(RUN_LEN, 8'd32);
+      ring_check(RUN_LEN, 8'(run_length));
       ring_check(OUTSTANDING, 8'h00);
       ring_check(RAY_COUNT, 8'h00);
       drain();
@@ -1814,16 +1899,16 @@ module node_fetcher_tb;
       drain();
 
       // Odd number of ring writes before the reset
-      change_config(RUN_LEN, 8'd24);
+      change_config(RUN_LEN, 8'(run_length - 8));
       offer_pool(600, 64, 256);
       wait_core(200);
       ring_reset_quiet(1'b0);
-      ring_check(RUN_LEN, 8'd32);
+      ring_check(RUN_LEN, 8'(run_length));
       offer_pool(600, 64, 256);
       drain();
 
       // Even number of ring writes before the reset
-      change_config(RUN_LEN, 8'd20);
+      change_config(RUN_LEN, 8'(run_length - 12));
       change_config(IDLE_CLOSE, 8'd6);
       offer_pool(600, 64, 256);
       wait_core(200);
@@ -1853,7 +1938,7 @@ module node_fetcher_tb;
 
       // Reset values and unlisted addresses
       ring_check(CONTROL, 8'h01);
-      ring_check(RUN_LEN, 8'(RUN_LENGTH));
+      ring_check(RUN_LEN, 8'(run_length));
       ring_check(IDLE_CLOSE, 8'h10);
       ring_check(RESERVED, 8'h00);
       ring_check(SNAPSHOT, 8'h00);
@@ -1872,7 +1957,7 @@ module node_fetcher_tb;
       ring_check(8'h40, 8'h00);
       ring_write(CONTROL, 8'hFF);
       ring_check(CONTROL, 8'h01);
-      ring_write(RUN_LEN, 8'(RUN_LENGTH));
+      ring_write(RUN_LEN, 8'(run_length));
       ring_write(IDLE_CLOSE, 8'h10);
 
       // Frames for other nodes, done frames, short and long bursts
@@ -1888,7 +1973,7 @@ module node_fetcher_tb;
       ring_send({32'd0, 8'h07, RUN_LEN, 8'h00, 8'h80}, 1, 0, result);
       ring_send({24'd0, 8'h80, 8'h00, IDLE_CLOSE, 8'h00, 8'h00}, 5, 0, result);
       ring_send({8'h05, RUN_LEN, 8'h00, 8'h80, 8'h10, IDLE_CLOSE, 8'h00, 8'h80}, 8, 0, result);
-      ring_check(RUN_LEN, 8'(RUN_LENGTH));
+      ring_check(RUN_LEN, 8'(run_length));
       ring_check(IDLE_CLOSE, 8'h10);
       snapshot_check(1'b0);
       drain();
@@ -1899,8 +1984,8 @@ module node_fetcher_tb;
       change_config(RUN_LEN, 8'd255);
       ring_check(RUN_LEN, 8'd255);
       offer_pool(600, 64, 256);
-      change_config(RUN_LEN, 8'(RUN_LENGTH + 1));
-      ring_check(RUN_LEN, 8'(RUN_LENGTH + 1));
+      change_config(RUN_LEN, 8'(run_length + 1));
+      ring_check(RUN_LEN, 8'(run_length + 1));
       offer_pool(600, 64, 256);
       change_config(RUN_LEN, 8'd1);
       offer_narrow(300, 24'h000100, 6);
@@ -1934,7 +2019,7 @@ module node_fetcher_tb;
       end
       drain();
       change_config(IDLE_CLOSE, 8'h10);
-      change_config(RUN_LEN, 8'd32);
+      change_config(RUN_LEN, 8'(run_length));
 
       // Intake enable under traffic
       offer_pool(1500, 64, 256);
@@ -1973,7 +2058,7 @@ module node_fetcher_tb;
       drain();
 
       // Full runs with ties inside the run
-      change_config(RUN_LEN, 8'd32);
+      change_config(RUN_LEN, 8'(run_length));
       for (int i = 0; i < 1600; i++) begin
         offer_ray(24'h000000 + 24'(random_below(SEQUENCE, 2)));
         if (random_chance(SEQUENCE, 2)) begin
@@ -2156,7 +2241,7 @@ module node_fetcher_tb;
           end
           8: begin
             offer_pool(300, 64, 256);
-            if (config_run_length == RUN_LENGTH && config_idle_close == 16) begin
+            if (config_run_length == run_length && config_idle_close == 16) begin
               wait_core(random_range(SEQUENCE, 0, 200));
               count = random_range(SEQUENCE, 3, 8);
               ring_reset(count, random_chance(SEQUENCE, 50), 1'b1);
