@@ -134,7 +134,7 @@ for {set i 0} {$i < [llength $macro_boxes] - 1} {incr i} {
     lassign [lindex $macro_boxes $i] ax0 ay0 ax1 ay1
     lassign [lindex $macro_boxes [expr {$i + 1}]] bx0 by0 bx1 by1
     set gap [expr {$bx0 - $ax1}]
-    if {$gap > 0.1 && $gap < $min_cell_channel} {
+    if {$gap > $macro_back_gap + 0.1 && $gap < $min_cell_channel} {
         lappend channels [list $ax1 [expr {min($ay0, $by0)}] $bx0 [expr {max($ay1, $by1)}]]
     }
 }
@@ -365,25 +365,24 @@ for {set index 0} {$index <= $ring_chain_index} {incr index} {
     # The chain must end at its scan output, from a scan flop
     set out_port [[block] findBTerm "scan_out\[$index\]"]
     set out_net [expr {$out_port eq "NULL" ? "NULL" : [$out_port getNet]}]
+    # The last flop's output may also feed logic through inverters, so every
+    # buffer and inverter branch is followed a few levels deep
     set ends_right 0
     if {$last ne "" && $out_net ne "NULL"} {
-        set net [[$last findITerm QN] getNet]
-        for {set depth 0} {$depth < 16 && !$ends_right} {incr depth} {
-            if {$net eq $out_net} {
-                set ends_right 1
-                break
-            }
-            set follower ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                    set follower [[[$iterm getInst] findITerm Y] getNet]
-                    if {$follower eq $out_net} {
-                        break
+        set level [list [[$last findITerm QN] getNet]]
+        for {set depth 0} {$depth < 16 && !$ends_right && [llength $level] > 0} {incr depth} {
+            set next_level {}
+            foreach net $level {
+                if {$net eq $out_net} {
+                    set ends_right 1
+                }
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                        lappend next_level [[[$iterm getInst] findITerm Y] getNet]
                     }
                 }
             }
-            if {$follower eq ""} break
-            set net $follower
+            set level $next_level
         }
     }
     if {!$ends_right} {

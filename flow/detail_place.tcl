@@ -15,8 +15,10 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 improve_placement -random_seed $place_seed
-check_placement -verbose
 global_connect
+check_macros placed
+check_supplies placed
+check_endpoints placed
 
 # ----------------------------------------------------------------------------
 # Reports

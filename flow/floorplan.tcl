@@ -100,6 +100,8 @@ proc place_row_half {entries start direction} {
         set pair [expr {$direction > 0 ? "$previous $orient" : "$orient $previous"}]
         if {$pair eq "MY R0"} {
             set x [expr {$x + $direction * $::pin_channel_width}]
+        } elseif {$pair eq "R0 MY"} {
+            set x [expr {$x + $direction * $::macro_back_gap}]
         }
         if {$direction > 0} {
             set llx [expr {ceil($x / $::macro_grid_x - 1e-6) * $::macro_grid_x}]
@@ -161,6 +163,9 @@ foreach box $channel_boxes {
 # and the pin channels hold no rows.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_cell_channel
+
+check_endpoints floorplan
+check_macros floorplan 0
 
 save_stage floorplan
 write_stage_report floorplan

@@ -45,8 +45,7 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies pdn
 
 save_stage pdn
 write_stage_report pdn 0

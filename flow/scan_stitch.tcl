@@ -52,33 +52,6 @@ proc output_net {inst} {
     return $net
 }
 
-# Removes cells that drive nothing any more, and what fed only them
-proc remove_dead_logic {net} {
-    if {[llength [$net getBTerms]] > 0} {
-        return
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            return
-        }
-        set driver [$iterm getInst]
-    }
-    set inputs {}
-    if {$driver ne ""} {
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
-    foreach input [lsort -unique $inputs] {
-        remove_dead_logic $input
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Scan flops by clock
 # ----------------------------------------------------------------------------
@@ -173,6 +146,8 @@ if {[llength [$tie_net getITerms]] > 1} {
 }
 remove_dead_logic $tie_net
 puts "scan chains: [llength $core_flops] core flops in $core_chain_count chains, [llength $ring_flops] ring flops in one"
+
+check_endpoints scan_stitch
 
 estimate_parasitics -placement
 save_stage scan_stitch

@@ -86,6 +86,7 @@ foreach inst [[block] getInsts] {
     incr counts($master_name)
 }
 global_connect
+check_supplies scan_swap
 set_dont_touch [get_nets scan_tie_low]
 
 # ----------------------------------------------------------------------------

@@ -2,23 +2,79 @@
 # session.tcl : loading, saving and reporting shared by the stages
 # ============================================================================
 
-proc read_libraries {} {
-    foreach lib $::liberty_files {
-        read_liberty $lib
+set stage_start [clock milliseconds]
+
+# One corner is read plainly; several are defined first and each gets its own
+# libraries, so that repair and reports see all of them at once.
+proc read_libraries {{corners SS}} {
+    set ::corners $corners
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        foreach lib $::liberty_files($corner) {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
 }
 
-# Derates and uncertainty come with the constraints
+# Derates and uncertainty come with the constraints. Once the tree is built,
+# the constraints are read on estimated wires, since the port budgets count
+# from the registers' mean clock arrival.
 proc read_timing {} {
-    read_sdc $::sdc_file
     source $::rc_file
+    set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $::dont_use_cells
+    set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    if {$tree_built} {
+        estimate_parasitics -placement
+    }
+    read_constraints $::sdc_file
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
-proc open_stage {previous} {
+# A warning while the constraints are read stops the stage: the timer only
+# warns about a name that matches nothing, and the constraint is then lost.
+# False paths to ports are noted, since the timer lists their ends as
+# unconstrained.
+proc read_constraints {file} {
+    set ::false_path_ends {}
+    trace add execution set_false_path enter note_false_path
+    utl::teeStringBegin
+    set failed [catch {read_sdc $file} message]
+    set output [utl::teeStringEnd]
+    trace remove execution set_false_path enter note_false_path
+    if {$failed} {
+        error "constraints [file tail $file]: $message"
+    }
+    set warnings [regexp -all -inline -line {^\[WARNING [^\]]*\].*$} $output]
+    if {[llength $warnings] > 0} {
+        error "constraints [file tail $file]: [llength $warnings] warnings, the first: [lindex $warnings 0]"
+    }
+}
+
+proc note_false_path {command operation} {
+    set at [lsearch -exact $command -to]
+    if {$at < 0} {
+        return
+    }
+    foreach object [lindex $command [expr {$at + 1}]] {
+        if {[catch {get_full_name $object} name] == 0} {
+            lappend ::false_path_ends $name
+        }
+    }
+}
+
+proc open_stage {previous {corners SS}} {
     set_thread_count $::thread_count
     read_db $::layout_dir/$previous.odb
-    read_libraries
+    read_libraries $corners
     read_timing
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
@@ -60,6 +116,81 @@ proc find_macro {kind index} {
     return [lindex $found 0]
 }
 
+# Removes cells that drive nothing any more, and what fed only them
+proc remove_dead_logic {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+        set driver [$iterm getInst]
+    }
+    set inputs {}
+    if {$driver ne ""} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_dead_logic $input
+    }
+}
+
+# Scan flops of one chain in shift order, from its scan input through the
+# buffers and inverters that repair may have put on the shift path
+proc chain_flops {index} {
+    set flops {}
+    set net [[[block] findBTerm "scan_in\[$index\]"] getNet]
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend flops $inst
+                lappend pending [[$inst findITerm QN] getNet]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $flops
+}
+
+# Total overflow from the final congestion table of a global route, which is
+# also kept, with the tightest area, as the stage's congestion summary
+proc route_overflow {route_log summary} {
+    set start [string last {[INFO GRT-0096]} $route_log]
+    set table [string range $route_log $start end]
+    if {$start < 0 || ![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $table total overflow]} {
+        error "no congestion table in the global route's output"
+    }
+    set channel [open $summary w]
+    puts $channel [string range $table 0 [expr {[string first $total $table] + [string length $total] - 1}]]
+    puts $channel [join [regexp -all -inline -line {^\[INFO GRT-(?:9011|9038|0018)\].*$} $route_log] \n]
+    close $channel
+    return $overflow
+}
+
+# Clock arrival of a rising edge at a pin, midway between early and late, in ps
+proc clock_arrival {pin corner {clock clk}} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $pin] in $corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
 proc master_area {master} {
     return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
@@ -89,6 +220,21 @@ proc layout_figures {} {
                 core_width [um [$core dx]] core_height [um [$core dy]] utilization $utilization]
 }
 
+# Slack of one corner in ps: side max is setup, min is hold
+proc corner_slack {corner side {total 0}} {
+    set scene [lindex [sta::scenes] 0]
+    foreach candidate [sta::scenes] {
+        if {[$candidate name] eq $corner} {
+            set scene $candidate
+        }
+    }
+    if {$total} {
+        return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+}
+
+# Timed tells what the wires are taken from; 1 finds it from the placement
 proc write_stage_report {stage {timed 1} {extra {}}} {
     file mkdir $::report_dir
     set figures [layout_figures]
@@ -98,7 +244,7 @@ proc write_stage_report {stage {timed 1} {extra {}}} {
     lappend lines [format "cell area      %.1f um2" [dict get $figures cell_area]]
     lappend lines [format "macro area     %.1f um2" [dict get $figures macro_area]]
     lappend lines [format "utilization    %.2f %%" [dict get $figures utilization]]
-    if {$timed} {
+    if {$timed ne "0"} {
         set placed 0
         foreach inst [[block] getInsts] {
             if {[[$inst getMaster] getType] eq "CORE"} {
@@ -106,15 +252,128 @@ proc write_stage_report {stage {timed 1} {extra {}}} {
                 break
             }
         }
-        lappend lines "timed on       [expr {$placed ? {wires estimated from placement} : {zero-length wires}}]"
-        lappend lines [format "setup WNS SS   %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-        lappend lines [format "setup TNS SS   %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+        if {$timed eq "1"} {
+            set timed [expr {$placed ? {wires estimated from placement} : {zero-length wires}}]
+        }
+        lappend lines "timed on       $timed"
+        foreach corner $::corners {
+            lappend lines [format "setup WNS %-4s %.1f ps" $corner [corner_slack $corner max]]
+            lappend lines [format "setup TNS %-4s %.1f ps" $corner [corner_slack $corner max 1]]
+            lappend lines [format "hold WNS %-5s %.1f ps" $corner [corner_slack $corner min]]
+            lappend lines [format "hold TNS %-5s %.1f ps" $corner [corner_slack $corner min 1]]
+        }
     }
     foreach {label value} $extra {
         lappend lines [format "%-14s %s" $label $value]
     }
+    lappend lines [format "run time       %.0f s" [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
     set report [open $::report_dir/$stage.rpt w]
     puts $report [join $lines \n]
     close $report
     puts [join $lines \n]
+}
+
+# ----------------------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------------------
+# An end that the timer lists as unconstrained passes only if a timed path
+# reaches it after all (a bound from set_max_delay), no path reaches it (cut
+# by a false path from its start), or a false path names it.
+proc check_endpoints {stage} {
+    file mkdir $::report_dir
+    set listing $::report_dir/${stage}_unconstrained.rpt
+    check_setup -unconstrained_endpoints -verbose > $listing
+    set channel [open $listing]
+    set names [regexp -all -inline -line {^  \S+$} [read $channel]]
+    close $channel
+    set faults {}
+    foreach name $names {
+        set name [string trim $name]
+        if {$name in $::false_path_ends} continue
+        set object [get_pins -quiet $name]
+        if {$object eq ""} {
+            set object [get_ports -quiet $name]
+        }
+        set untimed 0
+        foreach end [find_timing_paths -to $object -path_delay min_max -unconstrained] {
+            if {[$end is_unconstrained]} {
+                set untimed 1
+            } else {
+                set untimed 0
+                break
+            }
+        }
+        if {$untimed} {
+            lappend faults $name
+        }
+    }
+    puts "unconstrained ends: [llength $names] listed, [llength $faults] without a constraint or exception"
+    if {[llength $faults] > 0} {
+        error "$stage: [llength $faults] unconstrained endpoints, such as [lrange $faults 0 4]"
+    }
+}
+
+# Each macro is fixed, inside the core, on the manufacturing and macro grids,
+# and overlaps nothing. Once the cells are placed, check_placement covers the
+# overlaps with every cell too.
+proc check_macros {stage {cells_placed 1}} {
+    set core [[block] getCoreArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set faults {}
+    set boxes {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name leaves the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid || $x % [dbu $::macro_grid_x] || $y % [dbu $::macro_grid_y]} {
+            lappend faults "$name is off the grid at [um $x] [um $y]"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $box
+    }
+    puts "macros: [expr {[llength $boxes] / 2}] placed, [llength $faults] faults"
+    if {[llength $faults] > 0} {
+        error "$stage: [llength $faults] macro faults: [lrange $faults 0 4]"
+    }
+    if {[llength $boxes] == 0} {
+        error "$stage: no macro found"
+    }
+    if {$cells_placed} {
+        check_placement -verbose
+    }
+}
+
+# Every supply pin of every instance is on the net of its kind, and both grids
+# are whole; check_power_grid alone passes a cell whose rail pin hangs free.
+proc check_supplies {stage} {
+    set nets [dict create POWER VDD GROUND VSS]
+    set faults {}
+    foreach inst [[block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {![dict exists $nets $kind]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne [dict get $nets $kind]} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    puts "supply pins: [llength $faults] not on their net"
+    if {[llength $faults] > 0} {
+        error "$stage: [llength $faults] supply pins not on VDD or VSS, such as [lrange $faults 0 4]"
+    }
+    check_power_grid -net VDD
+    check_power_grid -net VSS
 }

@@ -23,16 +23,19 @@ set cell_lefs              [list \
 set macro_names            {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64}
 set macro_lefs             [lmap name $macro_names {string cat $platform_dir/lef/$name.lef}]
 
-# Slow corner only; the macros have a typical view alone
-set liberty_files          {}
-foreach vt {LVT SLVT RVT} {
-    foreach {group stamp} {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120} {
-        lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${stamp}.lib.gz
+# Placement is timed at the slow corner alone, the clock tree and routing at
+# both. The macros have a typical view only, which serves both corners.
+foreach corner {SS FF} {
+    set liberty_files($corner) {}
+    foreach vt {LVT SLVT RVT} {
+        foreach {group stamp} {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120} {
+            lappend liberty_files($corner) $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
+        }
+        lappend liberty_files($corner) $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-foreach name $macro_names {
-    lappend liberty_files $platform_dir/lib/NLDM/$name.lib
+    foreach name $macro_names {
+        lappend liberty_files($corner) $platform_dir/lib/NLDM/$name.lib
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -62,6 +65,10 @@ set macro_master(bank)        fakeram_256x64
 set macro_master(line_lane)   fakeram7_64x256
 set macro_master(match_queue) fakeregfile_128x64
 set pin_channel_width      7.02
+# Macros standing back to back keep this gap: snapped to the grid they would
+# stand under the M4 spacing apart, their edge pins against the obstruction
+# of the neighbour.
+set macro_back_gap         0.216
 set macro_halo             2.16
 set min_cell_channel       14.0
 set macro_grid_x           0.054
@@ -130,3 +137,50 @@ set scan_stripe_width      10.8
 set place_density          0.62
 set eco_density            50
 set place_seed             1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the trunk is routed: the platform's
+# value is a mean of all layers and far more resistive.
+set clock_wire_layer       M5
+set cts_root_buffer        BUFx24_ASAP7_75t_L
+set cts_buffers            {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_buffer_distance    100
+set cts_max_skew           30
+
+# SRAM clock pins hang on the register tree, each behind a buffer of its own,
+# about 50 ps ahead of the registers' mean arrival at the slow corner, which
+# pays the SRAM inputs' 50 ps of hold from the write paths' setup slack.
+set sram_clock_lead        50
+set sram_clock_buffer      BUFx4f_ASAP7_75t_L
+set sram_clock_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set sram_tap_reach         60.0
+set sram_tap_tries         6
+
+# Hold repair may use the delay cells, which the fractional-drive rule bars
+# elsewhere: at the inputs, whose minimum delay of 0 counts from the mean
+# arrival, one of them stands for three or four buffers.
+set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Padding the ends that already meet hold a few ps further costs thousands of
+# cells, so only the ends that miss the margin are repaired.
+set setup_margin           10
+set hold_margin            2
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Detailed routing starts only with timing on global routes within these
+# slacks, setup at the slow and hold at the fast corner.
+set route_setup_gate       -15
+set route_hold_gate        -10
+set route_thread_count     8
+set drc_repair_rounds      3
+set rcx_rules              $platform_dir/rcx_patterns.rules
+
+# Decap cells are left out: placed after routing they can break spacing to
+# the wires. Gaps beside the RVT taps and clock gates take RVT fillers.
+set fill_cells             {}
+foreach vt {L SL R} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
