@@ -41,12 +41,12 @@ name = "shift"
 sdc  = ["constraints/node_fetcher_shift.sdc"]
 
 # The specification gives no port budgets for scan shift. The tester is taken
-# to drive and sample every port half a shift period from the clock.
+# to drive and sample every port 4 ns from the clock, as the ring's budget.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # The scan ports carry no functional data. In the functional mode they are
 # held to half a period of their chain's clock, so that every port is timed.
