@@ -93,6 +93,46 @@ from   = ["u_ring.u_snapshot.held_*"]
 reason = "counter snapshot held in the core, copied by the ring only after the synchronized request has been acknowledged"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The chip's bumps stand on every M9 strap of their rail, two rows 54 um
+# apart, so each rail has a bump about every 40 um by 54 um. A bump's 16 um
+# pad meets its strap over 16 um, taken as three points 8 um apart.
+[power]
+workload = "test=workload"
+
+[power.macro_mw]
+fakeram_256x64     = 2.5
+fakeram7_64x256    = 4.0
+fakeregfile_128x64 = 2.0
+
+[power.sources]
+VDD = [
+    ["M9", 31.08, 19.0], ["M9", 31.08, 27.0], ["M9", 31.08, 35.0], ["M9", 31.08, 73.0], ["M9", 31.08, 81.0], ["M9", 31.08, 89.0],
+    ["M9", 71.08, 19.0], ["M9", 71.08, 27.0], ["M9", 71.08, 35.0], ["M9", 71.08, 73.0], ["M9", 71.08, 81.0], ["M9", 71.08, 89.0],
+    ["M9", 111.08, 19.0], ["M9", 111.08, 27.0], ["M9", 111.08, 35.0], ["M9", 111.08, 73.0], ["M9", 111.08, 81.0], ["M9", 111.08, 89.0],
+    ["M9", 151.08, 19.0], ["M9", 151.08, 27.0], ["M9", 151.08, 35.0], ["M9", 151.08, 73.0], ["M9", 151.08, 81.0], ["M9", 151.08, 89.0],
+    ["M9", 191.08, 19.0], ["M9", 191.08, 27.0], ["M9", 191.08, 35.0], ["M9", 191.08, 73.0], ["M9", 191.08, 81.0], ["M9", 191.08, 89.0],
+    ["M9", 231.08, 19.0], ["M9", 231.08, 27.0], ["M9", 231.08, 35.0], ["M9", 231.08, 73.0], ["M9", 231.08, 81.0], ["M9", 231.08, 89.0],
+    ["M9", 271.08, 19.0], ["M9", 271.08, 27.0], ["M9", 271.08, 35.0], ["M9", 271.08, 73.0], ["M9", 271.08, 81.0], ["M9", 271.08, 89.0],
+    ["M9", 311.08, 19.0], ["M9", 311.08, 27.0], ["M9", 311.08, 35.0], ["M9", 311.08, 73.0], ["M9", 311.08, 81.0], ["M9", 311.08, 89.0],
+    ["M9", 351.08, 19.0], ["M9", 351.08, 27.0], ["M9", 351.08, 35.0], ["M9", 351.08, 73.0], ["M9", 351.08, 81.0], ["M9", 351.08, 89.0],
+    ["M9", 391.08, 19.0], ["M9", 391.08, 27.0], ["M9", 391.08, 35.0], ["M9", 391.08, 73.0], ["M9", 391.08, 81.0], ["M9", 391.08, 89.0],
+]
+VSS = [
+    ["M9", 51.08, 19.0], ["M9", 51.08, 27.0], ["M9", 51.08, 35.0], ["M9", 51.08, 73.0], ["M9", 51.08, 81.0], ["M9", 51.08, 89.0],
+    ["M9", 91.08, 19.0], ["M9", 91.08, 27.0], ["M9", 91.08, 35.0], ["M9", 91.08, 73.0], ["M9", 91.08, 81.0], ["M9", 91.08, 89.0],
+    ["M9", 131.08, 19.0], ["M9", 131.08, 27.0], ["M9", 131.08, 35.0], ["M9", 131.08, 73.0], ["M9", 131.08, 81.0], ["M9", 131.08, 89.0],
+    ["M9", 171.08, 19.0], ["M9", 171.08, 27.0], ["M9", 171.08, 35.0], ["M9", 171.08, 73.0], ["M9", 171.08, 81.0], ["M9", 171.08, 89.0],
+    ["M9", 211.08, 19.0], ["M9", 211.08, 27.0], ["M9", 211.08, 35.0], ["M9", 211.08, 73.0], ["M9", 211.08, 81.0], ["M9", 211.08, 89.0],
+    ["M9", 251.08, 19.0], ["M9", 251.08, 27.0], ["M9", 251.08, 35.0], ["M9", 251.08, 73.0], ["M9", 251.08, 81.0], ["M9", 251.08, 89.0],
+    ["M9", 291.08, 19.0], ["M9", 291.08, 27.0], ["M9", 291.08, 35.0], ["M9", 291.08, 73.0], ["M9", 291.08, 81.0], ["M9", 291.08, 89.0],
+    ["M9", 331.08, 19.0], ["M9", 331.08, 27.0], ["M9", 331.08, 35.0], ["M9", 331.08, 73.0], ["M9", 331.08, 81.0], ["M9", 331.08, 89.0],
+    ["M9", 371.08, 19.0], ["M9", 371.08, 27.0], ["M9", 371.08, 35.0], ["M9", 371.08, 73.0], ["M9", 371.08, 81.0], ["M9", 371.08, 89.0],
+    ["M9", 411.08, 19.0], ["M9", 411.08, 27.0], ["M9", 411.08, 35.0], ["M9", 411.08, 73.0], ["M9", 411.08, 81.0], ["M9", 411.08, 89.0],
+]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
