@@ -347,7 +347,9 @@ these windows the outcome is exact.
 ``rst_n`` passes through a two-flop synchronizer. The core is in reset from
 the second rising edge of ``clk`` after ``rst_n`` falls to the second rising
 edge after it rises. ``rst_n`` must stay low for at least 4 cycles of
-``clk``.
+``clk``. At power-up ``rst_n`` is released only after ``ring_rst_n`` has
+been low for at least 4 cycles of ``ring_clk``, because the core otherwise
+loads its configuration from ring registers that are not yet reset.
 
 A core reset discards every ray, request, line and credit, and clears the
 outstanding count and the counters. During it ``ray_ready``, ``req_valid``,

@@ -1,0 +1,71 @@
+# ============================================================================
+# checks.mk : scan shift and reset state simulations
+# ============================================================================
+
+include tools/sim_netlist.mk
+
+CHECKS_DIR       ?= build/checks
+CHECK_NETLIST    ?= $(HANDOFF)/$(DESIGN_TOP).v
+CHECK_CHAINS     ?= $(LAYOUT)/reports/scan_chains.rpt
+CHECK_RTL        ?= $(RTL_FILES)
+KIT_CELL_MODELS  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+SCAN_CHAINS      = 24
+CLOCK_GATE_MODEL = tb/cells/ICGx1_ASAP7_75t_L.sv
+MACRO_MODELS     = $(wildcard tb/macros/*.sv)
+
+.PHONY: check-scan check-reset check-reset-rtl check-reset-netlist
+
+# $(call NETLIST_CELLS,NETLIST,DIR) writes the netlist's cell models to DIR.
+# A netlist older than the routed layout is refused, as it may not be its own.
+define NETLIST_CELLS
+	@test -f $(1) || { echo "no netlist $(1)"; exit 1; }
+	@test ! $(LAYOUT)/final.def -nt $(1) || { echo "$(1) is older than $(LAYOUT)/final.def"; exit 1; }
+	@mkdir -p $(2)
+	$(PYTHON) checks/scan_shift/cell_models.py --kit-models $(KIT_CELL_MODELS) \
+	    --clock-gate $(CLOCK_GATE_MODEL) --output $(2)/cells.v $(1)
+endef
+
+# $(call SIM_CHECK,DIR,TOP,PASS_WORD,INCLUDE_DIRS,OPTIONS) runs DIR/files.f and
+# passes only on the bench's pass line
+define SIM_CHECK
+	$(call SIM_RUN,$(1)/files.f,$(2),$(4)) $(5) > $(1)/sim.log 2>&1 \
+	    || { grep -v ': warning: ' $(1)/sim.log | tail -40; exit 1; }
+	@grep -q '^$(3)' $(1)/sim.log || { tail -20 $(1)/sim.log; echo "no $(3) in $(1)/sim.log"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift on the final netlist
+# ----------------------------------------------------------------------------
+SCAN_DIR = $(CHECKS_DIR)/scan_shift
+
+check-scan:
+	@test -f $(CHECK_CHAINS) || { echo "no chain report $(CHECK_CHAINS)"; exit 1; }
+	$(call NETLIST_CELLS,$(CHECK_NETLIST),$(SCAN_DIR))
+	$(PYTHON) checks/scan_shift/scan_chains.py --netlist $(CHECK_NETLIST) --report $(CHECK_CHAINS) \
+	    --cells $(SCAN_DIR)/cells.v --chains $(SCAN_CHAINS) --output $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/chains.txt
+	printf '%s\n' $(SCAN_DIR)/cells.v $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_NETLIST) \
+	    checks/scan_shift/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call SIM_CHECK,$(SCAN_DIR),scan_shift_tb,SCAN PASS,$(SCAN_DIR),$(SIM_NETLIST_OPTIONS))
+	@grep -E '^chain +[0-9]+ +length|^SCAN' $(SCAN_DIR)/sim.log
+
+# ----------------------------------------------------------------------------
+# Reset states of the RTL and the final netlist
+# ----------------------------------------------------------------------------
+RESET_DIR = $(CHECKS_DIR)/reset_states
+
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	@mkdir -p $(RESET_DIR)/rtl
+	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) \
+	    checks/reset_states/reset_states_tb.sv > $(RESET_DIR)/rtl/files.f
+	$(call SIM_CHECK,$(RESET_DIR)/rtl,reset_states_tb,RESET PASS,,)
+	@grep '^RESET' $(RESET_DIR)/rtl/sim.log
+
+check-reset-netlist:
+	$(call NETLIST_CELLS,$(CHECK_NETLIST),$(RESET_DIR)/netlist)
+	printf '%s\n' $(RESET_DIR)/netlist/cells.v $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_NETLIST) \
+	    checks/reset_states/reset_states_tb.sv > $(RESET_DIR)/netlist/files.f
+	$(call SIM_CHECK,$(RESET_DIR)/netlist,reset_states_tb,RESET PASS,,$(SIM_NETLIST_OPTIONS))
+	@grep '^RESET' $(RESET_DIR)/netlist/sim.log
