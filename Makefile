@@ -108,3 +108,23 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 # ----------------------------------------------------------------------------
 check-floorplan: $(LAYOUT)/placed.odb
 	$(PNR) checks/floorplan_check.tcl
+
+check-final: $(LAYOUT)/final.def
+	CHECK_STAGE=final $(PNR) checks/floorplan_check.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The project's own checks first, then the sign-off command on the layout
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff check-final
+signoff: $(LAYOUT)/final.gds handoff
+	$(MAKE) check-final check-scan check-reset
+	signoff run signoff/node_fetcher.toml -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Own checks and models
+# ----------------------------------------------------------------------------
+include checks/checks.mk
+include formal/model.mk

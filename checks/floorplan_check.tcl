@@ -4,7 +4,9 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 source $flow_dir/session.tcl
-read_db $layout_dir/placed.odb
+# CI holds the placed layout to the targets, sign-off the final one
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+read_db $layout_dir/$check_stage.odb
 
 set failures 0
 
@@ -55,6 +57,26 @@ judge utilization [expr {$utilization >= 100 * $start_utilization - 1.0 && $util
     [format "%.2f %% of the core, started at %.0f %%" $utilization [expr {100 * $start_utilization}]]
 
 # ----------------------------------------------------------------------------
+# Threshold voltage mix
+# ----------------------------------------------------------------------------
+# Standard cells alone: macros, fill and taps are not logic
+set logic_cells 0
+set slvt_cells 0
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match "FILLER*" [$master getName]]} {
+        continue
+    }
+    incr logic_cells
+    if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set slvt_share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+judge slvt_share [expr {$logic_cells > 0 && $slvt_share <= 25.0}] \
+    [format "%d of %d standard cells SLVT, %.2f %% (at most 25 %%)" $slvt_cells $logic_cells $slvt_share]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 set row_macros [lsort -real -index 1 [lmap inst $macros {
@@ -89,6 +111,18 @@ foreach a $macro_boxes {
     }
 }
 judge macro_overlap [expr {$overlap_faults == 0}] "$overlap_faults overlapping pairs"
+
+# Pin edges against the M5 tracks, within half the step of one site
+set phase_faults {}
+foreach inst $macros {
+    set width [um [[$inst getMaster] getWidth]]
+    set offset [pin_edge_track_offset [um [[$inst getBBox] xMin]] $width [$inst getOrient]]
+    if {abs($offset - $macro_pin_track_offset) > 0.003 + 1e-6} {
+        lappend phase_faults [format "%s %.3f" [$inst getName] $offset]
+    }
+}
+judge macro_pin_tracks [expr {[llength $phase_faults] == 0}] \
+    "pin edges $macro_pin_track_offset um inside an M5 track: [llength $phase_faults] faults $phase_faults"
 
 # Pins are on the west edge at R0: each macro's pin edge must face a gap that
 # is a pin channel or the merge region, never a neighbour or the core edge

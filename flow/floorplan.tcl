@@ -79,6 +79,21 @@ proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
 }
 
+# The macro grid and the M5 tracks line up again every eight sites, so one of
+# eight neighbouring positions gives the pin edge its offset to the tracks.
+proc track_position {llx width orient direction} {
+    set best ""
+    for {set step 0} {$step < 8} {incr step} {
+        set x [snap [expr {$llx + $direction * $step * $::macro_grid_x}] $::macro_grid_x]
+        set offset_miss [expr {abs([pin_edge_track_offset $x $width $orient] - $::macro_pin_track_offset)}]
+        if {$best eq "" || $offset_miss < $best_error - 1e-6} {
+            set best $x
+            set best_error $offset_miss
+        }
+    }
+    return $best
+}
+
 # Banks and line buffers alternate MY (pins east) and R0 (pins west), so each
 # pair shares one pin channel and neighbouring pairs stand back to back.
 set core_llx $core_margin
@@ -105,9 +120,11 @@ proc place_row_half {entries start direction} {
         }
         if {$direction > 0} {
             set llx [expr {ceil($x / $::macro_grid_x - 1e-6) * $::macro_grid_x}]
+            set llx [track_position $llx $width $orient 1]
             set x [expr {$llx + $width}]
         } else {
             set llx [expr {floor(($x - $width) / $::macro_grid_x + 1e-6) * $::macro_grid_x}]
+            set llx [track_position $llx $width $orient -1]
             set x $llx
         }
         set lly [snap [expr {$::core_mid_y - $height / 2}] $::macro_grid_y]
@@ -124,7 +141,8 @@ set merge_urx [place_row_half [lreverse [lrange $macro_row [expr {$merge_index +
 set merge_width [expr {$merge_urx - $merge_llx}]
 puts [format "macro row: merge region %.2f um wide, from %.2f to %.2f um" $merge_width $merge_llx $merge_urx]
 
-# Pin channels are the gaps between an MY macro and the next macro east
+# Gaps between neighbouring macros too narrow for cells: the pin channels,
+# and the back-to-back gaps that the pin edges' track offset widens
 set channel_boxes {}
 set row_macros [lsort -real -index 0 [lmap inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "FIRM"} continue
@@ -133,7 +151,8 @@ set row_macros [lsort -real -index 0 [lmap inst [[block] getInsts] {
 }]]
 foreach west [lrange $row_macros 0 end-1] east [lrange $row_macros 1 end] {
     lassign $west x0 y0 x1 y1 orient
-    if {$orient eq "MY" && [lindex $east 0] - $x1 > 1.0} {
+    set gap [expr {[lindex $east 0] - $x1}]
+    if {$gap > 0 && $gap < $min_cell_channel} {
         lappend channel_boxes [list $x1 [expr {min($y0, [lindex $east 1])}] [lindex $east 0] [expr {max($y1, [lindex $east 3])}]]
     }
 }
@@ -141,7 +160,9 @@ foreach west [lrange $row_macros 0 end-1] east [lrange $row_macros 1 end] {
 # Match queue in the middle of the merge region, pins west towards the merge unit
 set match_queue [find_macro match_queue {}]
 set master [$match_queue getMaster]
-set llx [snap [expr {$merge_llx + ($merge_width - [um [$master getWidth]]) / 2}] $macro_grid_x]
+set width [um [$master getWidth]]
+set llx [snap [expr {$merge_llx + ($merge_width - $width) / 2 - 4 * $macro_grid_x}] $macro_grid_x]
+set llx [track_position $llx $width R0 1]
 set lly [snap [expr {$core_mid_y - [um [$master getHeight]] / 2}] $macro_grid_y]
 place_macro -macro_name [$match_queue getName] -location [list $llx $lly] -orientation R0 -exact
 $match_queue setPlacementStatus FIRM
@@ -149,8 +170,8 @@ $match_queue setPlacementStatus FIRM
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# Pin channels carry routes only: they are narrower than the tap rule allows
-# for cells, so a hard blockage covers each. The halo around every macro is
+# Gaps between macros carry routes only: they are narrower than the tap rule
+# allows for cells, so a hard blockage covers each. The halo around every macro is
 # cut from the rows by tapcell.
 foreach box $channel_boxes {
     create_blockage -region $box

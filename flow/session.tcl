@@ -116,6 +116,17 @@ proc find_macro {kind index} {
     return [lindex $found 0]
 }
 
+# Distance from a macro's pin edge out to the nearest M5 track beyond it, in
+# um. The pins are on the west edge at R0 and on the east edge at MY.
+proc pin_edge_track_offset {llx width orient} {
+    set grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+    lassign [$grid getGridPatternX 0] origin count pitch
+    if {$orient eq "MY"} {
+        return [um [expr {($origin - [dbu [expr {$llx + $width}]]) % $pitch}]]
+    }
+    return [um [expr {([dbu $llx] - $origin) % $pitch}]]
+}
+
 # Removes cells that drive nothing any more, and what fed only them
 proc remove_dead_logic {net} {
     if {[llength [$net getBTerms]] > 0} {

@@ -72,6 +72,12 @@ set macro_back_gap         0.216
 set macro_halo             2.16
 set min_cell_channel       14.0
 set macro_grid_x           0.054
+# Each macro's pin edge stands this far inside the nearest M5 track beyond
+# it, whatever the outline. A track over the inner end of the pins puts the
+# access vias' M4 landing inside the macro, where the match queue leaves M4
+# open between its pins and its supply pins, and the router cannot clear
+# the end-of-line faults there.
+set macro_pin_track_offset 0.012
 # Macro origins on the M4 pitch put the macros' M4 pins on tracks
 set macro_grid_y           0.048
 
