@@ -10,7 +10,9 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it step by
 step. Their findings are DR-1 to DR-9 in the following table. A second reading
 of the plan found DR-10 to DR-13, and the throughput and protocol models found
-M-1 to M-6, each of which changed the design. Bench runs are named by their
+M-1 to M-6, each of which changed the design. The layout runs and the
+project's own checks found L-1 to L-4, whose runs are named as in the layout
+runs. Bench runs are named by their
 plusargs, and the models by the sections of Throughput and protocol models.
 
 .. list-table::
@@ -125,9 +127,9 @@ plusargs, and the models by the sections of Throughput and protocol models.
        planned about 50 ps before the registers' mean, paid from the read
        paths' slack. Clock-gate enable budgets count the gate's earlier
        clock pin and setup, about 100 ps.
-     - floorplan check (6 channels under 14 um, no cells in them), first
-       placement's routability check, hold buffers and fast-corner hold after
-       the clock tree (not run yet)
+     - floorplan check (every channel under 14 um free of cells and under a
+       hard blockage), the SRAM clock lead and the fast-corner hold of runs
+       R1 and R4
    * - DR-10 a burst ending on a run boundary is never issued
      - 64 rays at run length 32 are followed by idle time. The second run
        closes by length, so the idle close event finds no open run. If only
@@ -203,11 +205,14 @@ plusargs, and the models by the sections of Throughput and protocol models.
        unit waits for gives 9 to 11 cycles from line to pair in return
        bursts.
      - high
-     - Three staging registers per quarter, a bypass whenever capture holds
-       the next line to stage and a staging register is free, and reads
-       decided on counts at the start of the cycle.
-     - model section 2.6, pairing pipeline model and its variant without the
-       bypass, ``+test=orders`` (misses then hits), the bench's line-to-pair
+     - Five staging registers per quarter (three covered fixed-latency
+       hits, five are needed when an in-order L1 with varying latency
+       returns bursts), a bypass whenever capture holds the next line to
+       stage and a staging register is free, and reads decided on counts at
+       the start of the cycle.
+     - model sections 2.6 and 2.8, pairing pipeline model and its variant
+       without the bypass, ``+test=orders`` (misses then hits),
+       ``+test=workload`` (L1 latency 16 to 48), the bench's line-to-pair
        check
    * - M-5 a cap of 4 loses cycles on short lines
      - At the agreed 8-cycle latency a cap of 4 carries the average 0.25
@@ -225,3 +230,43 @@ plusargs, and the models by the sections of Throughput and protocol models.
      - ``rst_n`` also clears the credits and lines in flight between the
        block and the L1, and cancels every request the L1 has accepted.
      - line protocol model, ``+test=core_reset``
+   * - L-1 hold at the input ports
+     - The minimum input delay of 0 counts from the mean clock arrival, so
+       a capture register whose clock comes early by 5% OCV on about 360 ps
+       of latency needs 60 to 80 ps of delay at the slow corner. In run R4
+       ``line_data`` missed hold by 80.4 ps before repair.
+     - medium
+     - Hold cells at the input capture registers, 2,586 of them in the
+       final netlist of run R4, inserted by the repair after the clock tree. The scan chains are
+       reordered along the tree first, so that shift paths need few.
+     - the flow's hold figures at both corners (run R4, +12.6 ps SS and
+       +2.0 ps FF)
+   * - L-2 power-up reset order
+     - When the core leaves reset first at power-up, it loads its
+       configuration from ring registers that are not yet reset, so its
+       enable, run length and idle count are unknown. The four-state reset
+       check found it.
+     - high
+     - The interface asks for ``ring_rst_n`` to act for 4 ``ring_clk``
+       cycles before ``rst_n`` is released (interface description, section
+       8.1).
+     - ``make check-reset`` on the RTL and the final netlist
+   * - L-3 match queue pin edge off the M5 tracks
+     - At the outline of ``RUN_LENGTH`` 22 the match queue's pin edge fell
+       0.024 um from an M5 track, and the router's access vias to its 31 M4
+       pins landed inside the macro. Detailed routing stopped with 98
+       markers after three clean-up rounds (run R2).
+     - medium
+     - Every macro takes the grid position whose pin edge lies 0.012 um
+       inside the nearest M5 track. Run R4 routes with no marker.
+     - floorplan check rule ``macro_pin_tracks``
+   * - L-4 reset through the shift path
+     - In the shift mode ``rst_n`` reached ``pair_valid`` through the test
+       mode's reset bypass and the handshake gate, an input to output path
+       that 5 ns in and 5 ns out of a 10 ns period cannot meet.
+     - medium
+     - The shift constraints hold both resets released by case analysis,
+       since the tester applies resets only between shifts, and give the
+       tester 4 ns in and out.
+     - shift-mode timing of sign-off (run R4, +856.6 ps setup and +12.6 ps
+       hold at SS)

@@ -12,7 +12,7 @@ Node fetcher integration
 The node fetcher ``node_fetcher`` is one flat hard block, placed once in each
 of the 96 ray-tracing units in the slot between the traversal scheduler to the
 north and the node L1 cache to the south. It has one supply pair (VDD, VSS),
-two asynchronous clocks and one parameter, ``RUN_LENGTH``, which is 32 in the
+two asynchronous clocks and one parameter, ``RUN_LENGTH``, which is 22 in the
 hard block. Its function, ports and registers are given in the node fetcher
 interface description, and its floorplan and clocking in the node fetcher
 specification.
@@ -26,8 +26,8 @@ following table gives.
 =============================== ======================
 Item                            Value
 =============================== ======================
-die                             433.08 x 109.89 um
-core                            430.92 x 107.73 um
+die                             429.84 x 109.08 um
+core                            427.68 x 106.92 um
 core offset from the die edge   1.08 um on every side
 aspect of the core              4.0
 signal layers used inside       M2 to M7
@@ -57,29 +57,29 @@ both edges.
    * - ``ray_valid``, ``ray_ready``, ``ray_data[63:0]``
      - north
      - M5, M7
-     - x = 203.9 to 216.5 um
+     - x = 202.3 to 214.8 um
    * - ``pair_valid``, ``pair_ready``, ``pair_data[63:0]``
      - north
      - M5, M7
-     - x = 216.5 to 229.2 um
+     - x = 215.0 to 227.5 um
    * - ``pair_data[64+256q +: 256]`` for *q* = 0 to 3
      - north
      - M5, M7
-     - 24.6 um spans from x = 5.4, 45.7, 362.8 and 403.1 um
+     - 24.5 um spans from x = 5.8, 46.1, 359.6 and 399.9 um
    * - ``req_valid``, ``req_ready``, ``req_addr[23:0]``, ``line_valid``,
        ``line_credit``
      - south
      - M5, M7
-     - x = 213.9 to 219.2 um
+     - x = 212.3 to 217.5 um
    * - ``line_data[256q +: 256]`` for *q* = 0 to 3
      - south
      - M5, M7
-     - 24.6 um spans from x = 5.4, 45.7, 362.8 and 403.1 um
+     - 24.5 um spans from x = 5.8, 46.1, 359.6 and 399.9 um
    * - ``scan_in``, ``scan_en``, ``test_mode``, ring, ``clk``, ``rst_n``,
        ``ring_clk``, ``ring_rst_n``, ``scan_out``
      - east
      - M4, M6
-     - y = 11.0 to 98.9 um, clocks and resets at mid-height
+     - y = 11.5 to 97.6 um, clocks and resets at mid-height
 
 Line pins stand at a pitch of 0.096 um and the other north and south pins at
 0.192 um. Pins alternate between their two layers.
@@ -123,7 +123,11 @@ cycles of ``clk``. During a core reset ``ray_ready``, ``req_valid``,
 ``pair_valid`` and ``line_credit`` are low. During a ring reset
 ``ring_out_valid`` is low and arriving frames are dropped.
 
-The two resets may be released in either order. After the core reset ends
+At power-up ``ring_rst_n`` must act for at least 4 cycles of ``ring_clk``
+before ``rst_n`` is released, because a core that leaves reset first loads
+its configuration from ring registers that are not yet reset (the node
+fetcher interface description, section 8.1). After power-up the two resets
+may be released in either order. After the core reset ends
 the core asks the ring for its configuration and keeps ``ray_ready`` low
 until the copy has arrived, which takes at most 64 cycles of ``clk`` once both
 domains are out of reset. Either reset may also be asserted alone in
@@ -150,19 +154,21 @@ following table shows. In shift ``scan_en`` and ``test_mode`` are high and
 both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so
 the tester drives each reset directly on its own clock.
 
-========= ============ ==========
+========= ============ ==============
 Chain     Clock        Flops
-========= ============ ==========
-0 to 21   ``clk``      789 each
-22        ``clk``      790
+========= ============ ==============
+0 to 22   ``clk``      763 or 764 each
 23        ``ring_clk`` 151
-========= ============ ==========
+========= ============ ==============
 
 Chain 23 shifts on ``ring_clk`` and must be hooked to a tester channel timed
 on that clock. The chains are stitched by placed location after the first
 placement, so ``scan_out`` is tied low in the RTL and driven only in the
-netlist from the layout. The lengths above are those of the first placement.
-In the functional mode ``scan_en`` and ``test_mode`` must be held low.
+netlist from the layout. The lengths above are those of the final layout (run
+R4 of the layout runs). In the functional mode ``scan_en`` and ``test_mode``
+must be held low. While the chains shift, the tester holds ``rst_n`` and
+``ring_rst_n`` released and drives and samples every port 4 ns from the
+clock.
 
 8 Supply
 ========
@@ -174,15 +180,18 @@ chip's grid must meet every strap along its length.
 ===== ========== ======================================================
 Net   Straps     x of the strap centres (um)
 ===== ========== ======================================================
-VDD   11         31.08, then every 40 um up to 431.08
+VDD   10         31.08, then every 40 um up to 391.08
 VSS   11         11.08, then every 40 um up to 411.08
 ===== ========== ======================================================
 
-The block's static IR limit is 3% on each rail, counted from these pins, so
-the chip's own drop down to M9 adds to it and must come from the chip's share.
-The 13 SRAMs take 38 mW at full activity, 11.4 mA of it under the two line
-buffers at each end of the block. The block's total power at the workload's
-activity comes from the sign-off power run and is not measured yet.
+The block's static IR limit is 3% on each rail, counted from the feed points
+under the chip's bumps. The analysis feeds each rail on M9 in two rows 54 um
+apart, at y = 19 to 35 um and 73 to 89 um, with three points 8 um apart under
+each 16 um pad, on every VDD strap and on the VSS straps from x = 51.08 um.
+The chip's own drop down to these points adds to the block's and must come
+from the chip's share. The 13 SRAMs take 38 mW at full activity, 11.4 mA of it
+under the two line buffers at each end of the block. The block's total power
+at the workload's activity comes from the sign-off power run.
 
 9 Clocks and port timing
 ========================
@@ -214,29 +223,25 @@ pair output (``pair_*``)                    555 ps    555 ps
 control ring (``ring_in*``, ``ring_out*``)  4 ns      4 ns
 =========================================== ========= =========
 
-The block's clock tree is planned to bring its port registers within 55 ps of
-the mean arrival. ``rst_n`` and ``ring_rst_n`` are asynchronous to both
+The block's clock tree brings its port registers within 15.3 ps of the mean
+arrival at the slow corner, with an insertion delay of 339.9 ps (run R4). ``rst_n`` and ``ring_rst_n`` are asynchronous to both
 clocks.
 
 10 Hand-off views
 =================
 
-The views for the chip are built from the routed block, as the following
-table shows. Only the constraints exist so far. The clock tree and routing
-have not been run, so the views that rest on them are not built yet.
+``make handoff`` builds the views for the chip from the final layout into
+``build/handoff``, and ``make gds`` writes the layout with its macros to
+``build/layout/final.gds``, as the following table shows. The views are
+generated and not kept in the repository.
 
-=========== ======================== ===========================================
-View        Content                  Status
-=========== ======================== ===========================================
-GDS         layout with macros       not built yet
-LEF         abstract, pins and       not built yet
-            obstructions
-Liberty     timing model of the      not built yet
-            block
-netlist     final netlist with scan  not built yet, only the placed netlist of
-            chains                   the first placement exists
-SPEF        extracted parasitics     not built yet
-SDC         constraints by mode      the block's constraints for the functional
-                                     and shift modes exist, and the hand-off
-                                     copy is made with the other views
-=========== ======================== ===========================================
+=========== ================================================================
+View        Content
+=========== ================================================================
+GDS         layout with macros (``final.gds``)
+LEF         abstract with pins and obstructions (``node_fetcher.lef``)
+Liberty     timing model of the block at SS and at FF
+netlist     final netlist with the stitched scan chains (``node_fetcher.v``)
+SPEF        extracted parasitics at SS and at FF
+SDC         copies of the clock, functional and shift constraints
+=========== ================================================================

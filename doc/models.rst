@@ -50,8 +50,10 @@ contains the following units.
 
 The model leaves out the control ring, configuration reload, resets in the
 middle of traffic and every timing path. The match queue read and the request
-FIFO are modelled by their latency only. The L1 has no request back-pressure
-and a fixed latency per request. Every run checks its pair order, its request
+FIFO are modelled by their latency only. The L1 has no request back-pressure.
+It has a fixed latency per request, except in the varying L1 runs, which draw
+each request's latency from 16 to 48 cycles, return lines in order, and send
+each line 1 to 8 cycles after both its data and a credit are there. Every run checks its pair order, its request
 sequence and the line paired with each ray against the reference model of
 section 4.
 
@@ -106,9 +108,11 @@ the first architecture, the reason is the run in the last column.
        against 0.25 on average; 7 is the smallest cap without bubbles on six
        seeds (table 2.4)
    * - Staging registers per line quarter
-     - 3
+     - 5
      - Line buffer reads sustain one line a cycle only with 3, because the
-       read enable counts reads in flight (table 2.6)
+       read enable counts reads in flight (table 2.6). Under the varying L1
+       a burst of returned lines holds off every read, and only 5 leave no
+       bubble with the awaited line already in the line buffer (table 2.8)
    * - Bypass from capture
      - next line to stage
      - Bypass whenever capture holds the next line to be staged and a staging
@@ -138,9 +142,9 @@ of the design:
   drain would otherwise be overtaken by the run eight places behind it, which
   goes to the same bank, and the bank would hold a later generation first.
 * Bank reads, line buffer reads and credits are decided on counts at the start
-  of the cycle, including reads in flight. Two staging registers may be loaded
-  at the same edge, one from the capture register and one from the line
-  buffer.
+  of the cycle, including reads in flight. No line bypasses at the edge where
+  a line buffer read loads staging, so one staging register loads at an edge,
+  as in the RTL.
 
 The line from ``line_valid`` to ``pair_valid`` takes 3 cycles through the
 bypass (capture, staging, pair register) and 5 cycles through the line buffer
@@ -265,6 +269,28 @@ On the sustained random workload the rate stays at 1.000 for L1 hit latencies
 of 24, 64, 96, 112 and 120 cycles, with a match queue peak of 28, 68, 100,
 116 and 124 entries.
 
+2.8 Staging under a varying L1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An in-order L1 whose latencies vary from 16 to 48 cycles holds finished lines
+behind a slower one and then releases up to eight back to back. Writes win the
+line buffer port, so no line is read during such a burst. A bubble counts as
+line-held when the awaited line is already in the line buffer, and as
+line-late when it has not arrived. The table gives 20 seeds of the sustained
+random workload at run length 32 for each number of staging registers.
+
+=======  =======================  ============  ==============
+Staging  Seeds with held bubbles  Held bubbles  Seeds at 1.000
+=======  =======================  ============  ==============
+3        19                       198           0
+4        3                        4             10
+5        0                        0             12
+6        0                        0             12
+=======  =======================  ============  ==============
+
+With five registers every remaining bubble is line-late, which the L1's
+latency causes and no staging register can remove.
+
 3 Rates
 -------
 
@@ -380,8 +406,10 @@ covers the first ray after a reset and after the forget.
 The model uses 6 slots (more than the staging registers plus two, so that a
 line waits in the buffer while a write holds the port), line numbers modulo
 12, a cap of 2, a match queue of 5, ray numbers modulo 8 and a forget after
-one empty cycle. It has 420,223 states and runs in about 7 s. It leaves out
-the match queue SRAM latency, the request FIFO, the merge, the credit latency
+one empty cycle. It has 420,223 states and runs in about 7 s. It still holds three staging
+registers, as the design had when it was written, while the RTL has five, so
+its results cover the rules of the line path but not the design's staging
+count. It also leaves out the match queue SRAM latency, the request FIFO, the merge, the credit latency
 (a credit may be used in the next cycle) and line data beyond the line number.
 The forget is taken only in a cycle in which no ray passes the requester; in
 the design the empty count is taken at the intake, several cycles ahead of the

@@ -16,8 +16,8 @@ order, requests each node line once from the node L1 cache and sends every ray
 with its 128-byte node line to the intersection units, one pair per cycle at
 900 MHz. It is one flat block in ASAP7 with 13 SRAM macros and about 48,000
 placed standard cells, in a 4:1 outline between the scheduler to the north and
-the L1 to the south. Its one parameter ``RUN_LENGTH`` (default 32, legal 16 to
-48) sets the largest run. The ports, the ring registers and every ordering
+the L1 to the south. Its one parameter ``RUN_LENGTH`` (22 in the hard block, legal 16
+to 48) sets the largest run. The ports, the ring registers and every ordering
 rule are given in the node fetcher interface description, which is part of
 this specification.
 
@@ -91,12 +91,13 @@ The path of a ray and of a line is given in the following table.
 3.1 Units
 ---------
 
-The first full synthesis, at ``RUN_LENGTH`` 32, gives 43,657 standard cells and
-13 macros, 18,309 of the cells registers, and 19,735.9 um2 including the
-macros' Liberty area. Its flat netlist keeps only the 28 comparator modules, so
-the counts by unit in the following table come from a synthesis of the same
-design with every unit kept whole. That run gives 45,128 cells, because no
-optimization crosses a unit boundary there.
+Synthesis at commit 7b68629, of the RTL at ``RUN_LENGTH`` 22, gives 41,452
+standard cells and 13 macros, 17,714 of the cells registers, and 19,432.8 um2
+including the macros' Liberty area. Its flat netlist keeps only the 28
+comparator modules, so the counts by unit in the following table come from a
+synthesis of the same design at the same commit with every unit kept whole.
+That run gives 42,575 cells, because no optimization crosses a unit boundary
+there.
 
 .. list-table::
    :header-rows: 1
@@ -111,58 +112,58 @@ optimization crosses a unit boundary there.
      - skid buffer behind ``ray_ready``, which comes from a flop, and the idle
        counter that places close events in the ray stream
      - 2 x 64 flops, 8-bit idle count
-     - 500
+     - 527
      - 144
    * - run former (``u_run_former``)
      - stable insertion sort into a collect buffer, move of a closed run into
        a free drain buffer, drain one ray a cycle into its bank, bank rotation
      - collect buffer and 3 drain buffers of ``RUN_LENGTH`` x 64 flops
-     - 17,025
-     - 8,397
+     - 11,873
+     - 5,791
    * - generation queue (``u_generation_queue``)
      - closed generations in order, with bank mask and ray count, written
        when no drain buffer holds one of their runs
      - 8 entries
-     - 642
-     - 146
+     - 611
+     - 138
    * - bank controllers (``u_bank_0`` to ``u_bank_7``)
      - one SRAM port each, reads win over drain writes, space reserved per
        run, run lengths queued to mark each run's last ray
      - pointers, 4 run lengths each
-     - 3,738
-     - 608
+     - 3,465
+     - 568
    * - merge unit (``u_merge``)
      - per bank a prefetch FIFO and a head, 28 pairwise compares, pick of
        the lowest head of the current generation, start delay, issue queue
      - 8 x 4 x 65 FIFO flops, 8 x 65 head flops, 2 x 64 issue flops
-     - 9,138
-     - 2,891
+     - 8,927
+     - 2,890
    * - node requester (``u_requester``)
      - new-line detection with a valid bit, request FIFO, outstanding count
      - 4 x 24 flops, 8-bit count
-     - 546
+     - 533
      - 138
    * - match queue (``u_match_queue``)
      - issued rays in order in a two-port SRAM, new-line flag in flops
      - 128 x 64 SRAM, 128 flag flops
-     - 710
+     - 664
      - 151
    * - line lanes (``u_line_lane_0`` to ``u_line_lane_3``)
-     - capture, line buffer quarter, three staging registers, line quarter
+     - capture, line buffer quarter, five staging registers, line quarter
        of the pair register
-     - 5 x 256 flops each
-     - 10,311
-     - 5,120
+     - 7 x 256 flops each
+     - 13,408
+     - 7,168
    * - pairing unit (``u_pairing``)
      - match queue read ahead, staging order and bypass, line buffer control,
        ray part of the pair register, slot release, empty rule
      - 3 x 65 flops, 64 pair flops
-     - 720
-     - 316
+     - 758
+     - 329
    * - credits (``u_credit``)
      - credit pulses to the L1 under the cap and the slot count
      - 4-bit unused and 7-bit taken counters
-     - 87
+     - 89
      - 14
    * - control ring (``u_ring``)
      - ring node, registers, configuration and snapshot crossings, event
@@ -173,7 +174,7 @@ optimization crosses a unit boundary there.
    * - reset synchronizers and glue
      - two reset synchronizers, top-level wiring
      - 4 flops
-     - 68
+     - 77
      - 4
 
 3.2 Merge loop
@@ -251,7 +252,7 @@ The stages are given in the following table.
      - slot = line number mod 64, in the cycle after capture, and a write
        wins over a read
    * - 1 or later
-     - staging, three registers
+     - staging, five registers
      - loaded from capture (bypass) or, in the cycle after a read, from the
        SRAM output
    * - next
@@ -261,10 +262,10 @@ The stages are given in the following table.
 
 The bypass loads capture straight into a staging register when the arriving
 line is the next one to stage, a staging register is free (counting
-reservations and the register that the pair register empties in that cycle),
-and no line buffer read is under way. Any other line is read from the line
-buffer in a cycle without a write. Only one staging register loads at an edge,
-so the three share one input multiplexer. From the edge that samples
+reservations, and counting a register that the pair register empties only
+from the next cycle), and no line buffer read is under way. Any other line is
+read from the line buffer in a cycle without a write. Only one staging
+register loads at an edge, so the five share one input multiplexer. From the edge that samples
 ``line_valid`` to the edge that transfers the first pair, a line takes 3
 cycles through the bypass and 5 cycles through the line buffer. Read data is
 registered in the cycle it appears, because the macro's output is unknown in
@@ -344,52 +345,57 @@ is an estimate. For static IR each macro is taken at full activity as 2.5 mW
 5.1 Outline
 -----------
 
-The core is sized from the first full synthesis at the starting utilization of
-46%, with the area that each flop gains as a scan flop counted in, because the
-swap follows the floorplan. The arithmetic is given in the following table.
+The core is sized from the synthesized cell area at the starting utilization
+of 46% and an aspect ratio of 4, with the area that each flop gains as a scan
+flop counted in, because the swap follows the floorplan. The floorplan step
+prints the arithmetic, which for run R4 is given in the following table.
 
 ============================================= =============
 Item                                          Value
 ============================================= =============
-standard cells, first full synthesis          7,888.2 um2
-growth of the flops to scan flops             1,334.4 um2
+standard cells, synthesis at commit 7b68629   7,584.2 um2
+growth of the flops to scan flops             1,291.4 um2
 macros (LEF)                                  12,123.2 um2
-sum                                           21,345.9 um2
-core area = sum / 0.46                        46,404.1 um2
-core height = sqrt(area / 4), 399 rows        107.73 um
-core width = 4 x height, 7,980 sites          430.92 um
-die with a 1.08 um margin                     433.08 x 109.89 um
-utilization after the scan swap               46.19 %
-utilization at the first placement            46.94 %
+sum                                           20,998.8 um2
+core area = sum / 0.46                        45,649.6 um2
+core height = sqrt(area / 4), 396 rows        106.92 um
+core width = 4 x height, 7,920 sites          427.68 um
+die with a 1.08 um margin                     429.84 x 109.08 um
+utilization after the scan swap               46.12 %
+utilization after detailed placement          46.84 %
 ============================================= =============
 
-The first estimate of about 7,100 um2 of cells gave 410 um x 102 um. The
-synthesized cells are larger, and the outline grew with them.
+The height is rounded up to whole rows. At ``RUN_LENGTH`` 32 the same rule
+gave 430.92 x 107.73 um (runs P1, P2 and R1).
 
 5.2 Macro row and channels
 --------------------------
 
-The macro row takes the full core width, as the following table shows.
+The macro row takes the full core width, as the following table shows for
+run R4.
 
 ============================================ ==========
 Item                                         Width (um)
 ============================================ ==========
 line buffers, 4 x 33.25                      133.00
 pending banks, 8 x 16.72                     133.76
-pin channels, 6 x 7.02                       42.12
-merge region between B3 and B4               121.84
-grid snapping                                0.20
-core width                                   430.92
+pin channels, 2 x 7.03 and 4 x 7.42          43.74
+gaps between macros back to back, 4          2.18
+merge region between B3 and B4               114.66
+row ends inside the core                     0.34
+core width                                   427.68
 ============================================ ==========
 
-Each pin channel is shared by the facing pin edges of two macros. A line buffer
-pair puts 1,042 pins into its 7.02 um channel over 46.8 um of height and a
-bank pair 278 pins over 42.0 um. A channel under 14 um cannot hold tapped rows,
-so all six channels carry routes only, under a hard placement blockage. The
-logic bands above and below the row are 30.47 um high at the line buffers and
-32.87 um at the banks. The match queue stands in the middle of the merge
-region and leaves about 56.7 um of it on each side. The farthest bank pin edges
-(B0 and B7) lie 125 um from the middle of the merge region.
+Each pin channel is shared by the facing pin edges of two macros. A line
+buffer pair puts 1,042 pins into its 7.03 um channel over 46.8 um of height
+and a bank pair 278 pins over 42.0 um. Macros that stand back to back keep a
+gap of 0.45 to 0.61 um. A gap under 14 um cannot hold tapped rows, so the six
+pin channels and the four back-to-back gaps, ten in all, carry routes only,
+each under a hard placement blockage. The logic bands above and below the row
+are 30.05 um high at the line buffers and 32.45 um at the banks. The match
+queue stands in the middle of the merge region, at x = 211.032 um, and leaves
+about 53 um of it on each side. The farthest bank pin edges (B0 and B7) lie
+123 um from the middle of the merge region.
 
 5.3 Buffers and queues
 ----------------------
@@ -447,8 +453,12 @@ the reason for each. The throughput figures are from the cycle-level model
      - 64
      - one slot per credit, freed when the pairing unit moves on
    * - staging registers per quarter
-     - 3
-     - with 2, a burst of hits after an L1 miss costs 66 bubbles, with 3 none
+     - 5
+     - writes win the line buffer port, so a burst of returned lines holds
+       off every read. Under an in-order L1 with latencies of 16 to 48
+       cycles and credit waits of 1 to 8, three and four registers leave
+       bubbles in which the awaited line is already in the line buffer
+       (throughput model, 19 and 3 of 20 seeds), five none
    * - ``CREDIT_CAP``
      - 8
      - section 6
@@ -457,12 +467,25 @@ the reason for each. The throughput figures are from the cycle-level model
 --------------
 
 ``RUN_LENGTH`` sets the run former's size and changes node reuse, not the pair
-rate. The rule is to take the value within 16 to 48 that brings the placed
-cell count nearest 48,000. Trial syntheses give about 490 cells for each step
-of ``RUN_LENGTH``, nearly all of them in the collect and drain buffers. At the
-first placement the block has 47,326 cells at 32, which is 674 cells or about
-1.4 steps below the target, and the clock tree and hold repair will still add
-cells. RUN_LENGTH is 32.
+rate. The rule is to take the value within 16 to 48 that brings the cell
+count after detailed routing nearest 48,000. At 32 the five staging
+registers add 2,061 flops to the 18,303 scan flops of run P2, more than the
+23 core chains of at most 800 flops hold, so 32 no longer fits. Full flows at
+four lower values gave the counts in the following table.
+
+=========== ======================= ===============================
+Run length  Cells, detailed route   Run
+=========== ======================= ===============================
+20          46,221                  T20, routed clean
+22          48,036                  T22, 146 router markers
+23          48,284                  T23, 318 router markers
+24          49,188                  T24, one wiring fault
+=========== ======================= ===============================
+
+``RUN_LENGTH`` is 22, the nearest to 48,000. T22 and T23 stopped at detailed
+routing. At 22 the stop was traced to the match queue's pin edge (run R2),
+which the pin-track rule of section 8.1 removed, and the final layout at 22
+(run R4) has 48,494 cells.
 
 6 Credits and the L1 latency
 ============================
@@ -518,7 +541,12 @@ Clock           Domain                  ``func``      ``shift``
 =============== ======================= ============= ==============
 
 In ``func`` both ``scan_en`` and ``test_mode`` are held low, and in ``shift``
-both are high.
+both are high. The functional constraints also time the scan ports, whose
+inputs reach no register there, at half a period of their chain's clock, 555
+ps on ``clk`` and 5 ns on ``ring_clk``. The shift constraints hold ``rst_n``
+and ``ring_rst_n`` released by case analysis, because the tester applies
+resets only between shifts, and give the tester 4 ns in and 4 ns out of the
+10 ns period at every port.
 
 7.2 Resets
 ----------
@@ -595,28 +623,32 @@ so the core loads the reset values. Rays in the core carry on.
 -------------
 
 All thirteen macros stand in one row on the horizontal centre line. The row is
-laid from the two ends towards the middle, and every origin is snapped to the
-site grid in x and to the M4 pitch in y, so the macros' M4 pins sit on tracks.
-Orientations alternate MY (pins east) and R0 (pins west), so each pair faces
-one pin channel and neighbouring pairs stand back to back. The row as built is
-given in the following table.
+laid from the two ends towards the middle. Every origin is snapped to the site
+grid in x and to the M4 pitch in y, so the macros' M4 pins sit on tracks.
+Within the grid each macro takes the position whose pin edge lies 0.012 um
+inside the nearest M5 track, at any outline. With a track 0.024 um from the
+match queue's pin edge the router's access vias landed inside the macro and
+detailed routing stopped (run R2). Orientations alternate MY (pins east) and
+R0 (pins west), so each pair faces one pin channel and neighbouring pairs
+stand back to back. The row of run R4 is given in the following table, in die
+coordinates.
 
 ================ ============= ====== ================== ==========
 Macro            Instance      Orient x (um)             Pin edge
 ================ ============= ====== ================== ==========
-LB0              line lane 0   MY     1.08 to 34.33      east
-LB1              line lane 1   R0     41.36 to 74.61     west
-B0               bank 0        MY     74.63 to 91.35     east
-B1               bank 1        R0     98.39 to 115.11    west
-B2               bank 2        MY     115.13 to 131.85   east
-B3               bank 3        R0     138.89 to 155.61   west
-match queue      match queue   R0     212.33 to 220.69   west
-B4               bank 4        MY     277.45 to 294.17   east
-B5               bank 5        R0     301.21 to 317.93   west
-B6               bank 6        MY     317.95 to 334.67   east
-B7               bank 7        R0     341.71 to 358.43   west
-LB2              line lane 2   MY     358.45 to 391.70   east
-LB3              line lane 3   R0     398.74 to 431.99   west
+LB0              line lane 0   MY     1.404 to 34.654    east
+LB1              line lane 1   R0     41.688 to 74.938   west
+B0               bank 0        MY     75.438 to 92.158   east
+B1               bank 1        R0     99.576 to 116.296  west
+B2               bank 2        MY     116.910 to 133.630 east
+B3               bank 3        R0     141.048 to 157.768 west
+match queue      match queue   R0     211.032 to 219.392 west
+B4               bank 4        MY     272.430 to 289.150 east
+B5               bank 5        R0     296.568 to 313.288 west
+B6               bank 6        MY     313.902 to 330.622 east
+B7               bank 7        R0     338.040 to 354.760 west
+LB2              line lane 2   MY     355.212 to 388.462 east
+LB3              line lane 3   R0     395.496 to 428.746 west
 ================ ============= ====== ================== ==========
 
 A halo of 2.16 um around each macro is kept free of cells, and taps stand every
@@ -626,8 +658,9 @@ A halo of 2.16 um around each macro is kept free of cells, and taps stand every
 -----------
 
 No placement region is set. The pins and the macros pull each unit to its
-place, and the first placement put them as the following table shows (mean
-position of each unit's named registers).
+place, and the first placement (run P1, at the outline of ``RUN_LENGTH`` 32)
+put them as the following table shows (mean position of each unit's named
+registers).
 
 ======================== ========================================= ============
 Unit                     Place                                     Mean (um)
@@ -701,8 +734,8 @@ where the edge allows 18.2 a um on two layers at two tracks of spacing.
 
 The grid runs from the cell rails to an M8 and M9 mesh, as the following table
 shows. The M5 straps run over the macros, whose obstructions end at M4, and
-take the macros' M4 supply pins. M7 has only the few straps that join M6 to
-M8, so the line columns keep its tracks.
+take the macros' M4 supply pins. M7 has only the straps that join the M6
+straps to the M8 mesh, so the line columns keep its tracks.
 
 ======== ============ ============ ============ ==========================
 Layer    Direction    Width (um)   Pitch (um)   Use
@@ -716,17 +749,23 @@ M9       vertical     1.600        40.0         mesh and supply pins
 ======== ============ ============ ============ ==========================
 
 The chip's supply reaches the block on M9 alone. The block's supply pins are
-its eleven VDD straps (at x = 31.08 um and every 40 um east of it) and eleven
-VSS straps (20 um to the west of each), each 1.6 um wide and as tall as the
-core, and the chip's grid feeds them along their length. These are the feed
-points of the static IR analysis.
+its M9 straps, each 1.6 um wide and as tall as the core. Ten VDD straps stand
+from x = 31.08 um to 391.08 um and eleven VSS straps from x = 11.08 um to
+411.08 um, every 40 um in die coordinates.
+
+The static IR analysis feeds each rail under the chip's bumps, at points on
+the M9 straps in two rows 54 um apart, at y = 19 to 35 um and 73 to 89 um.
+Each row has three points 8 um apart under each 16 um pad. The sign-off
+configuration places these points on all ten VDD straps and on the ten VSS
+straps from x = 51.08 um, so the VSS strap at x = 11.08 um is fed only
+through the mesh.
 
 8.5 Static IR budget
 --------------------
 
 The limit is a drop of 3% on each rail. The drops of the chip and the block
-add, so the block's 3% is counted from its M9 pins, and the chip keeps its own
-share above them. Static IR is computed at the typical corner, whose 0.7 V
+add, so the block's 3% is counted from the feed points of section 8.4, and the
+chip keeps its own share above them. Static IR is computed at the typical corner, whose 0.7 V
 supply gives 21 mV on VDD and 21 mV on VSS.
 
 The SRAMs at full activity take 38 mW, or 54 mA at 0.7 V, as the following
@@ -752,16 +791,35 @@ sign-off power run at the workload's activity.
 8.6 Clock tree
 --------------
 
-The clock tree is planned as follows and is not built yet. ``clk`` enters at
-mid-height on the east edge and feeds a balanced tree from a trunk along the
-middle of the die, which branches north and south into the logic bands, so the
-port registers at both ends arrive within 55 ps (5% of the period) of the
-mean. The clock gates sit at the roots of their register groups. The SRAM
-clock pins hang on the same tree and are placed to arrive about 50 ps before
-the registers' mean. Their 1,792 input pins then get their 50 ps of hold (an
-estimate on the typical view) from the clock instead of from about 9,000 hold buffers that the routing-only
-channels could not hold, and the SRAM read paths pay for it from their slack.
-``ring_clk`` has its own small tree near the control ring in the south band.
+``clk`` enters at mid-height on the east edge and feeds a balanced tree from
+a trunk along the middle of the die, which branches north and south into the
+logic bands, so the port registers at both ends arrive within 55 ps (5% of the
+period) of the mean. The clock gates sit at the roots of their register
+groups. ``ring_clk`` has its own small tree near the control ring. The SRAM clock pins
+hang on the register tree, each behind a buffer of its own, ahead of the
+registers' mean arrival. Their 1,792 input pins then get their 50 ps of hold
+(an estimate on the typical view) from the clock instead of from about 9,000
+hold buffers that the routing-only channels could not hold, and the paths
+into the SRAMs pay for it from their setup slack. After the tree is built the scan chains
+are reordered along it, which cut the hold cells of run R1 from over 20,000
+to about 2,800. The tree as built is given in the following table.
+
+=============================================== =============== ===============
+Figure (slow corner)                            R1              R4
+=============================================== =============== ===============
+insertion delay, registers' mean                about 364 ps    339.9 ps
+SRAM clock pins ahead of the registers' mean    35 to 66 ps     38.1 to 56.9 ps
+largest offset of a port register from the mean about 12 ps     15.3 ps
+hold cells                                      about 2,800     2,339 at the
+                                                                clock tree,
+                                                                3,371 final
+=============================================== =============== ===============
+
+Most hold cells stand behind the input ports. Their minimum input delay of 0
+counts from the mean clock arrival, and 5% OCV on about 360 ps of latency then
+asks 60 to 80 ps of delay at the slow corner, 80.4 ps at ``line_data`` in run
+R4 before repair. Of the 3,371 hold cells in R4's final netlist, 2,586 stand
+between the 1,131 input port bits and their capture registers.
 
 9 Timing budgets
 ================
@@ -833,12 +891,24 @@ path is the merge loop, from ``head_ray[449]`` through ``u_compare_2_7`` to
 timing with scan flops, clock gates, OCV and uncertainty must come within 55 ps
 of the period before RTL freeze.
 
+The final layout of run R4, timed on extracted wires with the clock tree,
+gives the slacks in the following table.
+
+========== ============== ============= ============= =============
+Mode       Corner         Setup WNS     Setup TNS     Hold WNS
+========== ============== ============= ============= =============
+``func``   SS             +95.1 ps      0             +12.6 ps
+``func``   FF             +294.6 ps     0             +2.0 ps
+``shift``  SS             +856.6 ps     0             +12.6 ps
+``shift``  FF             +975.7 ps     0             +2.0 ps
+========== ============== ============= ============= =============
+
 10 Test and clock gating
 ========================
 
 Every flop is a scan flop except the first stages of the reset and crossing
-synchronizers, which see asynchronous inputs. At the first placement 18,299
-flops are scan flops and six stay plain, as the following table shows.
+synchronizers, which see asynchronous inputs. In run R4 17,708 flops are scan
+flops and six stay plain, as the following table shows.
 
 ================================================== ==========================
 Plain flop                                         Reason
@@ -853,43 +923,48 @@ Plain flop                                         Reason
 
 The flops are swapped to scan flops after the power grid and stitched by
 placed location after the first global placement, into 23 core chains on
-``clk`` and one ring chain on ``ring_clk``, as the following table shows. No
-chain reaches a synchronizer's first stage, since those flops are on none.
+``clk`` and one ring chain on ``ring_clk``. After the clock tree the core
+chains are reordered along it, which keeps their lengths. No chain reaches a
+synchronizer's first stage, since those flops are on none. The chains of run
+R4 are given in the following table.
 
-========== ============ ============ ================
-Chains     Clock        Flops each   Flops in all
-========== ============ ============ ================
-0 to 21    ``clk``      789          17,358
-22         ``clk``      790          790
-23         ``ring_clk`` 151          151
-========== ============ ============ ================
+================================ ============ ============ ================
+Chains                           Clock        Flops each   Flops in all
+================================ ============ ============ ================
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13, ``clk``      763          11,445
+15, 16, 18, 19, 21
+2, 5, 8, 11, 14, 17, 20, 22      ``clk``      764          6,112
+23                               ``ring_clk`` 151          151
+================================ ============ ============ ================
 
-Clock gates (``ICGx1_ASAP7_75t_L`` behind ``nf_clock_gate``) sit on every group
-of registers with a common enable, 94 in all, as the following table shows.
-``scan_en`` holds every gate open.
+Clock gates (``ICGx1_ASAP7_75t_L`` behind ``nf_clock_gate``, sized up by the
+layout's repair) sit on every group of registers with a common enable, 92 in
+all at ``RUN_LENGTH`` 22, as the following table shows. ``scan_en`` holds
+every gate open.
 
 ================================================ ====== ==========================
 Register group                                   Gates  Enable
 ================================================ ====== ==========================
-collect buffer entries                           32     an insert that moves the entry
+collect buffer entries                           22     an insert that moves the entry
 drain buffer stores                              3      load of a closed run
 prefetch FIFO entries                            32     write into the entry
 request output register                          1      pop, or a push while empty
-capture, three staging, pair quarter, per lane   20     line_valid, stage load,
+capture, five staging, pair quarter, per lane    28     line_valid, stage load,
                                                         pair load
 match queue read ahead, pair ray part            4      read data, pop
 snapshot held values, ring copy                  2      take, capture
 ================================================ ====== ==========================
 
 LVT is the default and SLVT is used only where timing repair needs it, at most
-25% of all cells. The first full synthesis has 710 SLVT cells, 1.63%.
+25% of all cells. Synthesis at commit 7b68629 has 536 SLVT cells, 1.29%, and
+the final layout of run R4 623 of 48,494, 1.28%.
 
 11 ECO readiness
 ================
 
 ECO A rotates the tie priority of the merge unit to start after the last tie
 winner. The base keeps each bank pair's compare in its own module with
-separate less-than and equal outputs, and the first full synthesis shows 28
+separate less-than and equal outputs, and synthesis at commit 7b68629 shows 28
 distinct equal nets, one for each ``u_compare_i_j``. The rotation then adds a
 three-bit pointer of the last winner and one AND-OR term for each pair on the
 equal outputs, about 120 gates of the 150 allowed. It changes the merge loop
@@ -904,8 +979,9 @@ and stops loading new requests into its output register at the cap, so
 request FIFO fills. The base already counts outstanding requests and reports
 the count on the ring.
 
-Global placement holds the density at 50% in the merge region (x = 157.8 um to
-275.3 um) and in the south band below it, where the node requester sits, so
+Global placement holds the density at 50% in the merge region inside the
+macro halos (x = 159.93 um to 270.27 um in run R4) and in the south band below
+it, where the node requester sits, so
 the new cells of both ECOs fit beside their logic without moving more than 500
 instances. The new flops join existing clock leaves and scan chains.
 
@@ -917,7 +993,7 @@ instances. The new flops join existing clock leaves and scan chains.
 
 The sustained workload offers a ray every cycle, holds ``pair_ready`` and
 ``req_ready`` high and answers requests from an in-order L1 model whose
-request-to-line latency the match queue covers and whose credit-to-line
+request-to-line latency is drawn from 16 to 48 cycles and whose credit-to-line
 latency is at most ``L1_CREDIT_LATENCY``. Its addresses are drawn so that
 rays average at least four per node line within each generation. The figure
 ``pair_rate`` is the number of pairs divided by the number of cycles from the
@@ -984,7 +1060,9 @@ variants that must fail (Throughput and protocol models, section 5).
 12.4 Where each check runs
 --------------------------
 
-The checks run as the following table shows.
+The checks run as the following table shows. The project's own layout,
+scan and reset checks are described in the node fetcher verification,
+section 5.
 
 .. list-table::
    :header-rows: 1
@@ -994,41 +1072,42 @@ The checks run as the following table shows.
      - Checks
    * - every landing (CI)
      - ``signoff run signoff/node_fetcher.toml --only lock,design,bench``,
-       mutants and, from RTL freeze, coverage, the flow through global
+       mutants and, from RTL freeze, coverage, the flow through detailed
        placement, equivalence of its netlist with the RTL, ``signoff run
-       --early`` on the placed database, and the floorplan and scan check
+       --early`` on the placed database, and ``make check-floorplan``
    * - ``make model``
      - throughput model, reference checks, both Murphi models and their
        failing variants
    * - ``make signoff``
-     - clean rebuild of the base and the ECO revision to GDS,
-       ``signoff run`` on each, the scan shift simulation through every
-       chain, the four-state reset simulation and flat timing
+     - the flow to GDS and the hand-off views, ``make check-final``,
+       ``make check-scan`` and ``make check-reset``, then ``signoff run`` on
+       the layout
 
-The first full synthesis, the flow through detailed placement, the floorplan
-check and an early sign-off run on the synthesized netlist have been run. The
-clock tree, routing, the hand-off views and the full sign-off have not.
+The flow has run through routing, fill, GDS and the hand-off views (run R4),
+and the floorplan check passes on its final layout.
 
 13 Risks
 ========
 
-The merge loop is the critical path. At the first placement it takes 962.7 ps
-against its 800 ps budget, so it has not yet the room planned for the clock
-tree, routing and ECO A, and the loop must be shortened or placed tighter
-before RTL freeze.
+The merge loop is the critical path of the placed netlist. At the first
+placement it took 962.7 ps against its 800 ps budget. The final layout of run
+R4 meets setup with 95.1 ps to spare at the slow corner, and ECO A still has
+to fit in the loop.
 
-The 1,024 ``line_data`` inputs have 0 ps of minimum input delay, and at the
-first placement each capture flop misses hold by 8 ps with ideal clocks. After
-the clock tree each is expected to need a small delay in the south band below
-its line buffer.
+The inputs meet hold through about 2,600 hold cells (section 8.6), which rest
+on a minimum input delay of 0 from the mean clock arrival. A chip that
+delivers ``clk`` later than the block's own tree assumes takes that hold
+margin away.
 
-The line buffer pin channels carry 1,042 pins each in 7.02 um and the line
+The line buffer pin channels carry 1,042 pins each in 7.03 um and the line
 columns run over the line buffers on M5 and M7, so these are the densest
-routes. The first placement's routability check finds them clean.
+routes. Detailed routing at ``RUN_LENGTH`` 22 stopped twice on router markers
+before the pin-track rule (runs T22 and R2).
 
-The SRAM input hold is met by clock arrival rather than buffers, which works
-only if the clock tree places the SRAM clock pins early as planned.
+The SRAM input hold is met by clock arrival rather than buffers, which holds
+only while the clock tree places the SRAM clock pins early, as in runs R1 and
+R4.
 
 The static IR budget carries 38 mW of SRAM power through 1.6 um M9 straps at a
-40 um pitch. Every SRAM timing and power figure rests on typical-only views
-and is an estimate.
+40 um pitch from feed points in two rows. Every SRAM timing and power figure
+rests on typical-only views and is an estimate.

@@ -183,3 +183,52 @@ hand with the design's files, the macro models in ``tb/macros`` and the clock
 gate model in ``tb/cells``. The plusarg ``+debug`` prints every transfer. The
 project's simulator and Verilator give the same run for the same ``+seed``,
 because each agent draws from a random stream of its own.
+
+5 Own checks
+============
+
+Four checks of the project's own judge the layout and the final netlist, as
+the following table shows. Each fails when it cannot run, and each was seen to
+fail once on a spoiled input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 36 28
+
+   * - Check
+     - Input, where
+     - Holds
+     - Seen to fail on
+   * - ``make check-floorplan``
+     - placed layout, CI
+     - outline and aspect, utilization, SLVT share, macro count, row order,
+       orientation, grid, overlap, halo and pin edges 0.012 um inside an M5
+       track, channels under 14 um free of cells and under a hard blockage,
+       pin sides and layers, line quarters under their line buffers, signal
+       layers M2 to M7, M8 and M9 supply only, scan chains and coverage
+     - a copy with one bank flipped to MX, a copy with one pin moved, a copy
+       with one scan input disconnected, and (rule ``macro_pin_tracks``) the
+       macro placement of run R2
+   * - ``make check-final``
+     - final layout, sign-off
+     - the same rules on the routed layout
+     - as above
+   * - ``make check-scan``
+     - final netlist, sign-off
+     - a marker and a pseudo-random sequence shifted through all 24 chains
+       at once, each arriving after exactly its chain's length with the
+       traced polarity
+     - a netlist with one chain link broken, and one with two scan inputs
+       swapped
+   * - ``make check-reset``
+     - RTL and final netlist, sign-off
+     - from unknown states in four-state simulation, no handshake output
+       unknown from the third edge after reset
+     - an RTL copy without the reset of ``ray_ready``, and the netlist
+       before the power-up reset order (design review, L-2)
+
+On the final layout of run R4 the floorplan check passes every rule, with 10
+channels under 14 um, the longest core chain at 764 flops and 623 SLVT cells
+of 48,494. The scan check finds all 24 chains at their traced lengths in
+2,396 shift cycles, and the reset check finds every handshake output known
+from the third edge on, in the RTL and in the netlist.

@@ -26,7 +26,8 @@ Figure                              P1           P2
 =================================== ============ ============
 synthesized cells                   43,623       43,670
 placed cells (taps excluded)        47,326       47,247
-core (um)                           430.92 x 107.73
+core (um)                           430.92 x     430.92 x
+                                    107.73       107.73
 utilization after placement         46.94%       46.99%
 setup WNS, SS (ps)                  +77.8        +41.4
 setup TNS, SS (ps)                  0.0          0.0

@@ -6,20 +6,34 @@
 Layout runs
 =============
 
-Each row is one run of the flow from a clean build folder. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty.
-Until the clock tree is built the clocks are ideal, so hold is reported
-against the 8 ps hold uncertainty alone. Figures that rest on the SRAMs'
-typical-only views are estimates. Overflow before routing is the router's
-congestion estimate.
+Each row is one run of the flow from a clean build folder, except R3, which
+is the placed stage of run R4 that CI stops at. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty. Until the clock
+tree is built the clocks are ideal, so hold is reported against the 8 ps hold
+uncertainty alone. From the clock tree on, hold is given at SS and at the
+fast corner (FF). Figures that rest on the SRAMs' typical-only views are
+estimates. Overflow before routing is the router's congestion estimate.
+Runs T20 to T24 take the RTL of commit 4ffa454 at another ``RUN_LENGTH``,
+with the flow of that time, before the pin-track rule.
 
-===== ======== ============== ======== ======== ========= ========== ===== ============== =======
-Run   Commit   Stage reached  WNS (ps) TNS (ps) Hold (ps) Overflow   DRC   Placed cells   Util.
-===== ======== ============== ======== ======== ========= ========== ===== ============== =======
-P1    a2943eb  detailed place +77.8    0.0      n/a       none       n/a   47,326         46.94%
-P2    6d7b30b  detailed place +41.4    0.0      -8.1      none       n/a   47,247         46.99%
-===== ======== ============== ======== ======== ========= ========== ===== ============== =======
+=== ======================= ============== ======== ======== ============ ======== === ============ ======
+Run Commit                  Stage reached  WNS (ps) TNS (ps) Hold (ps)    Overflow DRC Placed cells Util.
+=== ======================= ============== ======== ======== ============ ======== === ============ ======
+P1  a2943eb                 detailed place +77.8    0.0      n/a          none     n/a 47,326       46.94%
+P2  6d7b30b                 detailed place +41.4    0.0      -8.1         none     n/a 47,247       46.99%
+R1  bedd949                 final          +91.2    0.0      +9.5 / +2.4  0        0   50,871       n/a
+T20 4ffa454 + RUN_LENGTH 20 final          +118.9   0.0      +17.5 / +3.2 0        0   46,221       47.96%
+T22 4ffa454 + RUN_LENGTH 22 detailed route +89.1    0.0      +9.1 / +2.2  0        146 48,036       47.91%
+T23 4ffa454 + RUN_LENGTH 23 detailed route +67.2    0.0      -2.0 / +0.8  0        318 48,284       47.83%
+T24 4ffa454 + RUN_LENGTH 24 detailed route +94.3    0.0      +20.0 / +3.1 0        0   49,188       48.01%
+R2  ff045e4                 detailed route +103.3   0.0      +10.8 / +2.1 n/a      98  47,726       47.87%
+R3  243f318                 detailed place +65.9    0.0      -8.1         none     n/a 44,492       46.84%
+R4  243f318                 final          +95.1    0.0      +12.6 / +2.0 0        0   48,494       47.99%
+=== ======================= ============== ======== ======== ============ ======== === ============ ======
 
 Records of the runs that decided something are listed below.
 
 * First placement of the full netlist (runs P1 and P2).
+* First route (run R1).
+* Run length choice (runs T20 to T24).
+* Router markers at the match queue (runs R2 to R4).
