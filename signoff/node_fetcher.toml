@@ -120,6 +120,7 @@ VDD = [
     ["M9", 391.08, 19.0], ["M9", 391.08, 27.0], ["M9", 391.08, 35.0], ["M9", 391.08, 73.0], ["M9", 391.08, 81.0], ["M9", 391.08, 89.0],
 ]
 VSS = [
+    ["M9", 11.08, 19.0], ["M9", 11.08, 27.0], ["M9", 11.08, 35.0], ["M9", 11.08, 73.0], ["M9", 11.08, 81.0], ["M9", 11.08, 89.0],
     ["M9", 51.08, 19.0], ["M9", 51.08, 27.0], ["M9", 51.08, 35.0], ["M9", 51.08, 73.0], ["M9", 51.08, 81.0], ["M9", 51.08, 89.0],
     ["M9", 91.08, 19.0], ["M9", 91.08, 27.0], ["M9", 91.08, 35.0], ["M9", 91.08, 73.0], ["M9", 91.08, 81.0], ["M9", 91.08, 89.0],
     ["M9", 131.08, 19.0], ["M9", 131.08, 27.0], ["M9", 131.08, 35.0], ["M9", 131.08, 73.0], ["M9", 131.08, 81.0], ["M9", 131.08, 89.0],
