@@ -105,7 +105,7 @@ foreach iterm $sram_clock_pins {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    set delay_net [odb::dbNet_create [block] sram_clock_delay_$index]
+    set delay_net [odb::dbNet_create [block] sram_clock_delay_net_$index]
     $delay_net setSigType CLOCK
 
     set pairings {}
@@ -136,7 +136,7 @@ foreach iterm $sram_clock_pins {
         if {$cell eq ""} {
             [$buffer findITerm A] connect $tap_net
         } else {
-            set delay [odb::dbInst_create [block] [$db findMaster $cell] sram_clock_delay_$index]
+            set delay [odb::dbInst_create [block] [$db findMaster $cell] sram_clock_delay_cell_$index]
             $delay setLocation [dbu $pin_x] [dbu $buffer_y]
             $delay setPlacementStatus PLACED
             [$delay findITerm A] connect $tap_net
@@ -165,7 +165,7 @@ foreach iterm $sram_clock_pins {
         [$buffer findITerm A] connect $tap_net
         odb::dbNet_destroy $delay_net
     } else {
-        set delay [odb::dbInst_create [block] [$db findMaster $cell] sram_clock_delay_$index]
+        set delay [odb::dbInst_create [block] [$db findMaster $cell] sram_clock_delay_cell_$index]
         $delay setLocation [dbu $pin_x] [dbu $buffer_y]
         $delay setPlacementStatus PLACED
         [$delay findITerm A] connect $tap_net
@@ -272,6 +272,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use [get_lib_cells $hold_cells]
 set hold_buffers [expr {[llength [[block] getInsts]] - $cells_after_setup}]
+set port_buffers [buffer_bare_ports]
 detailed_placement
 global_connect
 check_macros cts
@@ -330,4 +331,5 @@ report_clock_latency -digits 1 >> $report_dir/cts_clock.rpt
 
 save_stage cts
 write_stage_report cts 1 [concat $stage_figures [list "hold buffers" $hold_buffers \
-                                                        "setup repair" "[expr {$cells_after_setup - $cells_before}] cells"]]
+                                                        "setup repair" "[expr {$cells_after_setup - $cells_before}] cells" \
+                                                        "port buffers added" $port_buffers]]

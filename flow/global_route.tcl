@@ -37,6 +37,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use [get_lib_cells $hold_cells]
+set port_buffers [buffer_bare_ports]
 detailed_placement
 global_connect
 utl::teeStringBegin
@@ -57,7 +58,7 @@ foreach corner {SS FF} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.rpt
 report_wire_length -summary -global_route > $report_dir/global_route_wires.rpt
 
-set figures [list overflow $overflow]
+set figures [list overflow $overflow "port buffers added" $port_buffers]
 foreach corner {SS FF} {
     lassign [dict get $before $corner] wns tns hold
     lappend figures "before repair $corner" [format "setup WNS %.1f, TNS %.1f, hold WNS %.1f ps" $wns $tns $hold]

@@ -154,6 +154,43 @@ proc remove_dead_logic {net} {
     }
 }
 
+# Every port that switches meets a one-input cell beside its pin, so that the
+# parent sees one known pin and drive there. Repair and the hold repair already
+# put buffers, inverters or delay cells on most port nets, and can take them
+# off again, so this runs after each repair and only where a port still meets
+# logic.
+proc buffer_bare_ports {} {
+    set core [[block] getCoreArea]
+    set inset [expr {2 * $::row_height}]
+    set added 0
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || $name in $::clock_ports || [$bterm getSigType] in {POWER GROUND}} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} continue
+
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu $inset]), [$core yMax] - [dbu $inset])}]
+        set label [string map {[ _ ] {}} $name]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set where [list -net [get_nets [$net getName]]]
+        } else {
+            set where [list -load_pins [get_ports $name]]
+        }
+        insert_buffer -buffer_cell $::port_buffer {*}$where -location [list [um $x] [um $y]] \
+            -buffer_name port_buffer_$label -net_name port_net_$label
+        incr added
+    }
+    return $added
+}
+
 # Scan flops of one chain in shift order, from its scan input through the
 # buffers and inverters that repair may have put on the shift path
 proc chain_flops {index} {

@@ -143,6 +143,8 @@ set scan_stripe_width      10.8
 set place_density          0.62
 set eco_density            50
 set place_seed             1
+set port_buffer            BUFx4_ASAP7_75t_L
+set clock_ports            {clk ring_clk}
 
 # ----------------------------------------------------------------------------
 # Clock tree
