@@ -117,11 +117,12 @@ check-final: $(LAYOUT)/final.def
 # ----------------------------------------------------------------------------
 # The project's own checks first, then the sign-off command on the layout
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff check-final
 signoff: $(LAYOUT)/final.gds handoff
 	$(MAKE) check-final check-scan check-reset
-	signoff run signoff/node_fetcher.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/node_fetcher.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Own checks and models

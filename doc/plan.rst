@@ -734,31 +734,37 @@ where the edge allows 18.2 a um on two layers at two tracks of spacing.
 
 The grid runs from the cell rails to an M8 and M9 mesh, as the following table
 shows. The M5 straps run over the macros, whose obstructions end at M4, and
-take the macros' M4 supply pins. M7 has only the straps that join the M6
-straps to the M8 mesh, so the line columns keep its tracks.
+take the macros' M4 supply pins. The banks and the match queue draw two to
+three times the current per um2 of the line buffers, so they get wider and
+closer M5 straps of their own, which end at the macro's edge. The line buffers
+keep the core straps, whose gaps carry the line columns. The SRAM row's
+current runs sideways on M6 to the M7 straps, which stand every 20 um to keep
+those runs short. M8 and M9 straps stay at 1.6 um, under the 1.805 um width
+at which the technology asks for two cuts at every via, and M9 has them in
+pairs.
 
-======== ============ ============ ============ ==========================
+======== ============ ============ ============ ================================
 Layer    Direction    Width (um)   Pitch (um)   Use
-======== ============ ============ ============ ==========================
+======== ============ ============ ============ ================================
 M1, M2   horizontal   0.018        0.270        rails on every row
-M5       vertical     0.120        10.8         straps, macro supply pins
-M6       horizontal   0.288        10.8         straps
-M7       vertical     0.544        40.0         joins M6 to M8
-M8       horizontal   1.600        21.6         mesh
-M9       vertical     1.600        40.0         mesh and supply pins
-======== ============ ============ ============ ==========================
+M5       vertical     0.120        10.8         straps, line buffer supply pins
+M5       vertical     0.312        4.32         over banks and match queue only
+M6       horizontal   0.416        10.8         straps
+M7       vertical     0.544        20.0         joins M6 to M8
+M8       horizontal   1.600        10.8         mesh
+M9       vertical     1.600        40.0         mesh and supply pins, in pairs
+======== ============ ============ ============ ================================
 
 The chip's supply reaches the block on M9 alone. The block's supply pins are
-its M9 straps, each 1.6 um wide and as tall as the core. Ten VDD straps stand
-from x = 31.08 um to 391.08 um and eleven VSS straps from x = 11.08 um to
-411.08 um, every 40 um in die coordinates.
+its M9 straps, each 1.6 um wide and as tall as the core, in pairs 5 um apart.
+Ten VDD pairs stand from x = 31.08 um to 391.08 um and eleven VSS pairs from
+x = 11.08 um to 411.08 um, every 40 um in die coordinates (the x of the
+pair's west strap).
 
-The static IR analysis feeds each rail under the chip's bumps, at points on
-the M9 straps in two rows 54 um apart, at y = 19 to 35 um and 73 to 89 um.
-Each row has three points 8 um apart under each 16 um pad. The sign-off
-configuration places these points on all ten VDD straps and on the ten VSS
-straps from x = 51.08 um, so the VSS strap at x = 11.08 um is fed only
-through the mesh.
+The static IR analysis feeds each rail under the chip's bumps, one 16 um pad
+over each strap pair, in two rows 54 um apart, at y = 19 to 35 um and 73 to
+89 um. Each pad meets both straps of its pair at three points 8 um apart, so
+each rail has a bump about every 40 um by 54 um.
 
 8.5 Static IR budget
 --------------------

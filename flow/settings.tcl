@@ -99,14 +99,18 @@ set line_pin_pitch         0.096
 set rail_width             0.018
 set m5_strap_width         0.12
 set m5_strap_pitch         10.8
-set m6_strap_width         0.288
+set sram_m5_strap_width    0.312
+set bank_m5_strap_pitch    4.32
+set queue_m5_strap_pitch   2.16
+set m6_strap_width         0.416
 set m6_strap_pitch         10.8
 set m7_strap_width         0.544
-set m7_strap_pitch         40.0
+set m7_strap_pitch         20.0
 set m8_strap_width         1.6
-set m8_strap_pitch         21.6
+set m8_strap_pitch         10.8
 set m9_strap_width         1.6
 set m9_strap_pitch         40.0
+set m9_pair_step           5.0
 set m6_m7_cut_pitch        0.078
 set m8_m9_cut_pitch        0.114
 # M1 holds the cells' pins and rails, so signals start on M2

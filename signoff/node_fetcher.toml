@@ -60,17 +60,13 @@ output_ns = [0.0, 0.555]
 # Crossings
 # ----------------------------------------------------------------------------
 
+# The shift mode holds both resets released by case analysis and only
+# shifts the chains, so the reset crossing stands in the functional mode.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "each reset pin enters only the 2-flop reset synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives each reset on its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -95,9 +91,10 @@ reason = "counter snapshot held in the core, copied by the ring only after the s
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The chip's bumps stand on every M9 strap of their rail, two rows 54 um
-# apart, so each rail has a bump about every 40 um by 54 um. A bump's 16 um
-# pad meets its strap over 16 um, taken as three points 8 um apart.
+# The chip's bumps stand over every M9 strap pair of their rail, in two rows
+# 54 um apart, so each rail has a bump about every 40 um by 54 um. A bump's
+# 16 um pad meets both straps of its pair over 16 um, taken as three points
+# 8 um apart on each strap.
 [power]
 workload = "test=workload"
 
@@ -109,28 +106,49 @@ fakeregfile_128x64 = 2.0
 [power.sources]
 VDD = [
     ["M9", 31.08, 19.0], ["M9", 31.08, 27.0], ["M9", 31.08, 35.0], ["M9", 31.08, 73.0], ["M9", 31.08, 81.0], ["M9", 31.08, 89.0],
+    ["M9", 36.08, 19.0], ["M9", 36.08, 27.0], ["M9", 36.08, 35.0], ["M9", 36.08, 73.0], ["M9", 36.08, 81.0], ["M9", 36.08, 89.0],
     ["M9", 71.08, 19.0], ["M9", 71.08, 27.0], ["M9", 71.08, 35.0], ["M9", 71.08, 73.0], ["M9", 71.08, 81.0], ["M9", 71.08, 89.0],
+    ["M9", 76.08, 19.0], ["M9", 76.08, 27.0], ["M9", 76.08, 35.0], ["M9", 76.08, 73.0], ["M9", 76.08, 81.0], ["M9", 76.08, 89.0],
     ["M9", 111.08, 19.0], ["M9", 111.08, 27.0], ["M9", 111.08, 35.0], ["M9", 111.08, 73.0], ["M9", 111.08, 81.0], ["M9", 111.08, 89.0],
+    ["M9", 116.08, 19.0], ["M9", 116.08, 27.0], ["M9", 116.08, 35.0], ["M9", 116.08, 73.0], ["M9", 116.08, 81.0], ["M9", 116.08, 89.0],
     ["M9", 151.08, 19.0], ["M9", 151.08, 27.0], ["M9", 151.08, 35.0], ["M9", 151.08, 73.0], ["M9", 151.08, 81.0], ["M9", 151.08, 89.0],
+    ["M9", 156.08, 19.0], ["M9", 156.08, 27.0], ["M9", 156.08, 35.0], ["M9", 156.08, 73.0], ["M9", 156.08, 81.0], ["M9", 156.08, 89.0],
     ["M9", 191.08, 19.0], ["M9", 191.08, 27.0], ["M9", 191.08, 35.0], ["M9", 191.08, 73.0], ["M9", 191.08, 81.0], ["M9", 191.08, 89.0],
+    ["M9", 196.08, 19.0], ["M9", 196.08, 27.0], ["M9", 196.08, 35.0], ["M9", 196.08, 73.0], ["M9", 196.08, 81.0], ["M9", 196.08, 89.0],
     ["M9", 231.08, 19.0], ["M9", 231.08, 27.0], ["M9", 231.08, 35.0], ["M9", 231.08, 73.0], ["M9", 231.08, 81.0], ["M9", 231.08, 89.0],
+    ["M9", 236.08, 19.0], ["M9", 236.08, 27.0], ["M9", 236.08, 35.0], ["M9", 236.08, 73.0], ["M9", 236.08, 81.0], ["M9", 236.08, 89.0],
     ["M9", 271.08, 19.0], ["M9", 271.08, 27.0], ["M9", 271.08, 35.0], ["M9", 271.08, 73.0], ["M9", 271.08, 81.0], ["M9", 271.08, 89.0],
+    ["M9", 276.08, 19.0], ["M9", 276.08, 27.0], ["M9", 276.08, 35.0], ["M9", 276.08, 73.0], ["M9", 276.08, 81.0], ["M9", 276.08, 89.0],
     ["M9", 311.08, 19.0], ["M9", 311.08, 27.0], ["M9", 311.08, 35.0], ["M9", 311.08, 73.0], ["M9", 311.08, 81.0], ["M9", 311.08, 89.0],
+    ["M9", 316.08, 19.0], ["M9", 316.08, 27.0], ["M9", 316.08, 35.0], ["M9", 316.08, 73.0], ["M9", 316.08, 81.0], ["M9", 316.08, 89.0],
     ["M9", 351.08, 19.0], ["M9", 351.08, 27.0], ["M9", 351.08, 35.0], ["M9", 351.08, 73.0], ["M9", 351.08, 81.0], ["M9", 351.08, 89.0],
+    ["M9", 356.08, 19.0], ["M9", 356.08, 27.0], ["M9", 356.08, 35.0], ["M9", 356.08, 73.0], ["M9", 356.08, 81.0], ["M9", 356.08, 89.0],
     ["M9", 391.08, 19.0], ["M9", 391.08, 27.0], ["M9", 391.08, 35.0], ["M9", 391.08, 73.0], ["M9", 391.08, 81.0], ["M9", 391.08, 89.0],
+    ["M9", 396.08, 19.0], ["M9", 396.08, 27.0], ["M9", 396.08, 35.0], ["M9", 396.08, 73.0], ["M9", 396.08, 81.0], ["M9", 396.08, 89.0],
 ]
 VSS = [
     ["M9", 11.08, 19.0], ["M9", 11.08, 27.0], ["M9", 11.08, 35.0], ["M9", 11.08, 73.0], ["M9", 11.08, 81.0], ["M9", 11.08, 89.0],
+    ["M9", 16.08, 19.0], ["M9", 16.08, 27.0], ["M9", 16.08, 35.0], ["M9", 16.08, 73.0], ["M9", 16.08, 81.0], ["M9", 16.08, 89.0],
     ["M9", 51.08, 19.0], ["M9", 51.08, 27.0], ["M9", 51.08, 35.0], ["M9", 51.08, 73.0], ["M9", 51.08, 81.0], ["M9", 51.08, 89.0],
+    ["M9", 56.08, 19.0], ["M9", 56.08, 27.0], ["M9", 56.08, 35.0], ["M9", 56.08, 73.0], ["M9", 56.08, 81.0], ["M9", 56.08, 89.0],
     ["M9", 91.08, 19.0], ["M9", 91.08, 27.0], ["M9", 91.08, 35.0], ["M9", 91.08, 73.0], ["M9", 91.08, 81.0], ["M9", 91.08, 89.0],
+    ["M9", 96.08, 19.0], ["M9", 96.08, 27.0], ["M9", 96.08, 35.0], ["M9", 96.08, 73.0], ["M9", 96.08, 81.0], ["M9", 96.08, 89.0],
     ["M9", 131.08, 19.0], ["M9", 131.08, 27.0], ["M9", 131.08, 35.0], ["M9", 131.08, 73.0], ["M9", 131.08, 81.0], ["M9", 131.08, 89.0],
+    ["M9", 136.08, 19.0], ["M9", 136.08, 27.0], ["M9", 136.08, 35.0], ["M9", 136.08, 73.0], ["M9", 136.08, 81.0], ["M9", 136.08, 89.0],
     ["M9", 171.08, 19.0], ["M9", 171.08, 27.0], ["M9", 171.08, 35.0], ["M9", 171.08, 73.0], ["M9", 171.08, 81.0], ["M9", 171.08, 89.0],
+    ["M9", 176.08, 19.0], ["M9", 176.08, 27.0], ["M9", 176.08, 35.0], ["M9", 176.08, 73.0], ["M9", 176.08, 81.0], ["M9", 176.08, 89.0],
     ["M9", 211.08, 19.0], ["M9", 211.08, 27.0], ["M9", 211.08, 35.0], ["M9", 211.08, 73.0], ["M9", 211.08, 81.0], ["M9", 211.08, 89.0],
+    ["M9", 216.08, 19.0], ["M9", 216.08, 27.0], ["M9", 216.08, 35.0], ["M9", 216.08, 73.0], ["M9", 216.08, 81.0], ["M9", 216.08, 89.0],
     ["M9", 251.08, 19.0], ["M9", 251.08, 27.0], ["M9", 251.08, 35.0], ["M9", 251.08, 73.0], ["M9", 251.08, 81.0], ["M9", 251.08, 89.0],
+    ["M9", 256.08, 19.0], ["M9", 256.08, 27.0], ["M9", 256.08, 35.0], ["M9", 256.08, 73.0], ["M9", 256.08, 81.0], ["M9", 256.08, 89.0],
     ["M9", 291.08, 19.0], ["M9", 291.08, 27.0], ["M9", 291.08, 35.0], ["M9", 291.08, 73.0], ["M9", 291.08, 81.0], ["M9", 291.08, 89.0],
+    ["M9", 296.08, 19.0], ["M9", 296.08, 27.0], ["M9", 296.08, 35.0], ["M9", 296.08, 73.0], ["M9", 296.08, 81.0], ["M9", 296.08, 89.0],
     ["M9", 331.08, 19.0], ["M9", 331.08, 27.0], ["M9", 331.08, 35.0], ["M9", 331.08, 73.0], ["M9", 331.08, 81.0], ["M9", 331.08, 89.0],
+    ["M9", 336.08, 19.0], ["M9", 336.08, 27.0], ["M9", 336.08, 35.0], ["M9", 336.08, 73.0], ["M9", 336.08, 81.0], ["M9", 336.08, 89.0],
     ["M9", 371.08, 19.0], ["M9", 371.08, 27.0], ["M9", 371.08, 35.0], ["M9", 371.08, 73.0], ["M9", 371.08, 81.0], ["M9", 371.08, 89.0],
+    ["M9", 376.08, 19.0], ["M9", 376.08, 27.0], ["M9", 376.08, 35.0], ["M9", 376.08, 73.0], ["M9", 376.08, 81.0], ["M9", 376.08, 89.0],
     ["M9", 411.08, 19.0], ["M9", 411.08, 27.0], ["M9", 411.08, 35.0], ["M9", 411.08, 73.0], ["M9", 411.08, 81.0], ["M9", 411.08, 89.0],
+    ["M9", 416.08, 19.0], ["M9", 416.08, 27.0], ["M9", 416.08, 35.0], ["M9", 416.08, 73.0], ["M9", 416.08, 81.0], ["M9", 416.08, 89.0],
 ]
 
 # ----------------------------------------------------------------------------
