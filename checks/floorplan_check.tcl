@@ -351,7 +351,7 @@ proc next_scan_flop {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 set output [$inst findITerm Y]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
@@ -411,7 +411,7 @@ for {set index 0} {$index <= $ring_chain_index} {incr index} {
                     set ends_right 1
                 }
                 foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
                         lappend next_level [[[$iterm getInst] findITerm Y] getNet]
                     }
                 }

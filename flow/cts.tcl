@@ -241,7 +241,7 @@ for {set index 0} {$index <= $ring_chain_index} {incr index} {
             if {![$iterm isOutputSignal]} continue
             $iterm getInst
         }] 0]
-        if {$driver ne "" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        if {$driver ne "" && [regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
             remove_dead_logic $net
         }
     }

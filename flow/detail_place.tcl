@@ -45,7 +45,7 @@ while {[llength $pending] > 0} {
         if {![$iterm isInputSignal]} continue
         incr loads
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             incr tree_cells
             lappend pending [[$inst findITerm Y] getNet]
         }

@@ -207,7 +207,7 @@ proc chain_flops {index} {
             if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend flops $inst
                 lappend pending [[$inst findITerm QN] getNet]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 lappend pending [[$inst findITerm Y] getNet]
             }
         }

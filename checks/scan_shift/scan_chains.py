@@ -83,7 +83,7 @@ def trace(index):
             net = pins.get("SI")
         elif re.match(r"(BUF|HB)", cell):
             net = pins.get("A")
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inverters += 1
             net = pins.get("A")
         else:
