@@ -289,7 +289,7 @@ foreach corner {SS FF} {
     report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
         -digits 1 > $report_dir/cts_hold_$corner.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+set limit_faults [limit_violations $report_dir/cts_electrical.rpt]
 
 # Registers of the clk ports, whose arrival the port budgets count from
 set port_registers {}
@@ -332,4 +332,5 @@ report_clock_latency -digits 1 >> $report_dir/cts_clock.rpt
 save_stage cts
 write_stage_report cts 1 [concat $stage_figures [list "hold buffers" $hold_buffers \
                                                         "setup repair" "[expr {$cells_after_setup - $cells_before}] cells" \
-                                                        "port buffers added" $port_buffers]]
+                                                        "port buffers added" $port_buffers \
+                                                        "limit violations" $limit_faults]]

@@ -9,10 +9,13 @@ open_stage scan_stitch
 # ----------------------------------------------------------------------------
 # Repair and legalize
 # ----------------------------------------------------------------------------
-# Scan enable is held by case analysis in the functional mode, and
-# -case_ports is what lets repair give it a buffer tree.
+# Repair runs with the test inputs free, so that the scan enable and test
+# mode trees are built to their real slews, and keeps a margin on the limits
+# for the routes to come.
 estimate_parasitics -placement
-repair_design -case_ports
+free_test_inputs
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+hold_test_inputs
 detailed_placement
 improve_placement -random_seed $place_seed
 global_connect
@@ -30,7 +33,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/placed_hold.rpt
 report_tns -digits 1 > $report_dir/placed_tns.rpt
 report_worst_slack -max -digits 1 >> $report_dir/placed_tns.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_electrical.rpt
+set limit_faults [limit_violations $report_dir/placed_electrical.rpt]
 report_design_area > $report_dir/placed_area.rpt
 
 # Buffer tree behind the scan enable port
@@ -59,4 +62,5 @@ set congestion [expr {$routable ? "routes clean" : "congested, see placed_conges
 
 save_stage placed 1
 write_verilog $layout_dir/placed.v
-write_stage_report placed 1 [list "scan enable" $scan_tree "congestion" $congestion]
+write_stage_report placed 1 [list "scan enable" $scan_tree "congestion" $congestion \
+                                "limit violations" $limit_faults]

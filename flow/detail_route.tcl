@@ -40,17 +40,24 @@ while {$violations > 0 && $round < $drc_repair_rounds} {
 # ----------------------------------------------------------------------------
 # Timing repair on extracted wires
 # ----------------------------------------------------------------------------
-# Ends that miss on extracted wires are repaired, routed and extracted again
-# in rounds. A last pass of the router then restores the metal patches, which
-# extraction drops, ahead of the checks and the database.
+# Ends that miss on extracted wires, and broken limits, are repaired, routed
+# and extracted again in rounds. A last pass of the router then restores the
+# metal patches, which extraction drops, ahead of the checks and the database.
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 set routed_slack [list [corner_slack SS max] [corner_slack SS min] [corner_slack FF max] [corner_slack FF min]]
-if {[tcl::mathfunc::min {*}$routed_slack] < 0} {
+set routed_limits [limit_violations $report_dir/detail_route_limits_before.rpt]
+
+# Hold ends under the margin are repaired here too: on run R4 sign-off's
+# timer read hold 0.3 ps below the flow's.
+set routed_setup [tcl::mathfunc::min [lindex $routed_slack 0] [lindex $routed_slack 2]]
+set routed_hold [tcl::mathfunc::min [lindex $routed_slack 1] [lindex $routed_slack 3]]
+if {$routed_setup < 0 || $routed_hold < $hold_margin || $routed_limits > 0} {
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_routed_timing -hold_margin $hold_margin -hold_args -hold_missed_only \
-        -extract_args [list -ext_model_file $rcx_rules]
+    free_test_inputs
+    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
+    hold_test_inputs
     set_dont_use [get_lib_cells $hold_cells]
     detailed_route -output_drc $report_dir/detail_route_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
@@ -87,13 +94,14 @@ foreach corner {SS FF} {
         -fields {slew capacitance fanout} -digits 1 > $report_dir/detail_route_setup_$corner.rpt
     report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > $report_dir/detail_route_hold_$corner.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/detail_route_electrical.rpt
+set limit_faults [limit_violations $report_dir/detail_route_electrical.rpt]
 report_wire_length -summary -detailed_route > $report_dir/detail_route_wires.rpt
 
 write_stage_report detail_route "extracted wires" [list \
-    "before repair" [format "setup WNS %.1f SS, %.1f FF, hold WNS %.1f SS, %.1f FF ps" {*}[lmap index {0 2 1 3} {lindex $routed_slack $index}]] \
+    "before repair" [format "setup WNS %.1f SS, %.1f FF, hold WNS %.1f SS, %.1f FF ps, %d limit violations" \
+                         {*}[lmap index {0 2 1 3} {lindex $routed_slack $index}] $routed_limits] \
     "DRC markers" "$violations_routed after routing, $violations after $round clean-up rounds" \
-    "antennas" $antennas "wiring faults" $wiring_faults]
+    "antennas" $antennas "wiring faults" $wiring_faults "limit violations" $limit_faults]
 
 if {$violations > 0 || $antennas > 0 || $wiring_faults > 0} {
     error "detailed route: $violations DRC markers, $antennas antenna violations, $wiring_faults wiring faults"

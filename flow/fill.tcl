@@ -52,10 +52,11 @@ foreach corner {SS FF} {
         -fields {slew capacitance fanout} -digits 1 > $report_dir/final_setup_$corner.rpt
     report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > $report_dir/final_hold_$corner.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+set limit_faults [limit_violations $report_dir/final_electrical.rpt]
 report_clock_skew -digits 1 > $report_dir/final_clock.rpt
 
-write_stage_report final "extracted wires" [list "DRC markers" $violations "DRC, all wires" $all_violations \
+write_stage_report final "extracted wires" [list "limit violations" $limit_faults \
+    "DRC markers" $violations "DRC, all wires" $all_violations \
                                                   "wiring faults" $wiring_faults "filler cells" $fillers]
 if {$violations > 0 || $wiring_faults > 0} {
     error "final: $violations DRC markers, $wiring_faults wiring faults"

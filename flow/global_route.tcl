@@ -55,10 +55,10 @@ foreach corner {SS FF} {
         -fields {slew capacitance fanout} -digits 1 > $report_dir/global_route_setup_$corner.rpt
     report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > $report_dir/global_route_hold_$corner.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.rpt
+set limit_faults [limit_violations $report_dir/global_route_electrical.rpt]
 report_wire_length -summary -global_route > $report_dir/global_route_wires.rpt
 
-set figures [list overflow $overflow "port buffers added" $port_buffers]
+set figures [list overflow $overflow "port buffers added" $port_buffers "limit violations" $limit_faults]
 foreach corner {SS FF} {
     lassign [dict get $before $corner] wns tns hold
     lappend figures "before repair $corner" [format "setup WNS %.1f, TNS %.1f, hold WNS %.1f ps" $wns $tns $hold]

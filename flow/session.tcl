@@ -191,6 +191,29 @@ proc buffer_bare_ports {} {
     return $added
 }
 
+# The timer gives no slew to a net that case analysis holds constant, so the
+# limits of the scan enable and test mode trees are judged and repaired with
+# both inputs free. Neither has an input delay in the functional mode, so
+# freeing them adds no timed path.
+proc free_test_inputs {} {
+    unset_case_analysis [get_ports $::test_inputs]
+}
+
+proc hold_test_inputs {} {
+    set_case_analysis 0 [get_ports $::test_inputs]
+}
+
+# Slew, capacitance and fanout violations, written to a report and counted
+proc limit_violations {file} {
+    free_test_inputs
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    hold_test_inputs
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return [regexp -all {VIOLATED} $text]
+}
+
 # Scan flops of one chain in shift order, from its scan input through the
 # buffers and inverters that repair may have put on the shift path
 proc chain_flops {index} {

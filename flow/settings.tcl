@@ -149,6 +149,9 @@ set eco_density            50
 set place_seed             1
 set port_buffer            BUFx4_ASAP7_75t_L
 set clock_ports            {clk ring_clk}
+set test_inputs            {scan_en test_mode}
+set slew_margin            10
+set cap_margin             10
 
 # ----------------------------------------------------------------------------
 # Clock tree
