@@ -50,7 +50,7 @@ set routed_slack [list [corner_slack SS max] [corner_slack SS min] [corner_slack
 set routed_limits [limit_violations $report_dir/detail_route_limits_before.rpt]
 
 # Hold ends under the margin are repaired here too: on run R4 sign-off's
-# timer read hold 0.3 ps below the flow's.
+# timer read hold 0.3 ps below the flow's, and on R8 0.8 ps.
 set routed_setup [tcl::mathfunc::min [lindex $routed_slack 0] [lindex $routed_slack 2]]
 set routed_hold [tcl::mathfunc::min [lindex $routed_slack 1] [lindex $routed_slack 3]]
 if {$routed_setup < 0 || $routed_hold < $hold_margin || $routed_limits > 0} {
