@@ -11,7 +11,7 @@ requirements and the plan, and who worked concrete cases through it step by
 step. Their findings are DR-1 to DR-9 in the following table. A second reading
 of the plan found DR-10 to DR-13, and the throughput and protocol models found
 M-1 to M-6, each of which changed the design. The layout runs and the
-project's own checks found L-1 to L-4, whose runs are named as in the layout
+project's own checks found L-1 to L-8, whose runs are named as in the layout
 runs. Bench runs are named by their
 plusargs, and the models by the sections of Throughput and protocol models.
 
@@ -270,3 +270,39 @@ plusargs, and the models by the sections of Throughput and protocol models.
        tester 4 ns in and out.
      - shift-mode timing of sign-off (run R4, +856.6 ps setup and +12.6 ps
        hold at SS)
+   * - L-5 static IR drop over the SRAM row
+     - The workload's activity gives 88 mW, and the first grid, sized for the
+       SRAMs' 54 mA, dropped 6.43% on VDD and 6.04% on VSS at the match queue
+       and the banks (run R5). The SRAM row's current ran 40 um sideways on
+       0.288 um M6 straps, and the match queue met one M5 strap.
+     - high
+     - Wider M6 straps, M7 straps every 20 um, M8 every 10.8 um, M9 straps
+       in pairs, and M5 straps of their own over the banks and the match
+       queue (plan, section 8.4).
+     - sign-off IR check, runs R5 to R8 (first sign-off runs)
+   * - L-6 ports without a buffer
+     - 29 ports met logic directly in run R4, where repair had put no cell
+       between pin and logic, so the parent would see a gate's pin or drive
+       there.
+     - low
+     - After each repair the flow puts a buffer beside every switching port
+       that still meets logic.
+     - sign-off electrical check
+   * - L-7 scan chain traced through a clock inverter
+     - Repair put a clock inverter (CKINVDCx12) on the scan input of chain 3
+       in run R8. The chain was intact, but the tracers of the flow and of
+       the own checks followed only buffers, inverters and delay cells, and
+       found it empty.
+     - low
+     - The tracers take clock inverters too.
+     - ``make check-final``, ``make check-scan``
+   * - L-8 scan enable slews unseen by the flow
+     - 29 scan enable pins of one net reached 0.328 ns against the 0.32 ns
+       limit in the sign-off run on R8. The flow's timer gives no slew to a
+       net held constant by case analysis, so neither its repair nor its
+       reports saw them.
+     - medium
+     - Repair and limit reports run with ``scan_en`` and ``test_mode`` free,
+       with 10% of each limit in hand at placement, and the routed stage
+       repairs broken limits.
+     - sign-off electrical check (run R9), the flow's limit reports

@@ -368,6 +368,21 @@ utilization after detailed placement          46.84 %
 The height is rounded up to whole rows. At ``RUN_LENGTH`` 32 the same rule
 gave 430.92 x 107.73 um (runs P1, P2 and R1).
 
+The RTL is frozen as of commit 4ffa454 (``RUN_LENGTH`` 22), and with it the
+outline in the following table. The floorplan computes the same figures from
+the frozen netlist, so a rebuild gives this outline. A later change to the
+RTL needs a reason from a report, a review row or a failing test, named in
+its commit.
+
+============================= =============================
+Frozen outline                Value
+============================= =============================
+die                           429.84 x 109.08 um, 46,887 um2
+aspect                        3.94 : 1
+core                          427.68 x 106.92 um, 45,728 um2
+utilization after scan swap   46.1%
+============================= =============================
+
 5.2 Macro row and channels
 --------------------------
 
@@ -897,16 +912,19 @@ path is the merge loop, from ``head_ray[449]`` through ``u_compare_2_7`` to
 timing with scan flops, clock gates, OCV and uncertainty must come within 55 ps
 of the period before RTL freeze.
 
-The final layout of run R4, timed on extracted wires with the clock tree,
-gives the slacks in the following table.
+The sign-off run on the final layout of run R9, timed on extracted wires with
+the clock tree, gives the slacks in the following table. Flat timing of the
+one level is the sign-off timing itself.
 
 ========== ============== ============= ============= =============
 Mode       Corner         Setup WNS     Setup TNS     Hold WNS
 ========== ============== ============= ============= =============
-``func``   SS             +95.1 ps      0             +12.6 ps
-``func``   FF             +294.6 ps     0             +2.0 ps
-``shift``  SS             +856.6 ps     0             +12.6 ps
-``shift``  FF             +975.7 ps     0             +2.0 ps
+``func``   SS             +106.1 ps     0             +28.5 ps
+``func``   TT             +237.6 ps     0             +16.6 ps
+``func``   FF             +305.2 ps     0             +8.9 ps
+``shift``  SS             +857.1 ps     0             +28.5 ps
+``shift``  TT             +935.1 ps     0             +16.6 ps
+``shift``  FF             +976.2 ps     0             +8.9 ps
 ========== ============== ============= ============= =============
 
 10 Test and clock gating
@@ -963,7 +981,7 @@ snapshot held values, ring copy                  2      take, capture
 
 LVT is the default and SLVT is used only where timing repair needs it, at most
 25% of all cells. Synthesis at commit 7b68629 has 536 SLVT cells, 1.29%, and
-the final layout of run R4 623 of 48,494, 1.28%.
+the final layout of run R9 661 of 49,701, 1.33%.
 
 11 ECO readiness
 ================
@@ -1089,16 +1107,17 @@ section 5.
        ``make check-scan`` and ``make check-reset``, then ``signoff run`` on
        the layout
 
-The flow has run through routing, fill, GDS and the hand-off views (run R4),
-and the floorplan check passes on its final layout.
+The flow has run through routing, fill, GDS and the hand-off views from a
+clean build folder (run R9), and the floorplan, scan and reset checks and the
+whole sign-off run pass on its final layout.
 
 13 Risks
 ========
 
 The merge loop is the critical path of the placed netlist. At the first
 placement it took 962.7 ps against its 800 ps budget. The final layout of run
-R4 meets setup with 95.1 ps to spare at the slow corner, and ECO A still has
-to fit in the loop.
+R9 meets setup with 86.6 ps to spare at the slow corner in the flow's timing,
+and ECO A still has to fit in the loop.
 
 The inputs meet hold through about 2,600 hold cells (section 8.6), which rest
 on a minimum input delay of 0 from the mean clock arrival. A chip that
@@ -1114,6 +1133,8 @@ The SRAM input hold is met by clock arrival rather than buffers, which holds
 only while the clock tree places the SRAM clock pins early, as in runs R1 and
 R4.
 
-The static IR budget carries 38 mW of SRAM power through 1.6 um M9 straps at a
-40 um pitch from feed points in two rows. Every SRAM timing and power figure
-rests on typical-only views and is an estimate.
+The static IR drop sits close to its 3% limit at the match queue, whose 2 mW
+in 8.36 x 33.6 um is the densest load of the block (runs R7 and R8 of the
+first sign-off runs). A grid change, a larger SRAM power or a move of the
+chip's bumps changes it first. Every SRAM timing and power figure rests on
+typical-only views and is an estimate.

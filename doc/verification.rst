@@ -232,3 +232,41 @@ channels under 14 um, the longest core chain at 764 flops and 623 SLVT cells
 of 48,494. The scan check finds all 24 chains at their traced lengths in
 2,396 shift cycles, and the reset check finds every handshake output known
 from the third edge on, in the RTL and in the netlist.
+
+6 Known weaknesses
+==================
+
+The following weaknesses were found by the runs, the models or by reading
+the design, and are not closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Weakness
+     - Detail
+   * - pair rate depends on the seed
+     - The workload's L1 model draws its latency at random. When the latency
+       reaches a new maximum after the 1,000th pair, the rate window holds
+       the bubbles of that step, so some seeds read below 1.000. Seed 1, the
+       one in ``design.json``, reads 1.000.
+   * - mutants caught exactly at the bar
+     - The general draw is caught 26 of 30 times, the bar itself, and the
+       control draw 19 of 20 (sign-off run on R9). The survivors are the
+       reset value of the ring node's target flag, the core reset of the
+       configuration crossing's toggle record, the ring's acknowledge
+       synchronizer stuck at 1, bit 29 of the pair counter, and the
+       configuration crossing's take condition inverted. Bit 29 of a
+       counter needs 2^29 pairs, which no short run reaches.
+   * - staging depth of the pairing model
+     - The pairing pipeline's Murphi model holds three staging registers a
+       quarter, where the RTL has five, so the deeper states are covered by
+       the bench alone.
+   * - ring output during idle
+     - ``ring_out_data`` passes ``ring_in_data`` through logic while
+       ``ring_out_valid`` is low. The interface leaves the data free then,
+       and the next node must not read it.
+   * - fast-corner hold margin
+     - The worst hold slack at FF is 8.9 ps at sign-off (run R9), between
+       neighbouring flops of a run former drain buffer. A chip clock that
+       arrives later than the block's own tree assumes takes it away.

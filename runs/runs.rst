@@ -14,7 +14,12 @@ uncertainty alone. From the clock tree on, hold is given at SS and at the
 fast corner (FF). Figures that rest on the SRAMs' typical-only views are
 estimates. Overflow before routing is the router's congestion estimate.
 Runs T20 to T24 take the RTL of commit 4ffa454 at another ``RUN_LENGTH``,
-with the flow of that time, before the pin-track rule.
+with the flow of that time, before the pin-track rule. Runs R6 and R7 add
+the supply grid steps of the sign-off record to commit 0204ebf in the working
+tree. From R5 on, the figures are those of the flow's final report, and the
+sign-off figures of the whole run on R9 are in ``signoff.csv``, which the
+sign-off command writes when ``make signoff`` is run with
+``SIGNOFF_FLAGS=--record``.
 
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 Run Commit                  Stage reached  WNS (ps) TNS (ps) Hold (ps)    Overflow DRC Placed cells Util.
@@ -29,6 +34,11 @@ T24 4ffa454 + RUN_LENGTH 24 detailed route +94.3    0.0      +20.0 / +3.1 0     
 R2  ff045e4                 detailed route +103.3   0.0      +10.8 / +2.1 n/a      98  47,726       47.87%
 R3  243f318                 detailed place +65.9    0.0      -8.1         none     n/a 44,492       46.84%
 R4  243f318                 final          +95.1    0.0      +12.6 / +2.0 0        0   48,494       47.99%
+R5  0204ebf                 final          +108.6   0.0      +12.1 / +2.5 0        0   48,519       48.37%
+R6  0204ebf + grid step 1   final          +113.5   0.0      +15.5 / +2.3 0        0   47,578       47.79%
+R7  0204ebf + grid step 2   final          +80.9    0.0      +8.1 / +1.3  0        0   49,640       48.25%
+R8  a1709b9                 final          +109.9   0.0      +11.9 / +2.2 0        0   48,382       47.95%
+R9  90af1a8                 final          +86.6    0.0      +29.9 / +9.2 0        0   49,701       48.13%
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 
 Records of the runs that decided something are listed below.
@@ -37,3 +47,4 @@ Records of the runs that decided something are listed below.
 * First route (run R1).
 * Run length choice (runs T20 to T24).
 * Router markers at the match queue (runs R2 to R4).
+* First sign-off runs (runs R4 to R9).
