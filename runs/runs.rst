@@ -6,8 +6,11 @@
 Layout runs
 =============
 
-Each row is one run of the flow from a clean build folder, except R3, which
-is the placed stage of run R4 that CI stops at. Timing is at the slow corner
+Up to R4 each row is one run of the flow from a clean build folder, except
+R3, which is the placed stage of run R4 that CI stops at. From R5 on a run
+starts again from the first stage whose inputs changed, in a build folder
+that began empty in the same session; the stages repeat exactly at the
+pinned thread count. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty. Until the clock
 tree is built the clocks are ideal, so hold is reported against the 8 ps hold
 uncertainty alone. From the clock tree on, hold is given at SS and at the
