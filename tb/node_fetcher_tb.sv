@@ -1381,6 +1381,57 @@ module node_fetcher_tb;
       snapshot_check(1'b1);
     endtask
 
+    // A snapshot asked for while the core is held in reset stays incomplete
+    // until the core has left reset and copied its cleared counters
+    task snapshot_in_reset();
+      logic [7:0]  data;
+      logic [31:0] value;
+      longint      expected [3];
+      int          polls;
+      fork
+        core_reset(400, -1);
+        begin
+          while (core_sync2) begin
+            @(negedge clk);
+          end
+          ring_write(SNAPSHOT, 8'h01);
+          ring_read(SNAPSHOT, data);
+          if (core_sync2) begin
+            fail("core left reset before the SNAPSHOT read that should find it in reset");
+          end else if (data[0] !== 1'b0) begin
+            fail($sformatf("SNAPSHOT reads %02h while the core is in reset, bit 0 must stay 0", data));
+          end
+        end
+      join
+
+      polls = 0;
+      do begin
+        ring_read(SNAPSHOT, data);
+        polls++;
+      end while (!data[0] && polls < 20);
+      if (!data[0]) begin
+        fail("SNAPSHOT bit 0 never read 1 after the core left reset");
+        return;
+      end
+      expected[0] = rays_accepted;
+      expected[1] = pair_index;
+      expected[2] = request_address.size();
+      ring_read(OUTSTANDING, data);
+      if (data != 8'(request_address.size() - line_arrival.size())) begin
+        fail($sformatf("snapshot asked for in reset: OUTSTANDING reads %02h on a quiet fetcher", data));
+      end
+      for (int counter = 0; counter < 3; counter++) begin
+        for (int k = 0; k < 4; k++) begin
+          ring_read(RAY_COUNT + 8'(4 * counter + k), data);
+          value[8*k +: 8] = data;
+        end
+        if (value != 32'(expected[counter])) begin
+          fail($sformatf("snapshot asked for in reset: counter %02h reads %0d, expected %0d",
+                         RAY_COUNT + 8'(4 * counter), value, expected[counter]));
+        end
+      end
+    endtask
+
     task ring_reset_quiet(bit frame_inside);
       quiet_for_config();
       ring_reset(6, frame_inside, 1'b1);
@@ -1876,6 +1927,9 @@ module node_fetcher_tb;
         wait_core(60);
         snapshot_interrupted(offset);
       end
+
+      // Snapshot written while the core is held in reset
+      snapshot_in_reset();
     endtask
 
     task test_ring_reset();
