@@ -25,8 +25,8 @@ merge unit between banks 3 and 4.*
 The design is signed off: `make signoff` on commit 90af1a8 ended with
 SIGNOFF PASS (28 checks passed, 6 not applicable) and the project's own
 floorplan, scan and reset checks passed. The figures below come from that
-run on layout R9 of `runs/runs.rst`, built from a clean build folder, and its
-figures are recorded in `runs/signoff.csv`. SRAM timing, power and IR figures
+run on layout R9 of `runs/runs.rst`, and its figures are recorded in
+`runs/signoff.csv`. SRAM timing, power and IR figures
 rest on the macros' typical-only views and are estimates.
 
 | Target | Requirement | Measured (R9, sign-off) | Status |
