@@ -323,6 +323,13 @@ the functional clocks after the frame's last byte, or after the reset ends.
 while the core has not yet loaded its copy after a core reset. Rays already
 accepted are issued and paired as usual.
 
+The copy crosses into the core through a two-flop synchronizer, so a new
+value takes a few cycles to act. After a ring write that sets bit 0 of
+``CONTROL`` while the core's copy of it is 0, ``ray_ready`` stays low up to
+and including the third rising edge of ``clk`` after the rising edge of
+``ring_clk`` that takes byte 3 of the frame. A load that skips the
+synchronizer shows as ``ray_ready`` rising earlier.
+
 7.3 Run length and idle count
 -----------------------------
 
@@ -372,6 +379,10 @@ the core may keep its copy or load the reset values. From 64 cycles of
 ring reset in mid-traffic changes the core's enable, run length and idle
 count to their reset values, with the free windows of section 7.4. Rays in
 the core are not affected.
+
+When a core reset ends while the ring is in reset, the core loads its copy
+only after the ring reset ends, and ``ray_ready`` stays low until then. The
+64 cycles of section 7.1 then count from the end of the ring reset.
 
 8.3 Scan
 --------
