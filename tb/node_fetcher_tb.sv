@@ -27,6 +27,11 @@ module node_fetcher_tb;
   // The ray_ready flop and the sampling edge follow a configuration load
   localparam int LOAD_MARGIN       = 2;
 
+  // ray_ready stays low through this edge of clk after the ring edge that
+  // takes the data byte of an enabling CONTROL write. The crossing's
+  // synchronizer holds it one edge longer, left as margin.
+  localparam int ENABLE_HOLD       = 3;
+
   localparam int MAX_ERRORS        = 5;
 
   // Rays of the sustained workload, rounded up to whole generations
@@ -662,6 +667,9 @@ module node_fetcher_tb;
   longint credit_due          = -1;
   longint ready_due           = -1;
   longint ready_forbidden     = -1;
+  longint ready_hold_from     = -1;
+  int     ready_holds         = 0;
+  longint config_write_cycle  = -1;
   bit     ring_in_reset_now   = 1'b1;
   bit     snapshot_window     = 1'b0;
   longint snapshot_low_outstanding;
@@ -799,6 +807,11 @@ module node_fetcher_tb;
         if (ready_forbidden >= 0 && cycle >= ready_forbidden) begin
           fail("ray_ready high while CONTROL bit 0 is 0 in the core");
         end
+      end
+      if (ready_hold_from >= 0 && cycle <= ready_hold_from + ENABLE_HOLD && ray_ready !== 1'b0) begin
+        fail($sformatf("ray_ready rose at edge %0d of clk after the ring edge that took the enabling CONTROL write, before edge %0d",
+                       cycle - ready_hold_from, ENABLE_HOLD + 1));
+        ready_hold_from = -1;
       end
       if (ready_due >= 0 && cycle > ready_due) begin
         fail($sformatf("ray_ready not high by cycle %0d after the configuration load", ready_due));
@@ -1115,11 +1128,24 @@ module node_fetcher_tb;
       end
     end
 
-    // An enabling write may act as soon as its fourth byte is sampled
+    // An enabling write may act as soon as its fourth byte is sampled, and
+    // only after ENABLE_HOLD edges of clk. The hold is checked only where the
+    // core's copy is settled at 0 and no other load is on its way.
     if (ring_busy && !ring_frame.dropped && ring_cycle == ring_fourth_byte && ring_frame.length >= 4
         && ring_frame.bytes[7:0] == 8'h80 && ring_frame.bytes[15:8] == 8'h00 && ring_frame.bytes[23:16] == CONTROL
         && ring_frame.bytes[24]) begin
+      if (core_sync2 && ready_forbidden >= 0 && cycle >= ready_forbidden
+          && cycle > reset_end_cycle + LOAD_CYCLES + LOAD_MARGIN
+          && cycle > config_write_cycle + LOAD_CYCLES + LOAD_MARGIN) begin
+        ready_hold_from = cycle;
+        ready_holds++;
+      end
       ready_forbidden = -1;
+    end
+    if (ring_busy && !ring_frame.dropped && ring_cycle == ring_fourth_byte && ring_frame.length >= 4
+        && ring_frame.bytes[7:0] == 8'h80 && ring_frame.bytes[15:8] == 8'h00
+        && ring_frame.bytes[23:16] inside {CONTROL, RUN_LEN, IDLE_CLOSE}) begin
+      config_write_cycle = cycle;
     end
 
     // Frame completion
@@ -2082,9 +2108,42 @@ module node_fetcher_tb;
       wait_core(LOAD_CYCLES + 100);
       ring_check(CONTROL, 8'h00);
       ring_write(CONTROL, 8'h01);
+
+      // Enabling writes at spread phases of the two clocks
+      enable_writes(8);
       drain();
       wait_core(60);
       snapshot_check(1'b1);
+    endtask
+
+    // The ring period is 9.0009 periods of clk, so the phase between the two
+    // clocks moves by 1 ps each ring cycle. Data bytes 139 ring cycles apart
+    // land at phases spread over the whole period of clk.
+    task enable_writes(int count);
+      logic [63:0] result;
+      longint      first;
+      int          holds;
+      holds = ready_holds;
+      first = ring_cycle + 60;
+      for (int i = 0; i < count; i++) begin
+        if (source_items.size() < 300) begin
+          offer_pool(600, 64, 256);
+        end
+        while (ring_cycle < first + 139 * i - 40) begin
+          @(negedge ring_clk);
+        end
+
+        // Every other round disables twice, so that enabling writes follow
+        // both odd and even numbers of configuration loads
+        ring_write(CONTROL, 8'h00);
+        if (i % 2 == 1) begin
+          ring_write(CONTROL, 8'h00);
+        end
+        ring_send({32'd0, 8'h01, CONTROL, 8'h00, 8'h80}, 4, first + 139 * i, result);
+      end
+      if (ready_holds - holds != count) begin
+        fail($sformatf("only %0d of %0d enabling writes found the core's copy settled at 0", ready_holds - holds, count));
+      end
     endtask
 
     task test_ties();
