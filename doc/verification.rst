@@ -138,16 +138,16 @@ models.
      - 3.2, 3.3
      - DR-3
    * - ``+test=core_reset``
-     - core resets with misses owed and credits held, after 1, 2 and 3 ring writes, with the intake disabled and during a ring frame, with a ray at address 0 offered from the first cycle after each reset, a reset straight from the pin in test mode under traffic, and snapshots interrupted by core resets 0 to 36 cycles after the write
-     - 7.1, 7.2, 8.1
+     - core resets with misses owed and credits held, after 1, 2 and 3 ring writes, with the intake disabled and during a ring frame, with a ray at address 0 offered from the first cycle after each reset, a reset straight from the pin in test mode under traffic, and snapshots interrupted by core resets 0 to 36 cycles after the write, and a snapshot written during a 400-cycle core reset, which must stay incomplete until the reset ends and then copy the cleared counters
+     - 6.3, 7.1, 7.2, 8.1
      - DR-5, DR-6, DR-7
    * - ``+test=ring_reset``
      - ring resets in mid-traffic at the reset values, after 1 and 2 writes, with a frame inside the reset and with the intake disabled, a read in the first ring cycle after each reset, and a reset straight from the pin in test mode that cuts a read frame
      - 7.1, 8.2
      - DR-7
    * - ``+test=ring``
-     - reset values, unlisted and reserved addresses, frames for other nodes and done frames, bursts of 1 to 3, 5, 6 and 8 bytes, ``RUN_LEN`` of 0, 1, 7, 16, ``RUN_LENGTH`` + 1 and 255, ``IDLE_CLOSE`` of 0, 3 and 40, the intake disabled under traffic, snapshots under traffic and when quiet
-     - 6.1 to 6.3, 7.3
+     - reset values, unlisted and reserved addresses, frames for other nodes and done frames, bursts of 1 to 3, 5, 6 and 8 bytes, ``RUN_LEN`` of 0, 1, 7, 16, ``RUN_LENGTH`` + 1 and 255, ``IDLE_CLOSE`` of 0, 3 and 40, the intake disabled under traffic, enabling ``CONTROL`` writes at eight phases of the two clocks with ``ray_ready`` held low through the third edge of ``clk``, snapshots under traffic and when quiet
+     - 6.1 to 6.3, 7.2, 7.3
      - 
    * - ``+test=ties``
      - runs of 4, 1 and ``RUN_LENGTH`` rays over two or three addresses, start banks moved by idle closes
@@ -250,14 +250,22 @@ the design, and are not closed.
        reaches a new maximum after the 1,000th pair, the rate window holds
        the bubbles of that step, so some seeds read below 1.000. Seed 1, the
        one in ``design.json``, reads 1.000.
-   * - mutants caught exactly at the bar
-     - The general draw is caught 26 of 30 times, the bar itself, and the
-       control draw 19 of 20 (sign-off run on R9). The survivors are the
-       reset value of the ring node's target flag, the core reset of the
-       configuration crossing's toggle record, the ring's acknowledge
-       synchronizer stuck at 1, bit 29 of the pair counter, and the
-       configuration crossing's take condition inverted. Bit 29 of a
-       counter needs 2^29 pairs, which no short run reaches.
+   * - mutant survivors
+     - The bench of commit 51d1a00 catches 28 of 30 mutants of the general
+       draw and 20 of 20 of the control draw (the mutant check run alone).
+       Two survive. Bit 29 of the pair counter needs 2^29 pairs, which no
+       short run reaches. The inverted reset value of the ring node's target
+       flag changes no port in simulation, since the flag is written at
+       byte 1 before it is used at byte 3, and the sign-off command's proof
+       ran out of time on it.
+   * - power-up order in the bench
+     - Where a run releases the core first at start-up, ``rst_n`` rises
+       after ``ring_rst_n`` has been low for about one ``ring_clk`` cycle,
+       fewer than the four that interface section 8.1 asks for.
+   * - core reset ending in a ring reset
+     - The rule of interface section 8.2 that such a core loads its copy
+       only after the ring reset ends, with ``ray_ready`` low until then, is
+       not yet checked by a run.
    * - staging depth of the pairing model
      - The pairing pipeline's Murphi model holds three staging registers a
        quarter, where the RTL has five, so the deeper states are covered by
