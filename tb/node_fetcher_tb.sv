@@ -1365,11 +1365,29 @@ module node_fetcher_tb;
 
     // Each value of a snapshot that a core reset interrupts is the old count or
     // zero, and the next snapshot is exact
+    // One 32-bit event counter, byte 0 first
+    task counter_read(int counter, output logic [31:0] value);
+      logic [7:0] data;
+      for (int k = 0; k < 4; k++) begin
+        ring_read(RAY_COUNT + 8'(4 * counter + k), data);
+        value[8*k +: 8] = data;
+      end
+    endtask
+
+    // SNAPSHOT is read until bit 0 shows the copy complete, 20 reads at most
+    task snapshot_wait(output logic [7:0] data);
+      int polls;
+      polls = 0;
+      do begin
+        ring_read(SNAPSHOT, data);
+        polls++;
+      end while (!data[0] && polls < 20);
+    endtask
+
     task snapshot_interrupted(int offset);
       logic [7:0]  data;
       logic [31:0] value;
       longint      old_counts [3];
-      int          polls;
       old_counts[0] = rays_accepted;
       old_counts[1] = pair_index;
       old_counts[2] = request_address.size();
@@ -1383,11 +1401,7 @@ module node_fetcher_tb;
           core_reset(4 + offset % 3, -1);
         end
       join
-      polls = 0;
-      do begin
-        ring_read(SNAPSHOT, data);
-        polls++;
-      end while (!data[0] && polls < 20);
+      snapshot_wait(data);
       if (!data[0]) begin
         fail($sformatf("SNAPSHOT bit 0 never read 1 after a snapshot that a core reset %0d cycles after the write interrupted", offset));
       end
@@ -1396,10 +1410,7 @@ module node_fetcher_tb;
         fail($sformatf("interrupted snapshot: OUTSTANDING reads %02h on a quiet fetcher", data));
       end
       for (int counter = 0; counter < 3; counter++) begin
-        for (int k = 0; k < 4; k++) begin
-          ring_read(RAY_COUNT + 8'(4 * counter + k), data);
-          value[8*k +: 8] = data;
-        end
+        counter_read(counter, value);
         if (value != 32'd0 && value != 32'(old_counts[counter])) begin
           fail($sformatf("interrupted snapshot: counter %02h reads %0d, neither %0d nor 0", RAY_COUNT + 8'(4 * counter), value, old_counts[counter]));
         end
@@ -1413,7 +1424,6 @@ module node_fetcher_tb;
       logic [7:0]  data;
       logic [31:0] value;
       longint      expected [3];
-      int          polls;
       fork
         core_reset(400, -1);
         begin
@@ -1430,11 +1440,7 @@ module node_fetcher_tb;
         end
       join
 
-      polls = 0;
-      do begin
-        ring_read(SNAPSHOT, data);
-        polls++;
-      end while (!data[0] && polls < 20);
+      snapshot_wait(data);
       if (!data[0]) begin
         fail("SNAPSHOT bit 0 never read 1 after the core left reset");
         return;
@@ -1447,10 +1453,7 @@ module node_fetcher_tb;
         fail($sformatf("snapshot asked for in reset: OUTSTANDING reads %02h on a quiet fetcher", data));
       end
       for (int counter = 0; counter < 3; counter++) begin
-        for (int k = 0; k < 4; k++) begin
-          ring_read(RAY_COUNT + 8'(4 * counter + k), data);
-          value[8*k +: 8] = data;
-        end
+        counter_read(counter, value);
         if (value != 32'(expected[counter])) begin
           fail($sformatf("snapshot asked for in reset: counter %02h reads %0d, expected %0d",
                          RAY_COUNT + 8'(4 * counter), value, expected[counter]));
@@ -1593,7 +1596,6 @@ module node_fetcher_tb;
       longint      low_rays;
       longint      low_pairs;
       longint      low_requests;
-      int          polls;
       low_rays     = rays_accepted;
       low_pairs    = pair_index;
       low_requests = request_address.size();
@@ -1601,11 +1603,7 @@ module node_fetcher_tb;
       snapshot_high_outstanding = snapshot_low_outstanding;
       snapshot_window = 1'b1;
       ring_write(SNAPSHOT, 8'h01);
-      polls = 0;
-      do begin
-        ring_read(SNAPSHOT, data);
-        polls++;
-      end while (!data[0] && polls < 20);
+      snapshot_wait(data);
       snapshot_window = 1'b0;
       if (!data[0]) begin
         fail("SNAPSHOT bit 0 never read 1 after a write");
