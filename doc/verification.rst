@@ -251,7 +251,7 @@ the design, and are not closed.
        the bubbles of that step, so some seeds read below 1.000. Seed 1, the
        one in ``design.json``, reads 1.000.
    * - mutant survivors
-     - The bench of commit 51d1a00 catches 28 of 30 mutants of the general
+     - The bench of commit 5c40648 catches 28 of 30 mutants of the general
        draw and 20 of 20 of the control draw (the mutant check run alone).
        Two survive. Bit 29 of the pair counter needs 2^29 pairs, which no
        short run reaches. The inverted reset value of the ring node's target

@@ -27,9 +27,9 @@ SIGNOFF PASS (28 checks passed, 6 not applicable) and the project's own
 floorplan, scan and reset checks passed. The figures below come from that
 run on layout R9 of `runs/runs.rst`, and its figures are recorded in
 `runs/signoff.csv`. Two bench checks were added after that run (commits
-b012ad8 and 51d1a00); the design, bench, coverage, gate simulation and
-mutant checks were run again alone on them and pass, and the mutant figures
-below are theirs. SRAM timing, power and IR figures
+b012ad8 to 5c40648); the design, bench, coverage, gate simulation and
+mutant checks were run again alone on commit 5c40648 and pass, and the
+mutant figures below are theirs. SRAM timing, power and IR figures
 rest on the macros' typical-only views and are estimates.
 
 | Target | Requirement | Measured (R9, sign-off) | Status |
@@ -49,7 +49,7 @@ rest on the macros' typical-only views and are estimates.
 | Static IR drop | at most 3% per rail | 2.56% VDD, 2.18% VSS at 88.0 mW | met |
 | Scan and clock gating | full scan, clock gating throughout | 24 chains, longest 764; shift simulation passes | met |
 | DRC, LVS | clean | 0 DRC violations, LVS passes (traced; the kit has no LVS deck) | met |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 20 of 20 (bench of 51d1a00) | met |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 20 of 20 (bench of 5c40648) | met |
 
 The cell count is 3.5% over the plan's 48,000 at the `RUN_LENGTH` (22)
 that came nearest 48,000 before sign-off. Hold repair after routing added
