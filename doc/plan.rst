@@ -825,22 +825,23 @@ into the SRAMs pay for it from their setup slack. After the tree is built the sc
 are reordered along it, which cut the hold cells of run R1 from over 20,000
 to about 2,800. The tree as built is given in the following table.
 
-=============================================== =============== ===============
-Figure (slow corner)                            R1              R4
-=============================================== =============== ===============
-insertion delay, registers' mean                about 364 ps    339.9 ps
-SRAM clock pins ahead of the registers' mean    35 to 66 ps     38.1 to 56.9 ps
-largest offset of a port register from the mean about 12 ps     15.3 ps
-hold cells                                      about 2,800     2,339 at the
-                                                                clock tree,
-                                                                3,371 final
-=============================================== =============== ===============
+=============================================== =============== =============== ==================
+Figure (slow corner)                            R1              R4              R9
+=============================================== =============== =============== ==================
+insertion delay, registers' mean                about 364 ps    339.9 ps        347.6 ps
+SRAM clock pins ahead of the registers' mean    35 to 66 ps     38.1 to 56.9 ps 43.7 to 57.8 ps
+largest offset of a port register from the mean about 12 ps     15.3 ps         12.2 ps (sign-off)
+hold cells at the clock tree                    about 2,800     2,339           2,321
+delay cells in the final netlist                n/a             3,371           4,608
+=============================================== =============== =============== ==================
 
 Most hold cells stand behind the input ports. Their minimum input delay of 0
 counts from the mean clock arrival, and 5% OCV on about 360 ps of latency then
 asks 60 to 80 ps of delay at the slow corner, 80.4 ps at ``line_data`` in run
 R4 before repair. Of the 3,371 hold cells in R4's final netlist, 2,586 stand
-between the 1,131 input port bits and their capture registers.
+between the 1,131 input port bits and their capture registers. R9 repairs hold
+up to the 2 ps margin after routing as well, which adds 1,597 delay cells,
+most of them between neighbouring flops of the run former's drain buffers.
 
 9 Timing budgets
 ================
@@ -1107,9 +1108,9 @@ section 5.
        ``make check-scan`` and ``make check-reset``, then ``signoff run`` on
        the layout
 
-The flow has run through routing, fill, GDS and the hand-off views from a
-clean build folder (run R9), and the floorplan, scan and reset checks and the
-whole sign-off run pass on its final layout.
+The flow has run through routing, fill, GDS and the hand-off views (run R9),
+and the floorplan, scan and reset checks and the whole sign-off run pass on
+its final layout.
 
 13 Risks
 ========
