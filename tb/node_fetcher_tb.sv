@@ -34,6 +34,11 @@ module node_fetcher_tb;
 
   localparam int MAX_ERRORS        = 5;
 
+  // Ring clock period, and the ring cycles of ring reset that must pass
+  // before the core is released at power-up
+  localparam realtime RING_PERIOD          = 10.0;
+  localparam int      POWER_UP_RING_CYCLES = 4;
+
   // Rays of the sustained workload, rounded up to whole generations
   localparam int WORKLOAD_RAYS     = 12288;
 
@@ -150,9 +155,9 @@ module node_fetcher_tb;
     #3.3004;
     forever begin
       ring_clk = 1'b1;
-      #5.0;
+      #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
-      #5.0;
+      #(RING_PERIOD / 2.0);
     end
   end
 
@@ -267,6 +272,38 @@ module node_fetcher_tb;
     error_count++;
     $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
   endfunction
+
+  // ==========================================================================
+  // Power-up reset order
+  // ==========================================================================
+  realtime ring_reset_fall = 0.0;
+  realtime ring_reset_rise = 0.0;
+  bit      core_released   = 1'b0;
+
+  always @(posedge ring_rst_n) begin : ring_reset_rises
+    ring_reset_rise = $realtime;
+  end
+
+  always @(negedge ring_rst_n) begin : ring_reset_falls
+    ring_reset_fall = $realtime;
+  end
+
+  function automatic realtime ring_reset_low_time();
+    return ring_rst_n ? ring_reset_rise - ring_reset_fall : $realtime - ring_reset_fall;
+  endfunction
+
+  // The bench's own start-up is checked here, because a core released too
+  // early loads its copy from ring registers that are not yet reset.
+  always @(posedge rst_n) begin : power_up_order
+    if (!core_released) begin
+      core_released = 1'b1;
+      if (ring_reset_low_time() < POWER_UP_RING_CYCLES * RING_PERIOD) begin
+        fail($sformatf("power-up: rst_n released after ring_rst_n was low for %0.3f ns, under %0d cycles of ring_clk",
+                       ring_reset_low_time(), POWER_UP_RING_CYCLES));
+        abort = 1'b1;
+      end
+    end
+  end
 
   // ==========================================================================
   // Knobs of the agents
@@ -671,6 +708,7 @@ module node_fetcher_tb;
   int     ready_holds         = 0;
   longint config_write_cycle  = -1;
   bit     ring_in_reset_now   = 1'b1;
+  bit     ready_held_by_ring  = 1'b0;
   bit     snapshot_window     = 1'b0;
   longint snapshot_low_outstanding;
   longint snapshot_high_outstanding;
@@ -808,6 +846,11 @@ module node_fetcher_tb;
           fail("ray_ready high while CONTROL bit 0 is 0 in the core");
         end
       end
+      if (ready_held_by_ring && ray_ready !== 1'b0) begin
+        fail($sformatf("ray_ready rose %0d cycles after a core reset that ended inside the ring reset, before the ring reset ended",
+                       cycle - reset_end_cycle));
+        ready_held_by_ring = 1'b0;
+      end
       if (ready_hold_from >= 0 && cycle <= ready_hold_from + ENABLE_HOLD && ray_ready !== 1'b0) begin
         fail($sformatf("ray_ready rose at edge %0d of clk after the ring edge that took the enabling CONTROL write, before edge %0d",
                        cycle - ready_hold_from, ENABLE_HOLD + 1));
@@ -841,6 +884,7 @@ module node_fetcher_tb;
       reset_end_cycle = cycle;
       reference_reset();
       credit_due      = cycle + FIRST_CREDIT;
+      ready_held_by_ring = ring_in_reset_now;
       if (!shadow_control[0]) begin
         ready_forbidden = cycle;
         ready_due       = -1;
@@ -1123,6 +1167,7 @@ module node_fetcher_tb;
       ring_started        = 1'b1;
       ring_reset_end      = ring_cycle;
       ring_in_reset_now   = 1'b0;
+      ready_held_by_ring  = 1'b0;
       if (core_started && core_sync2 && ready_due < 0 && ray_ready !== 1'b1 && rays_accepted == pair_index) begin
         ready_due = cycle + LOAD_CYCLES + LOAD_MARGIN;
       end
@@ -1461,6 +1506,43 @@ module node_fetcher_tb;
       end
     endtask
 
+    // A core reset that ends inside a ring reset, with rays waiting at the
+    // intake. The ring reset outlasts the core's by more than a load, so an
+    // early load cannot hide in the window.
+    task core_reset_in_ring_reset();
+      longint ring_end;
+      longint accepted;
+      $display("core reset inside a ring reset at cycle %0d", cycle);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      wait_ring(2);
+      core_reset(6, -1);
+      if (!ring_in_reset_now) begin
+        fail("the core reset ended after the ring reset that should hold it");
+      end
+      wait_ring(8);
+      ring_rst_n = 1'b1;
+      while (!(ring_sync2 && ring_cycle > ring_reset_end)) begin
+        @(negedge clk);
+      end
+
+      // Reset values in force, so the intake opens within a load
+      ring_end = cycle;
+      while (ray_ready !== 1'b1 && cycle <= ring_end + LOAD_CYCLES + LOAD_MARGIN) begin
+        @(negedge clk);
+      end
+      if (ray_ready !== 1'b1) begin
+        fail($sformatf("ray_ready still low %0d cycles after the ring reset that followed a core reset ended",
+                       LOAD_CYCLES + LOAD_MARGIN));
+      end
+      accepted = rays_accepted;
+      wait_core(40);
+      if (rays_accepted == accepted) begin
+        fail("no ray accepted after a core reset that ended inside a ring reset");
+      end
+      config_from_shadow();
+    endtask
+
     task ring_reset_quiet(bit frame_inside);
       quiet_for_config();
       ring_reset(6, frame_inside, 1'b1);
@@ -1475,16 +1557,20 @@ module node_fetcher_tb;
       shadow_reset();
       config_from_shadow();
       wait_core(8);
+      while (ring_reset_low_time() < POWER_UP_RING_CYCLES * RING_PERIOD) begin
+        @(negedge clk);
+      end
+
+      // Both orders keep the cycle at which traffic starts, on which the
+      // random streams and so the recorded rates depend.
       if (ring_first) begin
-        @(negedge ring_clk);
+        wait_ring(2);
         ring_rst_n = 1'b1;
-        wait_ring(3);
+        wait_ring(2);
         @(negedge clk);
         rst_n = 1'b1;
       end else begin
-        @(negedge clk);
         rst_n = 1'b1;
-        wait_core(30);
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
         wait_ring(3);
@@ -1877,6 +1963,12 @@ module node_fetcher_tb;
       l1_default();
       offer_ray(24'h000000);
       offer_pool(300, 64, 256);
+      drain();
+
+      // Core reset inside a ring reset
+      offer_pool(400, 64, 256);
+      wait_core(150);
+      core_reset_in_ring_reset();
       drain();
 
       // Odd number of ring writes, slow misses outstanding
