@@ -355,7 +355,7 @@ these windows the outcome is exact.
 the second rising edge of ``clk`` after ``rst_n`` falls to the second rising
 edge after it rises. ``rst_n`` must stay low for at least 4 cycles of
 ``clk``. At power-up ``rst_n`` is released only after ``ring_rst_n`` has
-been low for at least 4 cycles of ``ring_clk``, because the core otherwise
+been low for at least 4 cycles of ``ring_clk`` (40 ns), because the core otherwise
 loads its configuration from ring registers that are not yet reset.
 
 A core reset discards every ray, request, line and credit, and clears the
@@ -371,7 +371,10 @@ requested whatever its address, and its generation starts at bank 0.
 8.2 Ring reset
 --------------
 
-``ring_rst_n`` passes through a two-flop synchronizer on ``ring_clk``. A ring
+``ring_rst_n`` passes through a two-flop synchronizer on ``ring_clk``. The
+ring is in reset from the second rising edge of ``ring_clk`` after
+``ring_rst_n`` falls to the second rising edge after it rises, and
+``ring_rst_n`` must stay low for at least 3 cycles of ``ring_clk``. A ring
 reset returns every ring register to its reset value, and ``ring_out_valid``
 is low during it. Frames that arrive during it are dropped. During a ring reset
 the core may keep its copy or load the reset values. From 64 cycles of

@@ -138,8 +138,8 @@ models.
      - 3.2, 3.3
      - DR-3
    * - ``+test=core_reset``
-     - core resets with misses owed and credits held, after 1, 2 and 3 ring writes, with the intake disabled and during a ring frame, with a ray at address 0 offered from the first cycle after each reset, a reset straight from the pin in test mode under traffic, and snapshots interrupted by core resets 0 to 36 cycles after the write, and a snapshot written during a 400-cycle core reset, which must stay incomplete until the reset ends and then copy the cleared counters
-     - 6.3, 7.1, 7.2, 8.1
+     - core resets with misses owed and credits held, after 1, 2 and 3 ring writes, with the intake disabled and during a ring frame, with a ray at address 0 offered from the first cycle after each reset, a reset straight from the pin in test mode under traffic, and snapshots interrupted by core resets 0 to 36 cycles after the write, a snapshot written during a 400-cycle core reset, which must stay incomplete until the reset ends and then copy the cleared counters, and a core reset that ends inside a ring reset with rays offered, where ``ray_ready`` must stay low until the ring reset ends and rise within the load bound after it
+     - 6.3, 7.1, 7.2, 8.1, 8.2
      - DR-5, DR-6, DR-7
    * - ``+test=ring_reset``
      - ring resets in mid-traffic at the reset values, after 1 and 2 writes, with a frame inside the reset and with the intake disabled, a read in the first ring cycle after each reset, and a reset straight from the pin in test mode that cuts a read frame
@@ -166,10 +166,12 @@ models.
      - 3.3, 4.5, 4.6, 8.1
      - DR-3, DR-5, DR-6
 
-Every run has a watchdog, which fails the run after 20,000 cycles without a
-transfer or a ring frame and at a cycle limit of its own. A run ends with
-``BENCH PASS``, or with ``BENCH FAIL`` and ``$error`` after its first five
-errors. Each run also prints ``FIGURE cycles``.
+Every run starts with ``ring_rst_n`` low for at least 40 ns before either
+reset is released, as interface section 8.1 asks at power-up, and fails if the
+core is released earlier. Every run has a watchdog, which fails the run after
+20,000 cycles without a transfer or a ring frame and at a cycle limit of its
+own. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and ``$error``
+after its first five errors. Each run also prints ``FIGURE cycles``.
 
 The sizes of the runs follow the run length read at start-up, so that each
 run tests the same cases at any ``RUN_LENGTH`` from 16 to 48.
@@ -251,21 +253,13 @@ the design, and are not closed.
        the bubbles of that step, so some seeds read below 1.000. Seed 1, the
        one in ``design.json``, reads 1.000.
    * - mutant survivors
-     - The bench of commit 5c40648 catches 28 of 30 mutants of the general
+     - The bench of commit 454e1ad catches 28 of 30 mutants of the general
        draw and 20 of 20 of the control draw (the mutant check run alone).
        Two survive. Bit 29 of the pair counter needs 2^29 pairs, which no
        short run reaches. The inverted reset value of the ring node's target
        flag changes no port in simulation, since the flag is written at
        byte 1 before it is used at byte 3, and the sign-off command's proof
        ran out of time on it.
-   * - power-up order in the bench
-     - Where a run releases the core first at start-up, ``rst_n`` rises
-       after ``ring_rst_n`` has been low for about one ``ring_clk`` cycle,
-       fewer than the four that interface section 8.1 asks for.
-   * - core reset ending in a ring reset
-     - The rule of interface section 8.2 that such a core loads its copy
-       only after the ring reset ends, with ``ray_ready`` low until then, is
-       not yet checked by a run.
    * - staging depth of the pairing model
      - The pairing pipeline's Murphi model holds three staging registers a
        quarter, where the RTL has five, so the deeper states are covered by
