@@ -82,3 +82,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pair_rate"
 min = 1.0
+
+# Outline frozen at RTL freeze: die 429.84 x 109.08 um from 46% starting utilization at a 4:1 aspect
+[[goal]]
+figure = "die_area_um2"
+min = 46886
+max = 46887
