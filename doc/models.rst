@@ -385,7 +385,7 @@ which the request number stands for.
 ``ray_valid``, the ray's address (0 or 1), ``line_valid``, ``pair_ready`` and
 a core reset chosen freely each cycle. It holds the node requester's previous
 address and its valid bit, the credits, the capture register, the line buffer
-slots, the line buffer read data, three staging registers, the match queue,
+slots, the line buffer read data, five staging registers, the match queue,
 the pair register, the pairing unit's current line and its valid bit, and the
 empty counter. The design's stalls and bypasses are the only ones modelled:
 writes win over reads, capture goes to staging when it holds the next line to
@@ -403,13 +403,13 @@ returns keep the line buffer port busy. A ray without
 the new-line flag while the pairing unit holds no line is an error, which
 covers the first ray after a reset and after the forget.
 
-The model uses 6 slots (more than the staging registers plus two, so that a
-line waits in the buffer while a write holds the port), line numbers modulo
-12, a cap of 2, a match queue of 5, ray numbers modulo 8 and a forget after
-one empty cycle. It has 420,223 states and runs in about 7 s. It still holds three staging
-registers, as the design had when it was written, while the RTL has five, so
-its results cover the rules of the line path but not the design's staging
-count. It also leaves out the match queue SRAM latency, the request FIFO, the merge, the credit latency
+The model uses 8 slots (more than the staging registers plus two, so that a
+line waits in the buffer while a write holds the port), five staging
+registers as in the RTL, line numbers modulo 12, a cap of 2, a match queue of
+5, ray numbers modulo 8 and a forget after one empty cycle. It has 492,031
+states and runs in about 8 s with four threads. Earlier versions held three
+staging registers and 6 slots, and passed the same checks with 420,223 states
+and the same counterexamples of the variants. It leaves out the match queue SRAM latency, the request FIFO, the merge, the credit latency
 (a credit may be used in the next cycle) and line data beyond the line number.
 The forget is taken only in a cycle in which no ray passes the requester; in
 the design the empty count is taken at the intake, several cycles ahead of the
@@ -428,7 +428,7 @@ Model                       Variant                         Result
 line protocol               as designed                     no error, 1,118 states
 line protocol               reset keeps accepted requests   line of a request accepted before reset paired with a
                                                             new request
-pairing pipeline            as designed                     no error, 420,223 states
+pairing pipeline            as designed                     no error, 492,031 states
 pairing pipeline            no valid bit at the requester   ray without a new-line flag while no line is held
 pairing pipeline            forget keeps the valid bit      ray without a new-line flag while no line is held
 pairing pipeline            no bypass from capture          line to pair over five cycles without contention
