@@ -50,6 +50,21 @@ set aspect [expr {$width / $height}]
 judge outline [expr {abs($aspect - $aspect_ratio) < 0.01 * $aspect_ratio}] \
     [format "core %.2f x %.2f um, aspect %.3f, long edges north and south" $width $height $aspect]
 
+# The frozen outline holds the scan netlist at the starting utilization
+set start_report $report_dir/scan_swap.rpt
+set start_found 0
+if {[file readable $start_report]} {
+    set channel [open $start_report r]
+    set start_found [regexp -line {^utilization\s+([0-9.]+) %$} [read $channel] -> start_percent]
+    close $channel
+}
+if {$start_found} {
+    judge start_utilization [expr {abs($start_percent - 100 * $start_utilization) <= 0.5}] \
+        [format "%.2f %% after the scan swap, %.0f %% +- 0.5 planned" $start_percent [expr {100 * $start_utilization}]]
+} else {
+    judge start_utilization 0 "no utilization in $start_report"
+}
+
 # Repair and scan add to the starting utilization; more than a few points
 # means the outline no longer follows the netlist
 set utilization [dict get $figures utilization]

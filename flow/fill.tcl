@@ -5,7 +5,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/session.tcl
 set clock_tree_built 1
-open_stage detail_route {SS FF}
+# The ECO revision fills its last ECO's database
+set fill_start [expr {[info exists ::env(FILL_START)] ? $::env(FILL_START) : "detail_route"}]
+open_stage $fill_start {SS FF}
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -18,13 +18,16 @@ read_verilog $netlist_file
 link_design $design
 read_timing
 
+# The nets that the ECO scripts tap stay as synthesized through every repair
+dict for {key tap} [eco_taps] {
+    [lindex $tap 0] setDoNotTouch 1
+}
+
 # ----------------------------------------------------------------------------
-# Outline from the synthesized area
+# Frozen outline
 # ----------------------------------------------------------------------------
-# Core area = (cells + scan growth + macros) / starting utilization, with a
-# 4:1 core: height = sqrt(area / 4), width = 4 * height. Scan growth is the
-# area that each flop gains when it becomes its scan twin, counted here
-# because the swap comes after the outline is fixed.
+# Scan growth is the area that each flop gains when it becomes its scan twin,
+# counted here because the swap comes after the floorplan.
 set db [ord::get_db]
 set cell_area 0.0
 set scan_growth 0.0
@@ -41,18 +44,17 @@ foreach inst [[block] getInsts] {
         set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
     }
 }
-set core_area   [expr {($cell_area + $scan_growth + $macro_area) / $start_utilization}]
-set core_rows   [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {round($aspect_ratio * $core_height / $site_width)}]
 set core_width  [expr {$core_sites * $site_width}]
-puts [format "outline: cells %.1f + scan %.1f + macros %.1f = %.1f um2" \
-          $cell_area $scan_growth $macro_area [expr {$cell_area + $scan_growth + $macro_area}]]
-puts [format "outline: / %.2f = %.1f um2, core %.3f x %.3f um (%d rows of %d sites)" \
-          $start_utilization $core_area $core_width $core_height $core_rows $core_sites]
-
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+if {abs($core_width + 2 * $core_margin - $die_width) > 1e-6 || abs($core_height + 2 * $core_margin - $die_height) > 1e-6} {
+    error "outline: $core_rows rows of $core_sites sites do not fill the die $die_width x $die_height um"
+}
+set start_area [expr {$cell_area + $scan_growth + $macro_area}]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um (%d rows of %d sites)" \
+          $die_width $die_height $core_width $core_height $core_rows $core_sites]
+puts [format "outline: cells %.1f + scan %.1f + macros %.1f = %.1f um2, %.2f %% of the core at the start (plan %.0f %%)" \
+          $cell_area $scan_growth $macro_area $start_area [expr {100.0 * $start_area / ($core_width * $core_height)}] \
+          [expr {100 * $start_utilization}]]
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

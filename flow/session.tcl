@@ -448,3 +448,84 @@ proc check_supplies {stage} {
     check_power_grid -net VDD
     check_power_grid -net VSS
 }
+
+# ----------------------------------------------------------------------------
+# ECO taps
+# ----------------------------------------------------------------------------
+# The nets that the ECO scripts tap in the merge unit: the equal net of each
+# bank pair (kept by name from synthesis) and each bank's head load enable.
+# The head load is the input of the head valid flop's next-state gate that
+# is neither the prefetch queue's nonempty flag nor the core reset, and is
+# taken behind any buffers and inverter pairs. Returns a dict of
+# equal,I,J and head_load,B to {net inverted}.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc eco_taps {} {
+    set taps [dict create]
+    for {set i 0} {$i < 7} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < 8} {incr j} {
+            set net [[block] findNet "u_sorter.u_merge.equal\[[expr {8 * $i + $j}]\]"]
+            if {$net eq "NULL"} {
+                error "ECO taps: no equal net of banks $i and $j"
+            }
+            dict set taps equal,$i,$j [list $net 0]
+        }
+    }
+    for {set bank 0} {$bank < 8} {incr bank} {
+        set flop [[block] findInst "u_sorter.u_merge.head_valid\[$bank\]\$_DFF_P_"]
+        set nonempty [[block] findInst "u_sorter.u_merge.g_bank\[$bank\].u_prefetch.nonempty\$_DFF_P_"]
+        if {$flop eq "NULL" || $nonempty eq "NULL"} {
+            error "ECO taps: no head valid or nonempty flop of bank $bank"
+        }
+        set gate [[net_driver [[$flop findITerm D] getNet]] getInst]
+        set found {}
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set inverted 0
+            while {1} {
+                set driver [net_driver $net]
+                if {$driver eq ""} break
+                set master [[[$driver getInst] getMaster] getName]
+                if {[regexp {^(BUF|HB)} $master]} {
+                    set net [[[$driver getInst] findITerm A] getNet]
+                } elseif {[regexp {^(INV|CKINV)} $master]} {
+                    set net [[[$driver getInst] findITerm A] getNet]
+                    set inverted [expr {!$inverted}]
+                } else {
+                    break
+                }
+            }
+            set driver [net_driver $net]
+            if {$driver eq ""} continue
+            set source [$driver getInst]
+            if {$source eq $nonempty || [string match "SDF*" [[$source getMaster] getName]]
+                || [string match "DFF*" [[$source getMaster] getName]]} continue
+            # The reset gate reads the reset pin itself, two cells or more back
+            set reads_flop 0
+            foreach input [$source getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set input_driver [net_driver [$input getNet]]
+                    if {$input_driver ne "" && [[$input_driver getInst] getName] eq [$flop getName]} {
+                        set reads_flop 1
+                    }
+                }
+            }
+            if {$reads_flop} {
+                lappend found [list $net $inverted]
+            }
+        }
+        if {[llength $found] != 1} {
+            error "ECO taps: [llength $found] head load candidates for bank $bank"
+        }
+        dict set taps head_load,$bank [lindex $found 0]
+    }
+    return $taps
+}

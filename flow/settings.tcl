@@ -48,12 +48,20 @@ set rc_file                $platform_dir/setRC.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The outline is frozen with the RTL. It was derived from the synthesized
+# area at 46% starting utilization and a 4:1 core, and is now a fixed figure
+# of the block, so that no change of synthesis moves the die, the macros or
+# the pins. The floorplan stage prints the utilization that the netlist gives.
 set start_utilization      0.46
 set aspect_ratio           4.0
 set site_name              asap7sc7p5t
 set site_width             0.054
 set row_height             0.270
 set core_margin            1.08
+set core_rows              396
+set core_sites             7920
+set die_width              429.84
+set die_height             109.08
 
 # West to east; each pair stands with its pin edges facing one channel
 set macro_row              {
@@ -164,6 +172,12 @@ set cts_buffers            {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7
 set cts_buffer_distance    100
 set cts_max_skew           30
 
+# Gates whose registers copy those of other gates bit for bit hang about this
+# much earlier on the tree, in ps at SS. The pattern also matches the copies
+# that the tree builder makes of a gate.
+set cts_early_gates        {u_run_former[._]g_drain}
+set cts_early_gate_lead    25
+
 # SRAM clock pins hang on the register tree, each behind a buffer of its own,
 # about 50 ps ahead of the registers' mean arrival at the slow corner, which
 # pays the SRAM inputs' 50 ps of hold from the write paths' setup slack.
@@ -199,3 +213,13 @@ set fill_cells             {}
 foreach vt {L SL R} {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+# Each ECO starts from the routed database before it, and the first from the
+# base's final database. The build names the start and the patch netlist.
+foreach {variable key} {eco_start_db ECO_START_DB eco_start_chains ECO_START_CHAINS eco_patch_netlist ECO_PATCH_NETLIST} {
+    set $variable [expr {[info exists ::env($key)] ? [file normalize $::env($key)] : ""}]
+}
+set eco_place_pin_limit    12
