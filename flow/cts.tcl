@@ -30,10 +30,63 @@ puts "SRAM clock pins off the tree: [llength $sram_clock_pins]"
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
+# Clock gates are copied beside their registers. A single gate in the middle
+# of the die shares little of the tree with the registers that feed its own,
+# and the derates on the two branches then cost every copy path its hold.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
-    -distance_between_buffers $cts_buffer_distance
+    -distance_between_buffers $cts_buffer_distance -clone_clock_gates
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Early gates
+# ----------------------------------------------------------------------------
+# The drain buffers copy the collect registers bit for bit with no logic in
+# between, so a drain leaf that comes later than its collect leaf misses hold
+# on every bit. Each drain gate, and each copy of it, moves up its branch to
+# the net whose arrival comes closest to its own less the lead. The drain
+# registers only feed the bank write multiplexers, which keep ample hold.
+set early_gates 0
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![regexp $cts_early_gates [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set before [clock_arrival [get_pins [$inst getName]/CLK] SS]
+    set target [expr {$before - $cts_early_gate_lead}]
+    set best $leaf
+    set best_miss $cts_early_gate_lead
+    set net $leaf
+    while {1} {
+        set driver [lindex [lmap iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            $iterm getInst
+        }] 0]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        set upper [lindex [lmap iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            $iterm getInst
+        }] 0]
+        if {$upper eq ""} break
+        set arrival [clock_arrival [get_pins [$upper getName]/Y] SS]
+        if {abs($arrival - $target) < $best_miss} {
+            set best $net
+            set best_miss [expr {abs($arrival - $target)}]
+        }
+        if {$arrival < $target} break
+    }
+    if {$best eq $leaf} continue
+
+    # A leaf buffer left without loads goes, with its own feed if that empties
+    $clock_pin disconnect
+    $clock_pin connect $best
+    remove_dead_logic $leaf
+    estimate_parasitics -placement
+    puts [format "early gate: %s from %.1f to %.1f ps" [$inst getName] $before \
+              [clock_arrival [get_pins [$inst getName]/CLK] SS]]
+    incr early_gates
+}
+puts "early gates: $early_gates moved up the tree"
 
 # ----------------------------------------------------------------------------
 # SRAM clock taps
@@ -332,5 +385,6 @@ report_clock_latency -digits 1 >> $report_dir/cts_clock.rpt
 save_stage cts
 write_stage_report cts 1 [concat $stage_figures [list "hold buffers" $hold_buffers \
                                                         "setup repair" "[expr {$cells_after_setup - $cells_before}] cells" \
+                                                        "early gates" $early_gates \
                                                         "port buffers added" $port_buffers \
                                                         "limit violations" $limit_faults]]
