@@ -69,3 +69,18 @@ check-reset-netlist:
 	    checks/reset_states/reset_states_tb.sv > $(RESET_DIR)/netlist/files.f
 	$(call SIM_CHECK,$(RESET_DIR)/netlist,reset_states_tb,RESET PASS,,$(SIM_NETLIST_OPTIONS))
 	@grep '^RESET' $(RESET_DIR)/netlist/sim.log
+
+# ----------------------------------------------------------------------------
+# Pair rate at the seeds that lose a pair
+# ----------------------------------------------------------------------------
+# The testbench's rate_miss run repeats the workload at the seeds listed as a
+# miss in the verification description, and passes only at a rate of 1.000.
+RATE_DIR   = $(CHECKS_DIR)/rate
+CHECK_BENCH ?= tb/node_fetcher_tb.sv
+
+.PHONY: check-rate
+check-rate:
+	@mkdir -p $(RATE_DIR)
+	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(RATE_DIR)/files.f
+	$(call SIM_CHECK,$(RATE_DIR),node_fetcher_tb,BENCH PASS,,+test=rate_miss +period_ns=1.111)
+	@grep '^RATE' $(RATE_DIR)/sim.log

@@ -232,11 +232,30 @@ reset of one clock domain alone      section 8
 5 Throughput
 ============
 
-The fetcher sustains one pair per cycle when a ray is offered every cycle,
-``pair_ready`` and ``req_ready`` are high, the rays average four or more per
-node line within each generation, and the L1 meets ``L1_CREDIT_LATENCY``. The
-match queue holds 128 issued rays, which covers an L1 latency from request to
-line of up to about 100 cycles at four rays per line.
+The fetcher sustains one pair per cycle in the steady state. The steady state
+holds while all of the following hold.
+
+* The traversal scheduler offers a ray in every cycle, and ``pair_ready`` and
+  ``req_ready`` are high.
+* The rays average four or more per node line within each generation.
+* The L1 answers within its latency bound. A line's data is ready in the L1 at
+  most a fixed number of cycles after the transfer of its request, and the L1
+  meets ``L1_CREDIT_LATENCY`` (section 3.3). The latency bound is that number
+  plus ``L1_CREDIT_LATENCY``. The match queue holds 128 issued rays, which
+  covers a bound of up to about 100 cycles at four rays per line.
+* Since the core reset the L1 has answered one request at the bound, so that
+  its line arrived exactly the bound after the request.
+
+The issue side and the pair output each move at most one ray per cycle, so a
+line that arrives later after its request than every earlier line may hold
+the pair output for the difference. Once a line has arrived at the bound, no
+later line can arrive later than that.
+
+The sustained rate is the number of pairs divided by the number of cycles over
+a window of the steady state. The window opens at the 1,000th pair since the
+core reset, or at the first pair that leaves after the line answered at the
+bound arrived, whichever comes later. It closes at the 1,000th pair before the
+last pair of the traffic. Both ends count. The sustained rate is 1.000.
 
 6 Control ring
 ==============

@@ -1016,14 +1016,18 @@ instances. The new flops join existing clock leaves and scan chains.
 12.1 Workload
 -------------
 
-The sustained workload offers a ray every cycle, holds ``pair_ready`` and
-``req_ready`` high and answers requests from an in-order L1 model whose
-request-to-line latency is drawn from 16 to 48 cycles and whose credit-to-line
-latency is at most ``L1_CREDIT_LATENCY``. Its addresses are drawn so that
-rays average at least four per node line within each generation. The figure
-``pair_rate`` is the number of pairs divided by the number of cycles from the
-1,000th pair to the 1,000th pair before the last, and the run prints it as
-``FIGURE pair_rate R``. It must be 1.0.
+The sustained workload keeps the steady state of the node fetcher interface
+description, section 5, Throughput. It offers a ray every cycle, holds
+``pair_ready`` and ``req_ready`` high and answers requests from an in-order L1
+model. The model's data is ready 16 to 48 cycles after the request, and its
+credit-to-line latency is 1 to ``L1_CREDIT_LATENCY`` cycles, so its latency
+bound is 56 cycles. The model answers the 64th request after each core reset
+at exactly that bound. Its addresses are drawn so that rays average at least
+four per node line within each generation. The figure ``pair_rate`` is the
+sustained rate of that section, measured over its window at the run's seed,
+and the run prints it as ``FIGURE pair_rate R``. The run then repeats the
+workload at eight more seeds, each after a core reset and with 6,144 rays.
+The rate must be 1.0 at every seed.
 
 Further runs use random, ascending and descending address orders, lines of a
 single ray, and an L1 miss followed by a burst of hits, and print their own

@@ -122,11 +122,11 @@ models.
      - Sections
      - Review rows
    * - ``+test=workload``
-     - a ray every cycle in whole generations of 8 x ``RUN_LENGTH`` rays, at least 12,288 rays in all, each generation drawn from 2 x ``RUN_LENGTH`` lines of its own, L1 latency 16 to 48 cycles, ``FIGURE rays_per_line`` over all generations and ``FIGURE least_rays_per_line`` for the sparsest (under 4.0 fails the run), ``FIGURE pair_rate`` (must be 1.0), an exact snapshot at the end
+     - a ray every cycle in whole generations of 8 x ``RUN_LENGTH`` rays, at least 12,288 rays in all, each generation drawn from 2 x ``RUN_LENGTH`` lines of its own, L1 data ready 16 to 48 cycles after the request and the 64th request after each core reset answered at the bound of 56 cycles, ``FIGURE rays_per_line`` over all generations and ``FIGURE least_rays_per_line`` for the sparsest (under 4.0 fails the run), ``FIGURE pair_rate`` over the window of interface section 5, an exact snapshot at the end; then the same workload with 6,144 rays at the seeds 2 to 9 (the run's ``+seed`` plus 1 to 8), each after a core reset and with its random streams restarted at the first edge with ``ray_ready`` high, printed as ``RATE seed=N pair_rate R``; a rate under 1.000 at any seed fails the run and names the first lost cycle
      - 5, plan 12.1
      - DR-1, DR-3
    * - ``+test=orders``
-     - random, ascending and descending orders at exactly four rays a line within each generation, single-ray lines, a miss before 31 hits over 2 x ``RUN_LENGTH`` lines a generation, each with its rate
+     - random, ascending and descending orders at exactly four rays a line within each generation, single-ray lines, a miss before 31 hits over 2 x ``RUN_LENGTH`` lines a generation, each with its rate; then the listed miss of section 6, the workload of ``+test=workload`` at seed 76, which loses one pair and fails the run
      - 5
      - DR-1, DR-3
    * - ``+test=bursts``
@@ -185,6 +185,20 @@ hand with the design's files, the macro models in ``tb/macros`` and the clock
 gate model in ``tb/cells``. The plusarg ``+debug`` prints every transfer. The
 project's simulator and Verilator give the same run for the same ``+seed``,
 because each agent draws from a random stream of its own.
+
+The test ``+test=counters`` runs only by hand on the RTL, in a build with
+``+define+NF_BENCH_DEPOSIT``. It writes values into the three event counter
+registers of ``nf_event_counters``, 16 counts below a carry into bits 8, 16,
+24, 29 and 31 and below the wrap at 2^32. Then 8 and then 32 more single-ray
+lines pass, and after each step a snapshot is taken and every counter is read
+over the ring and compared with the exact value. Sign-off builds the bench
+without that define, because its bench rules forbid names inside the design.
+A netlist and the mutant check's flat design have no such register either, so
+the test is not in ``design.json``, which also holds the limit of twelve runs.
+Without the define, ``+test=counters`` fails with a message. On the RTL the
+test passes. On a copy of the RTL with bit 29 of the pair counter's
+incremented value stuck at 0 (the surviving mutant of section 6), it fails at
+the carry into bit 29.
 
 5 Own checks
 ============
@@ -247,16 +261,31 @@ the design, and are not closed.
 
    * - Weakness
      - Detail
-   * - pair rate depends on the seed
-     - The workload's L1 model draws its latency at random. When the latency
-       reaches a new maximum after the 1,000th pair, the rate window holds
-       the bubbles of that step, so some seeds read below 1.000. Seed 1, the
-       one in ``design.json``, reads 1.000.
+   * - a pair lost in the steady state (listed miss)
+     - Interface section 5 now opens the rate window only after the L1 has
+       answered one request at its latency bound. This removes the seed
+       dependence of the old window, whose rate fell when the L1 model's
+       latency reached a new maximum inside it. In the new window, 2 of
+       400 seeds of the 6,144-ray workload (76 and 139) still lose one pair
+       in about 4,160, with every line within the bound. At seed 76 (the
+       first lost cycle follows the 1,434th pair), 12 lines arrive in 14
+       cycles. Line writes win the line buffer's port, and none of the lines
+       is next in staging order, so all of them go to the buffer and the
+       reads wait. The five staging registers hold lines of one or two rays,
+       and they empty before a read gets through. The pair output then stays
+       idle for one cycle. The match queue is not full (57 rays), and the L1
+       holds 7 to 8 credits. The merge issues in every cycle, and at most 18
+       of the 64 slots are taken. The cause is the line path of plan section
+       3.6, and the RTL is frozen. ``+test=orders`` runs seed 76 and fails
+       until the line path or section 5 changes. The workload run's seeds 1
+       to 9 read 1.000.
    * - mutant survivors
      - The bench of commit 454e1ad catches 28 of 30 mutants of the general
        draw and 20 of 20 of the control draw (the mutant check run alone).
        Two survive. Bit 29 of the pair counter needs 2^29 pairs, which no
-       short run reaches. The inverted reset value of the ring node's target
+       short run reaches. The manual RTL test ``+test=counters`` (section 4)
+       catches it by writing the counter directly, but sign-off cannot run
+       that test. The inverted reset value of the ring node's target
        flag changes no port in simulation, since the flag is written at
        byte 1 before it is used at byte 3, and the sign-off command's proof
        ran out of time on it.

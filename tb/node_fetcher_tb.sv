@@ -42,6 +42,24 @@ module node_fetcher_tb;
   // Rays of the sustained workload, rounded up to whole generations
   localparam int WORKLOAD_RAYS     = 12288;
 
+  // The workload run repeats the workload after a core reset at this many
+  // further seeds, the run's seed plus 1 to WORKLOAD_SEEDS, each with fewer rays
+  localparam int WORKLOAD_SEEDS    = 8;
+  localparam int SEED_RAYS         = 6144;
+
+  // The L1 model answers this request after each core reset at its latency
+  // bound, well before the 1,000th pair, so that the rate window of interface
+  // section 5 opens at the 1,000th pair
+  localparam int BOUND_REQUEST     = 64;
+
+  // Pairs that the steady-state window must hold at the least
+  localparam int WINDOW_LEAST      = 2000;
+
+  // Listed miss (verification section 6): at these seeds the workload loses
+  // one pair in the steady state. The rate_miss run fails on them until the
+  // line path is fixed, and is run by the project's own rate check.
+  localparam int MISS_SEEDS [2]    = '{76, 139};
+
   // Request classes of issued rays
   localparam int NEW  = 0;
   localparam int SAME = 1;
@@ -174,6 +192,12 @@ module node_fetcher_tb;
     x = x ^ (x << 17);
     random_state[stream] = x;
     return x[63:32];
+  endfunction
+
+  function automatic void seed_streams(int value);
+    for (int stream = 0; stream < 5; stream++) begin
+      random_state[stream] = {32'(mix32(32'(value) ^ 32'(stream * 977))), 32'(mix32(32'(stream) + 32'h1234567))} | 64'd1;
+    end
   endfunction
 
   function automatic int random_below(int stream, int limit);
@@ -315,6 +339,9 @@ module node_fetcher_tb;
   int     l1_miss_latency       = 80;
   int     l1_credit_latency_min = 1;
   int     l1_credit_latency_max = 1;
+  // Request number since the core reset that the L1 answers at its latency
+  // bound, l1_latency_max plus l1_credit_latency_max; 0 for none
+  int     l1_bound_request      = 0;
   int     request_stall_percent = 0;
   longint request_stall_until   = 0;
   int     pair_stall_percent    = 0;
@@ -660,6 +687,8 @@ module node_fetcher_tb;
     logic [23:0] address;
     int          epoch;
     longint      ready_cycle;
+    longint      request_cycle;
+    bit          at_bound;
   } l1_request_t;
 
   l1_request_t l1_requests [$];
@@ -669,6 +698,17 @@ module node_fetcher_tb;
   longint      l1_send_cycle  = -1;
   longint      l1_number      = 0;
 
+  // Steady state of interface section 5: the edge at which the line answered
+  // at the bound arrived, and the lines after it that came later than the
+  // bound, which only a late credit can cause
+  longint      l1_bound_arrival   = -1;
+  int          l1_over_bound      = 0;
+  int          l1_latency_most    = 0;
+
+  function automatic int l1_latency_bound();
+    return l1_latency_max + l1_credit_latency_max;
+  endfunction
+
   function automatic void l1_reset();
     l1_requests.delete();
     l1_credits.delete();
@@ -676,6 +716,9 @@ module node_fetcher_tb;
     l1_last_send  = 0;
     l1_send_cycle = -1;
     l1_number     = 0;
+    l1_bound_arrival = -1;
+    l1_over_bound    = 0;
+    l1_latency_most  = 0;
   endfunction
 
   // ==========================================================================
@@ -728,6 +771,7 @@ module node_fetcher_tb;
     longint ready;
     logic [31:0] tag;
     source_item_t item;
+    l1_request_t answered;
 
     cycle++;
     if (core_sync1 && !rst_n) begin
@@ -900,9 +944,26 @@ module node_fetcher_tb;
       line_data  <= junk_line(cycle);
     end else begin
       if (line_transfer) begin
-        void'(l1_requests.pop_front());
+        answered = l1_requests.pop_front();
         void'(l1_credits.pop_front());
         l1_send_cycle = -1;
+        latency = int'(cycle - answered.request_cycle);
+        if (l1_bound_request > 0) begin
+          if (answered.at_bound) begin
+            l1_bound_arrival = cycle;
+            if (latency != l1_latency_bound()) begin
+              fail($sformatf("the L1 model answered request %0d at the bound after %0d cycles, not %0d",
+                             l1_bound_request, latency, l1_latency_bound()));
+            end
+          end else if (l1_bound_arrival >= 0) begin
+            if (latency > l1_latency_most) begin
+              l1_latency_most = latency;
+            end
+            if (latency > l1_latency_bound()) begin
+              l1_over_bound++;
+            end
+          end
+        end
       end
       if (credit_pulse && live) begin
         l1_credits.push_back(cycle);
@@ -916,16 +977,23 @@ module node_fetcher_tb;
         if ((l1_miss_every > 0 && l1_number % l1_miss_every == 1) || random_chance(MEMORY, l1_miss_percent)) begin
           latency = l1_miss_latency;
         end
+        if (l1_number == l1_bound_request) begin
+          latency = l1_latency_max;
+        end
         ready = cycle + latency;
         if (ready <= l1_last_ready) begin
           ready = l1_last_ready + 1;
         end
         l1_last_ready = ready;
-        l1_requests.push_back('{address: req_addr, epoch: epoch_of(req_addr), ready_cycle: ready});
+        l1_requests.push_back('{address: req_addr, epoch: epoch_of(req_addr), ready_cycle: ready,
+                                request_cycle: cycle, at_bound: l1_number == l1_bound_request});
       end
       if (l1_send_cycle < 0 && l1_requests.size() > 0 && l1_credits.size() > 0) begin
         ready = (l1_credits[0] > l1_requests[0].ready_cycle) ? l1_credits[0] : l1_requests[0].ready_cycle;
         l1_send_cycle = ready + random_range(MEMORY, l1_credit_latency_min, l1_credit_latency_max);
+        if (l1_requests[0].at_bound) begin
+          l1_send_cycle = ready + l1_credit_latency_max;
+        end
         if (l1_send_cycle <= l1_last_send) begin
           l1_send_cycle = l1_last_send + 1;
         end
@@ -1232,6 +1300,22 @@ module node_fetcher_tb;
       ring_in_data  <= 8'(next_random(RING));
     end
   end
+
+  // ==========================================================================
+  // Counter preload, RTL only
+  // ==========================================================================
+  // Sign-off builds the bench without NF_BENCH_DEPOSIT: its bench rules forbid
+  // names inside the design, and neither a netlist nor the mutant check's flat
+  // design has these registers. Build with +define+NF_BENCH_DEPOSIT and run
+  // +test=counters by hand on the RTL (verification section 4).
+`ifdef NF_BENCH_DEPOSIT
+  // Nonblocking, as the counters' own writes, at a falling edge of clk
+  task automatic deposit_counters(logic [31:0] rays, logic [31:0] pairs, logic [31:0] requests);
+    dut.u_ring.u_counters.ray_count     <= rays;
+    dut.u_ring.u_counters.pair_count    <= pairs;
+    dut.u_ring.u_counters.request_count <= requests;
+  endtask
+`endif
 
   // ==========================================================================
   // Sequencer tasks
@@ -1619,15 +1703,18 @@ module node_fetcher_tb;
       least_lines   = 0;
     endtask
 
-    // Rays per line within each generation, over all and at the least
-    task count_lines_stop();
+    // Rays per line within each generation, over all and at the least,
+    // printed as figures or, for the workload's further seeds, as plain lines
+    task count_lines_stop(bit figure = 1'b1);
+      string head;
       count_lines = 1'b0;
       if (counted_lines == 0) begin
         fail("no generation was counted for the rays per line");
         return;
       end
-      $display("FIGURE rays_per_line %0d.%03d", counted_rays / counted_lines, ((counted_rays * 1000) / counted_lines) % 1000);
-      $display("FIGURE least_rays_per_line %0d.%03d", least_rays / least_lines, ((least_rays * 1000) / least_lines) % 1000);
+      head = figure ? "FIGURE " : "SEED ";
+      $display("%srays_per_line %0d.%03d", head, counted_rays / counted_lines, ((counted_rays * 1000) / counted_lines) % 1000);
+      $display("%sleast_rays_per_line %0d.%03d", head, least_rays / least_lines, ((least_rays * 1000) / least_lines) % 1000);
       if (least_rays < 4 * least_lines) begin
         fail($sformatf("a workload generation holds %0d rays over %0d lines, under four a line", least_rays, least_lines));
       end
@@ -1657,6 +1744,55 @@ module node_fetcher_tb;
       $display("FIGURE %s %0d.%06d", name, micro / 1000000, micro % 1000000);
       if (must_be_one && pairs != cycles) begin
         fail($sformatf("%s is %0d pairs in %0d cycles, the specification asks for one pair per cycle", name, pairs, cycles));
+      end
+    endtask
+
+    // Sustained rate of interface section 5 (Throughput): pairs over cycles
+    // from the 1,000th pair, or from the first pair after the arrival of the
+    // line that the L1 model answered at its latency bound if that is later,
+    // to the 1,000th pair before the last, both counted, truncated to six
+    // decimals. It must be one pair per cycle; the first lost cycle is named
+    // for the trace.
+    task steady_rate(int at_seed, bit figure);
+      longint count;
+      longint first;
+      longint last;
+      longint pairs;
+      longint cycles;
+      longint micro;
+      longint gap_at;
+      measure_active = 1'b0;
+      count = measure_cycles.size();
+      if (l1_bound_arrival < 0) begin
+        fail($sformatf("pair_rate at seed %0d: the L1 model never answered request %0d at its latency bound, so the rate window never opened",
+                       at_seed, l1_bound_request));
+        return;
+      end
+      first = 999;
+      while (first < count && measure_cycles[first] <= l1_bound_arrival) begin
+        first++;
+      end
+      last = count - 1001;
+      if (last - first + 1 < WINDOW_LEAST) begin
+        fail($sformatf("pair_rate at seed %0d: the window holds %0d pairs, under %0d", at_seed, last - first + 1, WINDOW_LEAST));
+        return;
+      end
+      pairs  = last - first + 1;
+      cycles = measure_cycles[last] - measure_cycles[first] + 1;
+      micro  = (pairs * 1000000) / cycles;
+      if (figure) begin
+        $display("FIGURE pair_rate %0d.%06d", micro / 1000000, micro % 1000000);
+      end
+      $display("RATE seed=%0d pair_rate %0d.%06d: pairs %0d to %0d of %0d in %0d cycles; the line at the bound of %0d cycles arrived at cycle %0d, later lines took at most %0d cycles, %0d over the bound",
+               at_seed, micro / 1000000, micro % 1000000, first, last, count, cycles, l1_latency_bound(), l1_bound_arrival,
+               l1_latency_most, l1_over_bound);
+      if (pairs != cycles) begin
+        gap_at = first;
+        while (gap_at < last && measure_cycles[gap_at + 1] == measure_cycles[gap_at] + 1) begin
+          gap_at++;
+        end
+        fail($sformatf("pair_rate at seed %0d is %0d.%06d, below 1.000 in the steady state of interface section 5: %0d pairs in %0d cycles, the first lost cycle after pair %0d at cycle %0d",
+                       at_seed, micro / 1000000, micro % 1000000, pairs, cycles, gap_at, measure_cycles[gap_at]));
       end
     endtask
 
@@ -1801,18 +1937,42 @@ module node_fetcher_tb;
     // ==========================================================================
     // Tests
     // ==========================================================================
+    // The run's seed gives FIGURE pair_rate; the further seeds follow a core
+    // reset each, and every seed must read 1.000
     task test_workload();
       start_up(1'b1);
-      l1_latency_min = 16;
-      l1_latency_max = 48;
+      workload_seed(seed, WORKLOAD_RAYS, 1'b1);
+      for (int k = 1; k <= WORKLOAD_SEEDS; k++) begin
+        workload_again(seed + k);
+      end
+    endtask
+
+    // The workload at another seed after a core reset. The streams restart
+    // at the first edge with ray_ready high, so that the outcome depends on
+    // the seed alone and not on the run before it.
+    task workload_again(int at_seed);
+      core_reset(8, -1);
+      while (ray_ready !== 1'b1) begin
+        @(negedge clk);
+      end
+      seed_streams(at_seed);
+      workload_seed(at_seed, SEED_RAYS, 1'b0);
+    endtask
+
+    task workload_seed(int at_seed, int rays, bit figure);
+      l1_default();
+      ports_open();
+      l1_latency_min   = 16;
+      l1_latency_max   = 48;
+      l1_bound_request = BOUND_REQUEST;
       // A group is one generation, 8 runs of RUN_LENGTH rays over 2 x RUN_LENGTH lines
       measure_start();
       count_lines_start();
-      offer_pool(generation_rays(WORKLOAD_RAYS), 2 * run_length, RUNS_PER_GEN * run_length);
+      offer_pool(generation_rays(rays), 2 * run_length, RUNS_PER_GEN * run_length);
       drain();
-      count_lines_stop();
-      // The sign-off goal holds the rate to 1.0; a failed run here would drop the figure
-      measure_stop("pair_rate", 1'b0);
+      count_lines_stop(figure);
+      steady_rate(at_seed, figure);
+      l1_bound_request = 0;
       wait_core(60);
       snapshot_check(1'b1);
     endtask
@@ -1845,6 +2005,14 @@ module node_fetcher_tb;
       offer_pool(generation_rays(4096), 2 * run_length, RUNS_PER_GEN * run_length);
       drain();
       measure_stop("miss_burst_rate", 1'b0);
+    endtask
+
+    task test_rate_miss();
+      wait_ring(8);
+      foreach (MISS_SEEDS[index]) begin
+        $display("listed miss: the workload at seed %0d, which loses a pair in the steady state", MISS_SEEDS[index]);
+        workload_again(MISS_SEEDS[index]);
+      end
     endtask
 
     task test_bursts();
@@ -2390,6 +2558,63 @@ module node_fetcher_tb;
       end
     endtask
 
+`ifdef NF_BENCH_DEPOSIT
+    // A snapshot of the three counters read over the ring must give the value
+    // preloaded at the deposit plus the events since, modulo 2^32
+    task counters_expect(string what, logic [31:0] preload, longint rays0, longint pairs0, longint requests0);
+      logic [7:0]  data;
+      logic [31:0] value;
+      logic [31:0] expected [3];
+      expected[0] = preload + 32'(rays_accepted - rays0);
+      expected[1] = preload + 32'(pair_index - pairs0);
+      expected[2] = preload + 32'(request_address.size() - requests0);
+      ring_write(SNAPSHOT, 8'h01);
+      snapshot_wait(data);
+      if (!data[0]) begin
+        fail($sformatf("counters %s: SNAPSHOT bit 0 never read 1", what));
+        return;
+      end
+      for (int counter = 0; counter < 3; counter++) begin
+        counter_read(counter, value);
+        $display("counters %s: register %02h reads %08h, expected %08h", what, RAY_COUNT + 8'(4 * counter), value, expected[counter]);
+        if (value !== expected[counter]) begin
+          fail($sformatf("counters %s: register %02h reads %08h, expected %08h (preload %08h)",
+                         what, RAY_COUNT + 8'(4 * counter), value, expected[counter], preload));
+        end
+      end
+    endtask
+
+    // Each preload lies 16 counts under a carry: into bits 8, 16, 24, 29
+    // and 31, and the wrap at 2^32. A snapshot is read before the carry and
+    // one after it.
+    task test_counters();
+      logic [31:0] preloads [6];
+      longint      rays0;
+      longint      pairs0;
+      longint      requests0;
+      preloads = '{32'h0000_00F0, 32'h0000_FFF0, 32'h00FF_FFF0, 32'h1FFF_FFF0, 32'h7FFF_FFF0, 32'hFFFF_FFF0};
+      start_up(1'b1);
+      l1_latency_min = 8;
+      l1_latency_max = 20;
+      foreach (preloads[k]) begin
+        drain();
+        wait_core(8);
+        rays0     = rays_accepted;
+        pairs0    = pair_index;
+        requests0 = request_address.size();
+        deposit_counters(preloads[k], preloads[k], preloads[k]);
+        offer_single(8);
+        drain();
+        wait_core(60);
+        counters_expect($sformatf("%08h before the carry", preloads[k]), preloads[k], rays0, pairs0, requests0);
+        offer_single(32);
+        drain();
+        wait_core(60);
+        counters_expect($sformatf("%08h after the carry", preloads[k]), preloads[k], rays0, pairs0, requests0);
+      end
+    endtask
+`endif
+
     task test_random();
       int          episodes;
       int          kind;
@@ -2479,9 +2704,7 @@ module node_fetcher_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     debug = $test$plusargs("debug");
-    for (int stream = 0; stream < 5; stream++) begin
-      random_state[stream] = {32'(mix32(32'(seed) ^ 32'(stream * 977))), 32'(mix32(32'(stream) + 32'h1234567))} | 64'd1;
-    end
+    seed_streams(seed);
     shadow_reset();
     reference_reset();
     phase = test_name;
@@ -2489,7 +2712,7 @@ module node_fetcher_tb;
     tests.l1_default();
     tests.ports_open();
     case (test_name)
-      "workload":     begin cycle_limit = 60000;  tests.test_workload();     end
+      "workload":     begin cycle_limit = 120000; tests.test_workload();     end
       "orders":       begin cycle_limit = 80000;  tests.test_orders();       end
       "bursts":       begin cycle_limit = 60000;  tests.test_bursts();       end
       "backpressure": begin cycle_limit = 60000;  tests.test_backpressure(); end
@@ -2500,6 +2723,12 @@ module node_fetcher_tb;
       "empty":        begin cycle_limit = 60000;  tests.test_empty();        end
       "random":       begin cycle_limit = 150000; tests.test_random();       end
       "models":       begin cycle_limit = 60000;  tests.test_models();       end
+      "rate_miss":    begin cycle_limit = 60000;  tests.test_rate_miss();    end
+`ifdef NF_BENCH_DEPOSIT
+      "counters":     begin cycle_limit = 60000;  tests.test_counters();     end
+`else
+      "counters":     fail("test counters preloads registers inside the design and runs only on the RTL, built with +define+NF_BENCH_DEPOSIT");
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     tests.wait_core(20);
