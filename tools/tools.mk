@@ -73,8 +73,9 @@ $(SYNTH_DIR)/checked: $(SYNTH_NETLIST) tools/equal_nets.py
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
 # ----------------------------------------------------------------------------
-# $(call EQUIV_NETLIST,NAME,NETLIST,HELD_INPUTS,DROPPED_OUTPUTS) defines the
-# target equiv-NAME. Held inputs are NAME=VALUE words (scan_en=0 once chains are
+# $(call EQUIV_NETLIST,NAME,NETLIST,HELD_INPUTS,DROPPED_OUTPUTS[,RTL,SYNTH_DIR])
+# defines the target equiv-NAME, against the design's RTL unless an ECO's RTL
+# and its synthesis are named. Held inputs are NAME=VALUE words (scan_en=0 once chains are
 # stitched); dropped outputs leave both designs, as scan_out does once the
 # chains drive it. eqcheck refuses symbolic links and inputs in its own folder,
 # so it runs in the real folder with its inputs in in/.
@@ -89,7 +90,7 @@ define EQUIV_NETLIST
 .PHONY: equiv-$(1)
 equiv-$(1): $(EQ_DIR)/$(1)/passed
 
-$(EQ_DIR)/$(1)/eq.inputs: $(2) $(RTL_FILES) design.json $(SYNTH_DIR)/liberty.txt tools/eqcheck/job.py tools/eqcheck/drop_ports.py FORCE
+$(EQ_DIR)/$(1)/eq.inputs: $(2) $(or $(5),$(RTL_FILES)) design.json $(SYNTH_DIR)/liberty.txt tools/eqcheck/job.py tools/eqcheck/drop_ports.py FORCE
 	$$(call CONTENT_STAMP,$(GATESYN) --version; $(EQCHECK) --version; echo $(3) $(4) $(EQ_WALL_S))
 
 $(EQ_DIR)/$(1)/passed: $(EQ_DIR)/$(1)/eq.inputs
@@ -97,10 +98,10 @@ $(EQ_DIR)/$(1)/passed: $(EQ_DIR)/$(1)/eq.inputs
 	mkdir -p $(EQ_DIR)/$(1)/in $(EQ_DIR)/$(1)/work
 	$(GATESYN) ref --top $(DESIGN_TOP) $$(addprefix --lib ,$$(shell cat $(SYNTH_DIR)/liberty.txt)) \
 	    $(addprefix --remove-port ,$(4)) --findings $(EQ_DIR)/$(1)/in/reference.findings \
-	    -o $(EQ_DIR)/$(1)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/$(1)/reference.log 2>&1 \
+	    -o $(EQ_DIR)/$(1)/in/reference.v $(or $(5),$(RTL_FILES)) > $(EQ_DIR)/$(1)/reference.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/$(1)/reference.log; exit 1; }
 	$(if $(4),$(PYTHON) tools/eqcheck/drop_ports.py --top $(DESIGN_TOP) $(addprefix --port ,$(4)) $(2) $(EQ_DIR)/$(1)/in/netlist.v,cp $(2) $(EQ_DIR)/$(1)/in/netlist.v)
-	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/$(1)/in/hints
+	cp -r $(or $(6),$(SYNTH_DIR))/hints $(EQ_DIR)/$(1)/in/hints
 	$(PYTHON) tools/eqcheck/job.py --top $(DESIGN_TOP) --reference in/reference.v --netlist in/netlist.v \
 	    --findings $(EQ_DIR)/$(1)/in/reference.findings $$(addprefix --lib ,$$(shell cat $(SYNTH_DIR)/liberty.txt)) \
 	    $(addprefix --clock ,$(EQ_CLOCKS)) $(addprefix --hold ,$(3)) --hints in/hints \
@@ -117,6 +118,41 @@ PLACED_NETLIST = build/layout/placed.v
 
 $(eval $(call EQUIV_NETLIST,synth,$(SYNTH_NETLIST),,))
 $(eval $(call EQUIV_NETLIST,placed,$(PLACED_NETLIST),scan_en=0,scan_out))
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+# The patched RTL is synthesized whole for the equivalence of each ECO, and
+# the cells between an ECO's taps are synthesized alone, timed by their own
+# constraints.
+ECO_SYNTH_A = build/eco/synth_a
+ECO_SYNTH   = build/eco/synth
+ECO_RTL_A   = $(addprefix build/eco/tree_a/,$(RTL_FILES))
+ECO_RTL_AB  = $(addprefix build/eco/tree/,$(RTL_FILES))
+PATCH_DONT_USE = '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' 'DFF*' '*_ASAP7_75t_R'
+
+$(ECO_SYNTH_A)/node_fetcher.v: build/eco/tree_a/applied tools/synth.tcl $(SDC_FILES)
+	mkdir -p $(ECO_SYNTH_A)
+	printf '%s\n' $(ECO_RTL_A) > $(ECO_SYNTH_A)/files.txt
+	$(GATESYN) tools/synth.tcl $(ECO_SYNTH_A) -files $(ECO_SYNTH_A)/files.txt > $(ECO_SYNTH_A)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH_A)/synth.log; rm -f $@; exit 1; }
+
+$(ECO_SYNTH)/node_fetcher.v: build/eco/tree/applied tools/synth.tcl $(SDC_FILES)
+	mkdir -p $(ECO_SYNTH)
+	printf '%s\n' $(ECO_RTL_AB) > $(ECO_SYNTH)/files.txt
+	$(GATESYN) tools/synth.tcl $(ECO_SYNTH) -files $(ECO_SYNTH)/files.txt > $(ECO_SYNTH)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH)/synth.log; rm -f $@; exit 1; }
+
+build/eco/patch/%.v: eco/%.sv eco/%.sdc $(SYNTH_DIR)/liberty.txt
+	mkdir -p build/eco/patch
+	$(GATESYN) --top $* $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/liberty.txt)) --sdc eco/$*.sdc \
+	    --threads 4 $(addprefix --dont-use ,$(PATCH_DONT_USE)) --same-polarity -o $@ eco/$*.sv \
+	    > build/eco/patch/$*.log 2>&1 || { tail -20 build/eco/patch/$*.log; rm -f $@; exit 1; }
+
+$(eval $(call EQUIV_NETLIST,eco_a,build/eco/layout/eco_a.v,scan_en=0,scan_out,$(ECO_RTL_A),$(ECO_SYNTH_A)))
+$(eval $(call EQUIV_NETLIST,eco_b,build/eco/layout/eco_b.v,scan_en=0,scan_out,$(ECO_RTL_AB),$(ECO_SYNTH)))
+equiv-eco_a: $(ECO_SYNTH_A)/node_fetcher.v
+equiv-eco_b: $(ECO_SYNTH)/node_fetcher.v
 
 .DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
 
