@@ -123,9 +123,92 @@ SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT)/final.gds handoff
 	$(MAKE) check-final check-scan check-reset
 	signoff run signoff/node_fetcher.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-eco
+
+# The revision's own checks run on its netlist, chains and RTL
+signoff-eco: eco-tree eco-gds eco-handoff
+	$(MAKE) equiv-eco_a equiv-eco_b
+	$(MAKE) $(ECO_KEEP) LAYOUT=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) CHECKS_DIR=$(ECO_DIR)/checks \
+	    CHECK_RTL="$(ECO_RTL)" CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv check-final check-scan check-reset
+	$(PYTHON) checks/eco_rules.py --base $(LAYOUT)/final.def --revision $(ECO_LAYOUT)/final.def --reports $(ECO_LAYOUT)/reports
+	signoff run signoff/node_fetcher_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+# The ECO patches are applied, A then B, to a copy of the tree. Each ECO is a
+# script on the routed database before it, with the cells between its taps
+# synthesized from eco/; the revision is then filled and written out like
+# the base.
+ECO_DIR     = build/eco
+ECO_TREE    = $(ECO_DIR)/tree
+ECO_LAYOUT  = $(ECO_DIR)/layout
+ECO_HANDOFF = $(ECO_DIR)/handoff
+ECO_PATCHES = eco/eco_a.patch eco/eco_b.patch
+ECO_RTL     = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
+ECO_ENV     = LAYOUT_DIR=$(abspath $(ECO_LAYOUT))
+ECO_KEEP    = -o $(abspath $(ECO_LAYOUT))/final.odb -o $(abspath $(ECO_LAYOUT))/final.def \
+              -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.def
+
+.PHONY: eco-tree eco eco-gds eco-handoff eco-picture signoff-eco
+
+eco-tree: $(ECO_TREE)/applied
+eco: $(ECO_LAYOUT)/final.odb
+
+# $(call ECO_APPLY,TREE,PATCHES) copies the tree and applies the patches
+define ECO_APPLY
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb model doc design.json $(1)/
+	for patch in $(2); do \
+	    patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $$$$patch || exit 1; \
+	done
+	$(PYTHON) eco/tree_design.py $(1)
+	@touch $(1)/applied
+endef
+
+ECO_TREE_INPUTS = eco/tree_design.py $(RTL_FILES) design.json tb/node_fetcher_tb.sv $(wildcard model/*.py) $(wildcard doc/*.rst)
+
+$(ECO_TREE)/applied: $(ECO_PATCHES) $(ECO_TREE_INPUTS)
+	$(call ECO_APPLY,$(ECO_TREE),$(ECO_PATCHES))
+
+$(ECO_DIR)/tree_a/applied: eco/eco_a.patch $(ECO_TREE_INPUTS)
+	$(call ECO_APPLY,$(ECO_DIR)/tree_a,eco/eco_a.patch)
+
+$(ECO_LAYOUT)/eco_a.inputs: flow/eco_a.tcl flow/eco.tcl $(FLOW_COMMON) $(LAYOUT)/final.odb $(ECO_DIR)/patch/merge_tie_logic.v FORCE
+	$(call CONTENT_STAMP,$(PNR_EXE) -version)
+
+$(ECO_LAYOUT)/eco_b.inputs: flow/eco_b.tcl flow/eco.tcl $(FLOW_COMMON) $(ECO_LAYOUT)/eco_a.odb $(ECO_DIR)/patch/request_cap_logic.v FORCE
+	$(call CONTENT_STAMP,$(PNR_EXE) -version)
+
+$(ECO_LAYOUT)/final.inputs: flow/fill.tcl $(FLOW_COMMON) $(ECO_LAYOUT)/eco_b.odb FORCE
+	$(call CONTENT_STAMP,$(PNR_EXE) -version)
+
+$(ECO_LAYOUT)/eco_a.odb: $(ECO_LAYOUT)/eco_a.inputs
+	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
+	cp $(LAYOUT)/reports/scan_swap.rpt $(ECO_LAYOUT)/reports/
+	ECO_START_DB=$(LAYOUT)/final.odb ECO_START_CHAINS=$(LAYOUT)/reports/scan_chains.rpt \
+	ECO_PATCH_NETLIST=$(ECO_DIR)/patch/merge_tie_logic.v $(ECO_ENV) \
+	    $(PNR) flow/eco_a.tcl > $(ECO_LAYOUT)/logs/eco_a.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/eco_a.log; exit 1; }
+
+$(ECO_LAYOUT)/eco_b.odb: $(ECO_LAYOUT)/eco_b.inputs
+	@mkdir -p $(ECO_LAYOUT)/logs
+	ECO_START_DB=$(ECO_LAYOUT)/eco_a.odb ECO_START_CHAINS=$(ECO_LAYOUT)/reports/scan_chains.rpt \
+	ECO_PATCH_NETLIST=$(ECO_DIR)/patch/request_cap_logic.v $(ECO_ENV) \
+	    $(PNR) flow/eco_b.tcl > $(ECO_LAYOUT)/logs/eco_b.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/eco_b.log; exit 1; }
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.inputs
+	FILL_START=eco_b $(ECO_ENV) $(PNR) flow/fill.tcl > $(ECO_LAYOUT)/logs/fill.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/logs/fill.log; exit 1; }
+
+eco-gds eco-handoff eco-picture: $(ECO_LAYOUT)/final.odb
+	$(MAKE) $(ECO_KEEP) LAYOUT=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) $(subst eco-,,$@)
 
 # ----------------------------------------------------------------------------
 # Own checks and models
 # ----------------------------------------------------------------------------
 include checks/checks.mk
 include formal/model.mk
+
+$(ECO_LAYOUT)/eco_a.v: $(ECO_LAYOUT)/eco_a.odb ;
+$(ECO_LAYOUT)/eco_b.v: $(ECO_LAYOUT)/eco_b.odb ;
