@@ -2008,7 +2008,7 @@ module node_fetcher_tb;
     endtask
 
     task test_rate_miss();
-      wait_ring(8);
+      start_up(1'b0);
       foreach (MISS_SEEDS[index]) begin
         $display("listed miss: the workload at seed %0d, which loses a pair in the steady state", MISS_SEEDS[index]);
         workload_again(MISS_SEEDS[index]);
