@@ -46,9 +46,12 @@ estimate_parasitics -placement
 # on every bit. Each drain gate, and each copy of it, moves up its branch to
 # the net whose arrival comes closest to its own less the lead. The drain
 # registers only feed the bank write multiplexers, which keep ample hold.
-set early_gates 0
-foreach inst [[block] getInsts] {
+set gates [lmap inst [[block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || ![regexp $cts_early_gates [$inst getName]]} continue
+    set inst
+}]
+set early_gates 0
+foreach inst $gates {
     set clock_pin [$inst findITerm CLK]
     set leaf [$clock_pin getNet]
     set before [clock_arrival [get_pins [$inst getName]/CLK] SS]
