@@ -11,8 +11,9 @@ requirements and the plan, and who worked concrete cases through it step by
 step. Their findings are DR-1 to DR-9 in the following table. A second reading
 of the plan found DR-10 to DR-13, and the throughput and protocol models found
 M-1 to M-6, each of which changed the design. The layout runs and the
-project's own checks found L-1 to L-8, whose runs are named as in the layout
-runs. Bench runs are named by their
+project's own checks found L-1 to L-9, whose runs are named as in the layout
+runs. A reading of the signed-off base before the ECO revision found C-1 to
+C-6. Bench runs are named by their
 plusargs, and the models by the sections of Throughput and protocol models.
 
 .. list-table::
@@ -306,3 +307,68 @@ plusargs, and the models by the sections of Throughput and protocol models.
        with 10% of each limit in hand at placement, and the routed stage
        repairs broken limits.
      - sign-off electrical check (run R9), the flow's limit reports
+   * - L-9 ECO taps lost to repair
+     - The equal net of banks 3 and 6 was gone from the routed database of
+       run R9: timing repair had rebuilt the gate behind it. ECO A taps all
+       28 equal nets and each bank's head load enable.
+     - high
+     - The floorplan stage finds the taps in the synthesized netlist and holds
+       them by dont_touch through every repair. The ECO scripts find them by
+       the same query.
+     - ECO A script on run R10, ``make signoff-eco``
+   * - C-1 outline outside the locked limits
+     - The outline frozen with the RTL stood only in the plan, so a changed
+       flow could move the die without a failing check.
+     - medium
+     - The die area joins the locked limits as a goal of 46,886 to
+       46,887 um2.
+     - sign-off lock and goal checks
+   * - C-2 outline recomputed from synthesis
+     - The floorplan stage derived the die from the synthesized area, so a
+       change of synthesis, or the resynthesis of the ECO revision, would
+       move the die, the macros and the pins.
+     - high
+     - The die and core are fixed numbers of the flow's settings, derived in
+       plan section 5.1. The floorplan stage prints the starting utilization,
+       and the floorplan check fails when the utilization after the scan swap
+       leaves 46% by more than half a point (seen to fail on a report changed
+       to 47.20%).
+     - ``make check-floorplan``, ``make check-final``
+   * - C-3 hold repaired on data paths
+     - Run R7 added 1,639 and R9 1,597 delay cells after routing, most of them
+       between the collect and drain registers of the run former, whose copy
+       runs on a gated clock. A drain gate's leaf came later than the leaves
+       of the registers that feed it, so every bit of the copy missed hold.
+     - medium
+     - Clock gates are cloned beside their registers, and each drain gate is
+       moved up its branch to the tree net whose arrival is closest to its
+       own less a lead.
+     - clock tree record of run R10, ``checks/clock_tree_report.tcl``
+   * - C-4 pair rate depends on the seed
+     - ``pair_rate`` read 1.000 at seed 1 and less at some seeds, where the L1
+       model's latency reached a new maximum inside the rate window.
+     - medium
+     - The interface states the steady state and its window (section 5), and
+       the workload runs at nine seeds, each held to 1.000. A scan of 400
+       seeds found two (76 and 139) that lose one pair in about 4,160 inside
+       the window: a burst of 12 lines in 14 cycles holds the line buffer's
+       port for writes while staging registers of one- and two-ray lines run
+       dry. No RTL change is made after freeze for it.
+     - ``+test=workload`` (nine seeds), ``make check-rate`` (fails, listed
+       miss)
+   * - C-5 pairing model smaller than the RTL
+     - The pairing pipeline's Murphi model held three staging registers a
+       quarter, the RTL five.
+     - low
+     - The model holds five, with 8 slots, and passes in 8 s.
+     - ``make model``
+   * - C-6 pair counter's upper bits untested
+     - No short run reaches 2^29 pairs, so the counters' upper bits are never
+       seen over the ring, and the mutant of bit 29 survives.
+     - low
+     - A directed run preloads the three counters below carries into bits 8,
+       16, 24, 29 and 31 and below the wrap, and reads them over the ring. It
+       needs a deposit into the design, which the sign-off bench does not
+       allow, so it runs by hand with ``+define+NF_BENCH_DEPOSIT``, and the
+       mutant still survives the sign-off mutant check.
+     - ``+test=counters`` (by hand)
