@@ -161,7 +161,7 @@ define ECO_APPLY
 	mkdir -p $(1)
 	cp -r rtl tb model doc design.json $(1)/
 	for patch in $(2); do \
-	    patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $$$$patch || exit 1; \
+	    patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	$(PYTHON) eco/tree_design.py $(1)
 	@touch $(1)/applied

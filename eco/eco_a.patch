@@ -48,6 +48,31 @@ index c88abb1..b552d5d 100644
              pairs.append(ray)
              banks.append(bank)
              generation_of.append(index)
+diff --git a/model/nf_throughput.py b/model/nf_throughput.py
+index 60152b3..ccec006 100644
+--- a/model/nf_throughput.py
++++ b/model/nf_throughput.py
+@@ -125,6 +125,7 @@ def simulate(config, workload, cycle_limit=None):
+     bank_peak = [0] * BANKS
+     drain_blocked = 0
+     merge_generation = 0
++    tie_pointer = BANKS - 1
+     merge_waiting = True
+     start_at = None
+     start_delay = config.delay()
+@@ -387,6 +388,12 @@ def simulate(config, workload, cycle_limit=None):
+                     break
+                 if best is None or entry[0][0] < head[best][0][0]:
+                     best = bank
++            # Ties go to the first bank after the tie pointer
++            if not missing:
++                tied = [bank for bank in generation.per_bank if head[bank][0][0] == head[best][0][0]]
++                best = min(tied, key=lambda bank: (bank - tie_pointer - 1) % BANKS)
++                if len(tied) > 1:
++                    tie_pointer = best
+             if missing:
+                 merge_idle["head missing"] += 1
+                 merge_reason = "head missing"
 diff --git a/rtl/nf_merge.sv b/rtl/nf_merge.sv
 index 72a98e2..03ab943 100644
 --- a/rtl/nf_merge.sv
