@@ -50,13 +50,17 @@ set routed_slack [list [corner_slack SS max] [corner_slack SS min] [corner_slack
 set routed_limits [limit_violations $report_dir/detail_route_limits_before.rpt]
 
 # Hold ends under the margin are repaired here too: on run R4 sign-off's
-# timer read hold 0.3 ps below the flow's, and on R8 0.8 ps.
+# timer read hold 0.3 ps below the flow's, and on R8 0.8 ps. Only those ends
+# are padded. Without that the repair also pads ends that already meet the
+# margin by a few ps, about 1,600 cells in run R9, and their number moved by
+# up to 2,000 from run to run.
 set routed_setup [tcl::mathfunc::min [lindex $routed_slack 0] [lindex $routed_slack 2]]
 set routed_hold [tcl::mathfunc::min [lindex $routed_slack 1] [lindex $routed_slack 3]]
 if {$routed_setup < 0 || $routed_hold < $hold_margin || $routed_limits > 0} {
     unset_dont_use [get_lib_cells $hold_cells]
     free_test_inputs
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
+    repair_routed_timing -hold_margin $hold_margin -hold_args {-hold_missed_only} \
+        -extract_args [list -ext_model_file $rcx_rules]
     hold_test_inputs
     set_dont_use [get_lib_cells $hold_cells]
     detailed_route -output_drc $report_dir/detail_route_drc.rpt -verbose 1
