@@ -41,7 +41,7 @@ proc merge_flop {name} {
 
 # The core reset reaches the head valid flop's next-state gate on its B pin,
 # active high
-set head_gate [[net_driver [[[merge_flop "head_valid\[0\]\$_DFF_P_"] findITerm D] getNet]] getInst]
+set head_gate [logic_driver [[[merge_flop "head_valid\[0\]\$_DFF_P_"] findITerm D] getNet]]
 if {![string match AOI21* [[$head_gate getMaster] getName]]} {
     error "ECO A: the next state of head valid 0 comes from [[$head_gate getMaster] getName], not an AOI21"
 }

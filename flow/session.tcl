@@ -467,6 +467,21 @@ proc net_driver {net} {
     return ""
 }
 
+# The first cell behind a net that is not a buffer or a delay cell
+proc logic_driver {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
 proc eco_taps {} {
     set taps [dict create]
     for {set i 0} {$i < 7} {incr i} {
@@ -484,7 +499,7 @@ proc eco_taps {} {
         if {$flop eq "NULL" || $nonempty eq "NULL"} {
             error "ECO taps: no head valid or nonempty flop of bank $bank"
         }
-        set gate [[net_driver [[$flop findITerm D] getNet]] getInst]
+        set gate [logic_driver [[$flop findITerm D] getNet]]
         set found {}
         foreach iterm [$gate getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
