@@ -203,8 +203,8 @@ the carry into bit 29.
 5 Own checks
 ============
 
-Four checks of the project's own judge the layout and the final netlist, as
-the following table shows. Each fails when it cannot run, and each was seen to
+Six checks of the project's own judge the layout, the final netlist and the
+listed rate miss, as the following table shows. Each fails when it cannot run, and each was seen to
 fail once on a spoiled input.
 
 .. list-table::
@@ -242,6 +242,20 @@ fail once on a spoiled input.
        unknown from the third edge after reset
      - an RTL copy without the reset of ``ray_ready``, and the netlist
        before the power-up reset order (design review, L-2)
+   * - ``make check-rate``
+     - RTL, by hand and in ``make signoff``'s pending list
+     - the workload at seeds 76 and 139 reads a pair rate of 1.000 in the
+       steady state of interface section 5
+     - fails today on the listed miss (0.999759 at both seeds), and failed
+       first on a start before the ring reset had ended
+   * - ``checks/eco_rules.py``
+     - final layouts of the base and the ECO revision, sign-off
+     - macros, pins and special nets equal to the base, clock tree cells
+       (every cell on a clock net but flops and macros) unchanged in name,
+       master and place, and each ECO within 150 added cells and 500 moved
+       instances from its stage report
+     - a revision DEF with one line buffer SRAM moved by 0.108 um, and the
+       limit of added cells set to 100
 
 On the final layout of run R4 the floorplan check passes every rule, with 10
 channels under 14 um, the longest core chain at 764 flops and 623 SLVT cells
@@ -276,9 +290,10 @@ the design, and are not closed.
        idle for one cycle. The match queue is not full (57 rays), and the L1
        holds 7 to 8 credits. The merge issues in every cycle, and at most 18
        of the 64 slots are taken. The cause is the line path of plan section
-       3.6, and the RTL is frozen. ``+test=orders`` runs seed 76 and fails
-       until the line path or section 5 changes. The workload run's seeds 1
-       to 9 read 1.000.
+       3.6, and the RTL is frozen. ``make check-rate`` runs seeds 76 and 139
+       and fails until the line path or section 5 changes, and the item is
+       listed as pending in sign-off. The workload run's seeds 1 to 9 read
+       1.000.
    * - mutant survivors
      - The bench of commit 454e1ad catches 28 of 30 mutants of the general
        draw and 20 of 20 of the control draw (the mutant check run alone).
@@ -289,15 +304,20 @@ the design, and are not closed.
        flag changes no port in simulation, since the flag is written at
        byte 1 before it is used at byte 3, and the sign-off command's proof
        ran out of time on it.
-   * - staging depth of the pairing model
-     - The pairing pipeline's Murphi model holds three staging registers a
-       quarter, where the RTL has five, so the deeper states are covered by
-       the bench alone.
    * - ring output during idle
      - ``ring_out_data`` passes ``ring_in_data`` through logic while
        ``ring_out_valid`` is low. The interface leaves the data free then,
        and the next node must not read it.
    * - fast-corner hold margin
-     - The worst hold slack at FF is 8.9 ps at sign-off (run R9), between
-       neighbouring flops of a run former drain buffer. A chip clock that
-       arrives later than the block's own tree assumes takes it away.
+     - The routed hold repair pads only the ends under its 2 ps margin, so
+       the worst hold slack at FF ends a few ps above zero (the run table
+       gives each run's sign-off figure). The worst ends are scan shift
+       paths between registers behind different clock gates. A chip clock
+       that arrives later than the block's own tree assumes takes it away.
+   * - simulators disagree on a ring reset in test mode
+     - Under the simulator, ``+test=ring_reset`` fails at cycle 2,199, in the
+       ring reset driven with ``test_mode`` high (``ring_out_valid`` is 0 one
+       ring cycle after ``ring_in_valid`` was 1), and ``+test=core_reset``
+       accepts one ray fewer. Verilator, which sign-off uses, passes both, as
+       it does the other runs, which match exactly. The cause is not
+       found.
