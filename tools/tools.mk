@@ -151,6 +151,8 @@ build/eco/patch/%.v: eco/%.sv eco/%.sdc $(SYNTH_DIR)/liberty.txt
 
 $(eval $(call EQUIV_NETLIST,eco_a,build/eco/layout/eco_a.v,scan_en=0,scan_out,$(ECO_RTL_A),$(ECO_SYNTH_A)))
 $(eval $(call EQUIV_NETLIST,eco_b,build/eco/layout/eco_b.v,scan_en=0,scan_out,$(ECO_RTL_AB),$(ECO_SYNTH)))
+$(ECO_RTL_A): build/eco/tree_a/applied ;
+$(ECO_RTL_AB): build/eco/tree/applied ;
 equiv-eco_a: $(ECO_SYNTH_A)/node_fetcher.v
 equiv-eco_b: $(ECO_SYNTH)/node_fetcher.v
 
