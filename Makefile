@@ -126,7 +126,7 @@ signoff: $(LAYOUT)/final.gds handoff
 	$(MAKE) signoff-eco
 
 # The revision's own checks run on its netlist, chains and RTL
-signoff-eco: eco-tree eco-gds eco-handoff
+signoff-eco: eco-tree eco-gds eco-handoff build/eco/synth/node_fetcher.v
 	$(MAKE) equiv-eco_a equiv-eco_b
 	$(MAKE) $(ECO_KEEP) LAYOUT=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) CHECKS_DIR=$(ECO_DIR)/checks \
 	    CHECK_RTL="$(ECO_RTL)" CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv check-final check-scan check-reset
@@ -175,6 +175,8 @@ $(ECO_TREE)/applied: $(ECO_PATCHES) $(ECO_TREE_INPUTS)
 $(ECO_DIR)/tree_a/applied: eco/eco_a.patch $(ECO_TREE_INPUTS)
 	$(call ECO_APPLY,$(ECO_DIR)/tree_a,eco/eco_a.patch)
 
+# The revision's own stages, left out when its layout is made as LAYOUT
+ifneq ($(abspath $(LAYOUT)),$(abspath $(ECO_LAYOUT)))
 $(ECO_LAYOUT)/eco_a.inputs: flow/eco_a.tcl flow/eco.tcl $(FLOW_COMMON) $(LAYOUT)/final.odb $(ECO_DIR)/patch/merge_tie_logic.v FORCE
 	$(call CONTENT_STAMP,$(PNR_EXE) -version)
 
@@ -187,7 +189,7 @@ $(ECO_LAYOUT)/final.inputs: flow/fill.tcl $(FLOW_COMMON) $(ECO_LAYOUT)/eco_b.odb
 $(ECO_LAYOUT)/eco_a.odb: $(ECO_LAYOUT)/eco_a.inputs
 	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
 	cp $(LAYOUT)/reports/scan_swap.rpt $(ECO_LAYOUT)/reports/
-	ECO_START_DB=$(LAYOUT)/final.odb ECO_START_CHAINS=$(LAYOUT)/reports/scan_chains.rpt \
+	ECO_START_DB=$(LAYOUT)/final.odb ECO_START_CHAINS=$(LAYOUT)/reports/scan_chains.rpt ECO_TAPS=$(LAYOUT)/reports/eco_taps.txt \
 	ECO_PATCH_NETLIST=$(ECO_DIR)/patch/merge_tie_logic.v $(ECO_ENV) \
 	    $(PNR) flow/eco_a.tcl > $(ECO_LAYOUT)/logs/eco_a.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/eco_a.log; exit 1; }
 
@@ -200,6 +202,8 @@ $(ECO_LAYOUT)/eco_b.odb: $(ECO_LAYOUT)/eco_b.inputs
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.inputs
 	FILL_START=eco_b $(ECO_ENV) $(PNR) flow/fill.tcl > $(ECO_LAYOUT)/logs/fill.log 2>&1 \
 	    || { tail -20 $(ECO_LAYOUT)/logs/fill.log; exit 1; }
+
+endif
 
 eco-gds eco-handoff eco-picture: $(ECO_LAYOUT)/final.odb
 	$(MAKE) $(ECO_KEEP) LAYOUT=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) $(subst eco-,,$@)

@@ -9,7 +9,7 @@ create_clock -name clk -period 1111
 
 # Taps
 set_input_delay 200 -clock clk [get_ports {outstanding_n buffer_count_n req_valid_n issue_ready_n core_cap_n}]
-set_input_delay 200 -clock clk [get_ports {toggle_core_n toggle_seen_n loaded_n reload_request_n core_synced_n rst_n test_mode ring_cap_n}]
+set_input_delay 200 -clock clk [get_ports {toggle_core_n toggle_seen_n loaded_n reload_request_n core_reset ring_cap_n}]
 set_input_delay 750 -clock clk [get_ports issue_ready_old]
 
 # Requester and core copy

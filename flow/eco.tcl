@@ -358,3 +358,82 @@ proc finish_eco {eco_name added_cells start_places chains_added} {
         error "$eco_name: $violations DRC markers and $wiring_faults wiring faults after routing"
     }
 }
+
+# The reset net of a clock domain: the first cell behind the domain's reset
+# synchronizer that also reads test_mode, whose output every register of the
+# domain takes. Its polarity comes from the cell's function with test_mode
+# low and the synchronizer in reset, whatever the reset pin. Returns the net
+# and whether it is high in reset.
+proc domain_reset {synchronizer} {
+    set flop [find_flop $synchronizer]
+    set test_net [[[block] findBTerm test_mode] getNet]
+    set pending [list [list [[$flop findITerm QN] getNet] 1]]
+    for {set step 0} {$step < 64 && [llength $pending] > 0} {incr step} {
+        lassign [lindex $pending 0] net synced_value
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                set value [expr {[string match *INV* $master] ? !$synced_value : $synced_value}]
+                lappend pending [list [[$inst findITerm Y] getNet] $value]
+                continue
+            }
+            if {[string match SDF* $master]} continue
+            set values [dict create [[$iterm getMTerm] getName] $synced_value]
+            set free {}
+            set output ""
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set output $pin
+                    continue
+                }
+                if {![$pin isInputSignal] || $pin eq $iterm} continue
+                lassign [tap_root [$pin getNet]] root inverted
+                if {$root eq $test_net} {
+                    dict set values [[$pin getMTerm] getName] $inverted
+                } else {
+                    lappend free [[$pin getMTerm] getName]
+                }
+            }
+            if {$output eq "" || [dict size $values] < 2} continue
+            set function [get_property [lindex [get_lib_pins */$master/[[$output getMTerm] getName]] 0] function]
+            set results {}
+            foreach level {0 1} {
+                set expression $function
+                dict for {pin value} $values {
+                    regsub -all "\\m$pin\\M" $expression $value expression
+                }
+                foreach pin $free {
+                    regsub -all "\\m$pin\\M" $expression $level expression
+                }
+                lappend results [expr [string map {* && + ||} $expression] ? 1 : 0]
+            }
+            if {[lindex $results 0] != [lindex $results 1]} {
+                error "ECO: the reset of $synchronizer at [$inst getName] depends on the reset pin in reset"
+            }
+            return [list [$output getNet] [lindex $results 0]]
+        }
+    }
+    error "ECO: no reset gate behind $synchronizer"
+}
+
+# The net behind buffers and inverters, and whether an odd number invert
+proc tap_root {net} {
+    set inverted 0
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+            set inverted [expr {!$inverted}]
+        } else {
+            break
+        }
+    }
+    return [list $net $inverted]
+}

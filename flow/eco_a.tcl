@@ -26,7 +26,20 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # The taps are held from every repair by dont_touch, which also bars the
 # edits below, so they are freed here and held again once connected
-set taps [eco_taps]
+set taps [dict create]
+set channel [open $eco_taps_file r]
+foreach line [split [string trim [read $channel]] \n] {
+    lassign $line key name inverted
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} {
+        error "ECO A: tap $key ($name) is gone or no longer held"
+    }
+    dict set taps $key [list $net $inverted]
+}
+close $channel
+if {[dict size $taps] != 36} {
+    error "ECO A: [dict size $taps] taps listed in $eco_taps_file, not 36"
+}
 dict for {key tap} $taps {
     [lindex $tap 0] setDoNotTouch 0
 }

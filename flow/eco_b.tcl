@@ -53,9 +53,7 @@ foreach {side neighbour pattern} [list \
 # Taps
 # ----------------------------------------------------------------------------
 # Ports, behind the buffer that each port meets
-foreach port {ring_in_valid ring_rst_n rst_n test_mode} {
-    dict set port_nets $port [true_tap [port_tap $port] ${eco_name}_$port added_cells]
-}
+dict set port_nets ring_in_valid [true_tap [port_tap ring_in_valid] ${eco_name}_ring_in_valid added_cells]
 for {set bit 0} {$bit < 7} {incr bit} {
     dict set port_nets "ring_in_data\[$bit\]" \
         [true_tap [port_tap "ring_in_data\[$bit\]"] ${eco_name}_ring_in_data_$bit added_cells]
@@ -71,8 +69,12 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 dict set port_nets target_n        [flop_output "$node.target\$_DFFE_PP_"]
 dict set port_nets write_command_n [flop_output "$node.write_command\$_DFFE_PP_"]
-dict set port_nets ring_synced_n   [flop_output "u_ring_reset.synced\$_DFF_P_"]
-dict set port_nets core_synced_n   [flop_output "u_core_reset.synced\$_DFF_P_"]
+
+# Domain resets, taken where every register of the domain takes them
+foreach {side synchronizer} {ring u_ring_reset.synced$_DFF_P_ core u_core_reset.synced$_DFF_P_} {
+    lassign [domain_reset $synchronizer] reset_net high
+    dict set port_nets ${side}_reset [true_tap [list $reset_net [expr {!$high}]] ${eco_name}_${side}_reset added_cells]
+}
 
 # The read value of 0x03 joins the ring output register's next state
 for {set bit 0} {$bit < 7} {incr bit} {
@@ -81,8 +83,14 @@ for {set bit 0} {$bit < 7} {incr bit} {
     dict set port_nets "ring_out_data_next\[$bit\]" $new
 }
 
-# Configuration crossing, core side
+# Configuration crossing: a cap write flips the toggle, and the core side
+# loads its copy with the rest
 set config u_ring.u_config
+set toggle_flop [find_flop "$config.config_toggle\$_DFFE_PP_"]
+dict set port_nets toggle_n [[$toggle_flop findITerm QN] getNet]
+lassign [split_d_input $toggle_flop ${eco_name}_toggle_next] old new
+dict set port_nets toggle_old $old
+dict set port_nets toggle_next $new
 dict set port_nets toggle_core_n    [flop_output "$config.u_toggle_sync.q\$_DFF_P_"]
 dict set port_nets toggle_seen_n    [flop_output "$config.toggle_seen\$_DFF_P_"]
 dict set port_nets loaded_n         [flop_output "$config.loaded\$_DFFE_PP_"]

@@ -19,9 +19,14 @@ link_design $design
 read_timing
 
 # The nets that the ECO scripts tap stay as synthesized through every repair
+file mkdir $report_dir
+set channel [open $report_dir/eco_taps.txt w]
 dict for {key tap} [eco_taps] {
-    [lindex $tap 0] setDoNotTouch 1
+    lassign $tap net inverted
+    $net setDoNotTouch 1
+    puts $channel [list $key [$net getName] $inverted]
 }
+close $channel
 
 # ----------------------------------------------------------------------------
 # Frozen outline

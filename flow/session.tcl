@@ -456,8 +456,10 @@ proc check_supplies {stage} {
 # bank pair (kept by name from synthesis) and each bank's head load enable.
 # The head load is the input of the head valid flop's next-state gate that
 # is neither the prefetch queue's nonempty flag nor the core reset, and is
-# taken behind any buffers and inverter pairs. Returns a dict of
-# equal,I,J and head_load,B to {net inverted}.
+# taken behind any buffers and inverters. Its polarity follows from the
+# next-state gate as synthesized, which repair may later rebuild, so the
+# taps are found once at the floorplan and listed for the ECO scripts. Returns a dict
+# of equal,I,J and head_load,B to {net inverted}.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -500,6 +502,15 @@ proc eco_taps {} {
             error "ECO taps: no head valid or nonempty flop of bank $bank"
         }
         set gate [logic_driver [[$flop findITerm D] getNet]]
+        # next = !(nonempty_n & load | reset) from an AOI21, or
+        # (nonempty | !load) & !reset from an OA21
+        switch -glob [[$gate getMaster] getName] {
+            AOI21* { set gate_inverts 0 }
+            OA21*  { set gate_inverts 1 }
+            default {
+                error "ECO taps: the next state of head valid $bank comes from [[$gate getMaster] getName]"
+            }
+        }
         set found {}
         foreach iterm [$gate getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -534,7 +545,7 @@ proc eco_taps {} {
                 }
             }
             if {$reads_flop} {
-                lappend found [list $net $inverted]
+                lappend found [list $net [expr {$inverted ^ $gate_inverts}]]
             }
         }
         if {[llength $found] != 1} {

@@ -219,7 +219,8 @@ foreach vt {L SL R} {
 # ----------------------------------------------------------------------------
 # Each ECO starts from the routed database before it, and the first from the
 # base's final database. The build names the start and the patch netlist.
-foreach {variable key} {eco_start_db ECO_START_DB eco_start_chains ECO_START_CHAINS eco_patch_netlist ECO_PATCH_NETLIST} {
+foreach {variable key} {eco_start_db ECO_START_DB eco_start_chains ECO_START_CHAINS eco_patch_netlist ECO_PATCH_NETLIST
+                        eco_taps_file ECO_TAPS} {
     set $variable [expr {[info exists ::env($key)] ? [file normalize $::env($key)] : ""}]
 }
 set eco_place_pin_limit    12
