@@ -149,12 +149,13 @@ build/eco/patch/%.v: eco/%.sv eco/%.sdc $(SYNTH_DIR)/liberty.txt
 	    --threads 4 $(addprefix --dont-use ,$(PATCH_DONT_USE)) --same-polarity -o $@ eco/$*.sv \
 	    > build/eco/patch/$*.log 2>&1 || { tail -20 build/eco/patch/$*.log; rm -f $@; exit 1; }
 
-$(eval $(call EQUIV_NETLIST,eco_a,build/eco/layout/eco_a.v,scan_en=0,scan_out,$(ECO_RTL_A),$(ECO_SYNTH_A)))
-$(eval $(call EQUIV_NETLIST,eco_b,build/eco/layout/eco_b.v,scan_en=0,scan_out,$(ECO_RTL_AB),$(ECO_SYNTH)))
+# The ECO netlists grow from the base's synthesis, whose hints they take
+$(eval $(call EQUIV_NETLIST,eco_a,build/eco/layout/eco_a.v,scan_en=0,scan_out,$(ECO_RTL_A)))
+$(eval $(call EQUIV_NETLIST,eco_b,build/eco/layout/eco_b.v,scan_en=0,scan_out,$(ECO_RTL_AB)))
 $(ECO_RTL_A): build/eco/tree_a/applied ;
 $(ECO_RTL_AB): build/eco/tree/applied ;
-equiv-eco_a: $(ECO_SYNTH_A)/node_fetcher.v
-equiv-eco_b: $(ECO_SYNTH)/node_fetcher.v
+$(EQ_DIR)/eco_a/eq.inputs: $(ECO_SYNTH_A)/node_fetcher.v
+$(EQ_DIR)/eco_b/eq.inputs: $(ECO_SYNTH)/node_fetcher.v
 
 .DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
 
