@@ -13,7 +13,9 @@ of the plan found DR-10 to DR-13, and the throughput and protocol models found
 M-1 to M-6, each of which changed the design. The layout runs and the
 project's own checks found L-1 to L-9, whose runs are named as in the layout
 runs. A reading of the signed-off base before the ECO revision found C-1 to
-C-6. Bench runs are named by their
+C-6. The ECO plan was reviewed in the same way, by a reviewer who had only the
+requirements and the plan, and its findings are E-1 to E-4. The ECO revision's
+own checks found E-5 to E-8. Bench runs are named by their
 plusargs, and the models by the sections of Throughput and protocol models.
 
 .. list-table::
@@ -372,3 +374,66 @@ plusargs, and the models by the sections of Throughput and protocol models.
        allow, so it runs by hand with ``+define+NF_BENCH_DEPOSIT``, and the
        mutant still survives the sign-off mutant check.
      - ``+test=counters`` (by hand)
+   * - E-1 tie pointer on the merge loop
+     - The pointer's next state is built from the head loads, the tie detect
+       and an encoder, about five gate levels behind the end of a loop that
+       had 86.6 ps of flow slack at SS, and the plan gave it no budget.
+     - medium
+     - The ECO cells are synthesized against the loop's arrivals, and the
+       ECO script sizes and buffers them alone. The pointer path is reported
+       on the routed revision.
+     - ECO A record of the revision, sign-off slack check
+   * - E-2 cap bound after the cap is lowered
+     - Cap 64 with 20 requests at the L1 and 4 queued, then a write of 10:
+       the queued requests still leave, so the L1 holds 24, above the new
+       cap, while the plan said the L1's count never exceeds the cap.
+     - medium
+     - The interface states that the bound holds while the cap stays or
+       rises, and that after a lowering the count may stay above the new cap
+       until it first falls to it and never rises while above.
+     - ``+test=cap`` (cap lowered from about 50 open requests to 6)
+   * - E-3 rate at the default cap unbounded
+     - A latency of 100 cycles with 70 lines in 100 rays across a generation
+       change brings the open requests towards 70, so the cap of 64 stalls
+       the requester, while the plan claimed no loss of rate.
+     - low
+     - The interface gives the condition: no loss while the latency bound
+       times the lines a cycle stays under 60.
+     - ``+test=workload`` at the default cap (bound 56 cycles)
+   * - E-4 port path lengthened by the cap term
+     - The plan said no port path is lengthened, but ``issue_ready``'s next
+       state is also reached from ``req_ready``, so the AND term adds a gate
+       to that port's path.
+     - low
+     - The plan states it, and the routed revision's timing covers it.
+     - sign-off slack check of the revision
+   * - E-5 head load polarity after repair
+     - The first ECO A netlist failed the workload on gates (bank 1 taken
+       twice while bank 2 waited). Repair had rebuilt bank 6's head valid
+       next state from an AOI21 into an OA21, which inverts the head load,
+       and the taps took their polarity from the routed gate.
+     - high
+     - The taps and their polarity are found once, on the synthesized
+       netlist at the floorplan, and listed for the ECO scripts.
+     - sign-off gate simulation, equiv and rtl checks of the revision
+   * - E-6 reset taken from the reset pin
+     - ECO B rebuilt each domain's reset from the pin and the synchronizer,
+       so the crossing check saw the pin reach the ring output register's
+       data through logic.
+     - medium
+     - The ECO takes each domain's reset from the gate behind its
+       synchronizer that every register of the domain reads.
+     - sign-off crossing check of the revision
+   * - E-7 cap writes did not flip the configuration toggle
+     - A write of ``REQUEST_CAP`` left the toggle, so the core never loaded a
+       new cap. Found as a differing next state of ``config_toggle``.
+     - high
+     - The ECO adds the cap write to the toggle's flip.
+     - sign-off equiv and rtl checks, ``+test=cap`` on gates
+   * - E-8 cap compare widened after inversion
+     - The ECO cells inverted the flops' outputs inside a widening cast, which
+       set the new high bits too, and the compare with the cap gave the wrong
+       answer in 794 of 3,000 random states of the cells.
+     - high
+     - The outputs are inverted at their own width, then widened.
+     - sign-off equiv and rtl checks of the revision

@@ -345,10 +345,10 @@ is an estimate. For static IR each macro is taken at full activity as 2.5 mW
 5.1 Outline
 -----------
 
-The core is sized from the synthesized cell area at the starting utilization
+The core was sized from the synthesized cell area at the starting utilization
 of 46% and an aspect ratio of 4, with the area that each flop gains as a scan
-flop counted in, because the swap follows the floorplan. The floorplan step
-prints the arithmetic, which for run R4 is given in the following table.
+flop counted in, because the swap follows the floorplan. The arithmetic for
+run R4 is given in the following table.
 
 ============================================= =============
 Item                                          Value
@@ -369,10 +369,15 @@ The height is rounded up to whole rows. At ``RUN_LENGTH`` 32 the same rule
 gave 430.92 x 107.73 um (runs P1, P2 and R1).
 
 The RTL is frozen as of commit 4ffa454 (``RUN_LENGTH`` 22), and with it the
-outline in the following table. The floorplan computes the same figures from
-the frozen netlist, so a rebuild gives this outline. A later change to the
-RTL needs a reason from a report, a review row or a failing test, named in
-its commit.
+outline in the following table. Since the freeze the die and core are fixed
+numbers of the flow's settings (396 rows of 7,920 sites), so no change of
+synthesis, and not the resynthesis of the ECO revision, can move the die, the
+macros or the pins. The floorplan step prints the starting utilization that
+the netlist gives against this outline, and the floorplan check fails when
+the utilization after the scan swap leaves 46% by more than half a point. The
+die area is a locked limit of the specification. A later change to the RTL
+needs a reason from a report, a review row or a failing test, named in its
+commit.
 
 ============================= =============================
 Frozen outline                Value
