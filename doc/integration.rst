@@ -164,8 +164,9 @@ Chain     Clock        Flops
 Chain 23 shifts on ``ring_clk`` and must be hooked to a tester channel timed
 on that clock. The chains are stitched by placed location after the first
 placement, so ``scan_out`` is tied low in the RTL and driven only in the
-netlist from the layout. The lengths above are those of the final layout (run
-R4 of the layout runs). In the functional mode ``scan_en`` and ``test_mode``
+netlist from the layout. The lengths above are those of the base's final
+layout (run R11 of the layout runs). The ECO revision adds flops to chains 12,
+18 and 23 (section 11). In the functional mode ``scan_en`` and ``test_mode``
 must be held low. While the chains shift, the tester holds ``rst_n`` and
 ``ring_rst_n`` released and drives and samples every port 4 ns from the
 clock.
@@ -223,8 +224,9 @@ pair output (``pair_*``)                    555 ps    555 ps
 control ring (``ring_in*``, ``ring_out*``)  4 ns      4 ns
 =========================================== ========= =========
 
-The block's clock tree brings its port registers within 15.3 ps of the mean
-arrival at the slow corner, with an insertion delay of 339.9 ps (run R4). ``rst_n`` and ``ring_rst_n`` are asynchronous to both
+The block's clock tree brings its port registers within 26.3 ps of the mean
+arrival at the slow corner, with a mean insertion delay of 354.8 ps (sign-off
+of run R11). ``rst_n`` and ``ring_rst_n`` are asynchronous to both
 clocks.
 
 10 Hand-off views
@@ -245,3 +247,35 @@ netlist     final netlist with the stitched scan chains (``node_fetcher.v``)
 SPEF        extracted parasitics at SS and at FF
 SDC         copies of the clock, functional and shift constraints
 =========== ================================================================
+
+11 Revisions
+============
+
+Two revisions of the block are delivered. The base is built by ``make gds``
+and ``make handoff`` into ``build/layout`` and ``build/handoff``. The ECO
+revision, which adds the rotating tie priority (ECO A) and the cap on open
+node requests (ECO B) of the node fetcher specification, section 11, is built
+by ``make eco-gds`` and ``make eco-handoff`` into ``build/eco/layout`` and
+``build/eco/handoff``, with the same set of views. The two share the outline,
+pins and pin order, the macros and their places, the supply grid and the
+clock tree, so one floorplan, supply and clock plan of the parent serves
+both. The following table gives what differs.
+
+=============================== ================================ ====================================
+Item                            Base                             ECO revision
+=============================== ================================ ====================================
+ring register 0x03              reserved, reads 0                ``REQUEST_CAP``, resets to 0x40
+equal head addresses            lowest-numbered bank first       first bank after the tie pointer
+open node requests              up to the match queue's 128      at most ``REQUEST_CAP``
+scan chains 12, 18 and 23       763, 763 and 151 flops           766, 770 and 158 flops
+cells                           47,789                           48,000
+timing views                    the base's Liberty and SPEF      the revision's own, of the same arcs
+=============================== ================================ ====================================
+
+A chip whose L1 shares its miss buffers with a second client takes the ECO
+revision, and its ring master writes ``REQUEST_CAP`` to the share agreed with
+the L1 owners. Software that writes 0x03 on the base changes nothing, and a
+read returns 0. Each revision's timing views must be used with its own
+layout, and a tester takes the chain lengths of the revision it tests. The
+two revisions' pair orders differ only where heads tie on an address, which
+the interface description, section 4.3, states.

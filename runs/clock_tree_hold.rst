@@ -50,23 +50,24 @@ Results
 =======
 
 R9 and R10 share their placement flow, and R10 is the first run with the
-tree changes. R11 is R10 with the routed repair limited to the missed ends,
-started again from its global route. The clock figures are from the flow's
+tree changes. R11 adds the routed repair limited to the missed ends; both are
+clean builds in a fresh clone. The clock figures are from the flow's
 reports and the clock tree report at SS and FF.
 
-================================================ ============ ============ ============
-Figure                                           R9           R10          R11
-================================================ ============ ============ ============
-Insertion delay, mean SS / FF (ps)               347.6 / 221.6 340.1 / 213.1 as R10
-Skew reported by the tree builder (ps)           20.2         14.5         as R10
-Drain minus collect group mean, SS / FF (ps)     +3.4 / +2.3  -29.9 / -15.0 as R10
-Hold WNS before global route repair, SS / FF     -12.7 / -28.6 +10.1 / -7.0 as R10
-Hold WNS before routed repair, SS / FF (ps)      +7.0 / +0.1  +12.4 / +1.3 +12.4 / +1.3
-Delay cells added after routing                  1,597        942          1
-Final cells                                      49,701       48,730       R11_CELLS
-Final setup WNS at SS (ps)                       +86.6        +93.6        R11_SETUP
-Final hold WNS SS / FF (ps)                      +29.9 / +9.2 +25.8 / +7.7 R11_HOLD
-================================================ ============ ============ ============
+============================================ ============= ============= ============
+Figure                                       R9            R10           R11
+============================================ ============= ============= ============
+Insertion delay, mean SS / FF (ps)           347.6 / 221.6 340.1 / 213.1 as R10
+Skew reported by the tree builder (ps)       20.2          14.5          as R10
+Drain minus collect group mean, SS / FF (ps) +3.4 / +2.3   -29.9 / -15.0 as R10
+Hold WNS before global route repair, SS / FF -12.7 / -28.6 +10.1 / -7.0  as R10
+Hold WNS before routed repair, SS / FF (ps)  +7.0 / +0.1   +12.4 / +1.3  +12.4 / +1.3
+Delay cells added after routing              1,597         942           1
+Final cells                                  49,701        48,730        47,789
+Final setup WNS at SS (ps)                   +86.6         +93.6         +93.7
+Final hold WNS SS / FF (ps)                  +29.9 / +9.2  +25.8 / +7.7  +18.4 / +2.9
+Sign-off hold WNS SS / FF (ps)               +28.5 / +8.9  not recorded  +12.7 / +2.0
+============================================ ============= ============= ============
 
 The tree changes alone brought the routed padding from 1,597 to 334 cells on
 R9's placement in a trial, and to 942 in R10, whose placement differs. Three

@@ -19,10 +19,13 @@ estimates. Overflow before routing is the router's congestion estimate.
 Runs T20 to T24 take the RTL of commit 4ffa454 at another ``RUN_LENGTH``,
 with the flow of that time, before the pin-track rule. Runs R6 and R7 add
 the supply grid steps of the sign-off record to commit 0204ebf in the working
-tree. From R5 on, the figures are those of the flow's final report, and the
-sign-off figures of the whole run on R9 are in ``signoff.csv``, which the
-sign-off command writes when ``make signoff`` is run with
-``SIGNOFF_FLAGS=--record``.
+tree. From R5 on, the figures are those of the flow's final report. R10 and R11
+were each built from an empty build folder in a fresh clone, R11 with the
+routed hold repair limited to the ends under its margin, and E11 is the ECO
+revision made from R11 in the same build. The sign-off figures of the whole
+runs on R11 and E11 are in ``signoff.csv``, which the sign-off command writes
+when ``make signoff`` is run with ``SIGNOFF_FLAGS=--record``. At sign-off R11
+read setup +105.7 ps at SS and hold +12.7 ps at SS and +2.0 ps at FF.
 
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 Run Commit                  Stage reached  WNS (ps) TNS (ps) Hold (ps)    Overflow DRC Placed cells Util.
@@ -42,6 +45,9 @@ R6  0204ebf + grid step 1   final          +113.5   0.0      +15.5 / +2.3 0     
 R7  0204ebf + grid step 2   final          +80.9    0.0      +8.1 / +1.3  0        0   49,640       48.25%
 R8  a1709b9                 final          +109.9   0.0      +11.9 / +2.2 0        0   48,382       47.95%
 R9  90af1a8                 final          +86.6    0.0      +29.9 / +9.2 0        0   49,701       48.13%
+R10 f57a27a                 final          +93.6    0.0      +25.8 / +7.7 0        0   48,730       48.18%
+R11 95fc59e                 final          +93.7    0.0      +18.4 / +2.9 0        0   47,789       48.06%
+E11 95fc59e, ECO A and B    final          +80.2    0.0      +18.4 / +2.9 0        0   48,000       48.11%
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 
 Records of the runs that decided something are listed below.
@@ -51,3 +57,5 @@ Records of the runs that decided something are listed below.
 * Run length choice (runs T20 to T24).
 * Router markers at the match queue (runs R2 to R4).
 * First sign-off runs (runs R4 to R9).
+* Clock tree skew and routed hold repair (runs R9 to R11).
+* ECO revision on the routed base (run E11).
