@@ -49,28 +49,31 @@ Fix
 Results
 =======
 
-R9 and R10 share their placement flow, and R10 is the first run with the
-tree changes. R11 adds the routed repair limited to the missed ends; both are
-clean builds in a fresh clone. The clock figures are from the flow's
-reports and the clock tree report at SS and FF.
+The trial is R9's placement with the tree changes and the full routed
+repair, run in a scratch folder. R10 is the first clean build with the tree
+changes, and R11 adds the routed repair limited to the missed ends. Both are
+clean builds in a fresh clone. The clock figures are from the clock tree
+report on the final databases (extracted wires), and the hold figures from
+the flow's stage reports. Hold is in ps, and n/m marks a figure that was not
+measured.
 
-============================================ ============= ============= ============
-Figure                                       R9            R10           R11
-============================================ ============= ============= ============
-Insertion delay, mean SS / FF (ps)           347.6 / 221.6 340.1 / 213.1 as R10
-Skew reported by the tree builder (ps)       20.2          14.5          as R10
-Drain minus collect group mean, SS / FF (ps) +3.4 / +2.3   -29.9 / -15.0 as R10
-Hold WNS before global route repair, SS / FF -12.7 / -28.6 +10.1 / -7.0  as R10
-Hold WNS before routed repair, SS / FF (ps)  +7.0 / +0.1   +12.4 / +1.3  +12.4 / +1.3
-Delay cells added after routing              1,597         942           1
-Final cells                                  49,701        48,730        47,789
-Final setup WNS at SS (ps)                   +86.6         +93.6         +93.7
-Final hold WNS SS / FF (ps)                  +29.9 / +9.2  +25.8 / +7.7  +18.4 / +2.9
-Sign-off hold WNS SS / FF (ps)               +28.5 / +8.9  not recorded  +12.7 / +2.0
-============================================ ============= ============= ============
+============================================ ============= ============= ============ =============
+Figure                                       R9            Trial         R10          R11
+============================================ ============= ============= ============ =============
+Insertion delay, mean SS / FF (ps)           347.6 / 221.6 340.1 / 213.1 n/m          348.1 / 221.9
+Skew, all registers SS / FF (ps)             25.2 / 24.4   53.2 / 33.8   n/m          55.5 / 40.8
+Drain minus collect group mean, SS / FF      +3.4 / +2.3   -29.9 / -15.0 n/m          -25.4 / -13.8
+Hold WNS before global route repair, SS / FF -12.7 / -28.6 +11.7 / -10.4 +10.1 / -7.0 +10.1 / -7.0
+Hold WNS before routed repair, SS / FF       +7.0 / +0.1   -5.2 / -3.8   +12.4 / +1.3 +12.4 / +1.3
+Delay cells added after routing              1,597         334           942          1
+Final cells                                  49,701        48,480        48,730       47,789
+Final setup WNS at SS (ps)                   +86.6         +110.0        +93.6        +93.7
+Final hold WNS SS / FF (ps)                  +29.9 / +9.2  +26.9 / +8.7  +25.8 / +7.7 +18.4 / +2.9
+Sign-off hold WNS SS / FF (ps)               +28.5 / +8.9  n/m           n/m          +12.7 / +2.0
+============================================ ============= ============= ============ =============
 
 The tree changes alone brought the routed padding from 1,597 to 334 cells on
-R9's placement in a trial, and to 942 in R10, whose placement differs. Three
+R9's placement, and to 942 in R10, whose placement differs. Three
 trial placements with the tree changes and the full routed repair added 334,
 1,076 and 340 cells. With only the missed ends padded, five trial runs added 0
 to 19 cells and ended between 47,909 and 48,497 cells.
