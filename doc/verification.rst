@@ -257,11 +257,13 @@ fail once on a spoiled input.
      - a revision DEF with one line buffer SRAM moved by 0.108 um, and the
        limit of added cells set to 100
 
-On the final layout of run R4 the floorplan check passes every rule, with 10
-channels under 14 um, the longest core chain at 764 flops and 623 SLVT cells
-of 48,494. The scan check finds all 24 chains at their traced lengths in
+On the final layout of run R11 the floorplan check passes every rule, with 10
+channels under 14 um, the longest core chain at 764 flops and 1,066 SLVT cells
+of 47,789. The scan check finds all 24 chains at their traced lengths in
 2,396 shift cycles, and the reset check finds every handshake output known
-from the third edge on, in the RTL and in the netlist.
+from the third edge on, in the RTL and in the netlist. On the ECO revision
+(run E11) the same checks pass with the longest core chain at 770 flops, the
+ring chain at 158 and 2,414 shift cycles, and the ECO rule check passes.
 
 6 Known weaknesses
 ==================
