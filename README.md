@@ -89,7 +89,14 @@ Open, and listed in `signoff/pending`:
   after each ECO, as it does on the base's final netlist, because it pairs
   none of the registers behind the cloned clock gates. The revision's
   equivalence rests on the sign-off command's equiv and rtl checks, which
-  pass.
+  pass. `make signoff` therefore ends non-zero at `make equiv-eco_a`, after
+  both sign-off runs (INCONCLUSIVE in the clean run on 95fc59e).
+
+Release 1.0 is not declared. `signoff run --release` passed on the base of
+commit 95fc59e (node_fetcher, 28 checks passed, run R11). On the ECO
+revision it was started on the same build and had passed every check through
+routing, IR and macros when this was written; its verdict is not recorded
+here, so release 1.0 waits for it.
 
 Known weaknesses, listed in `doc/verification.rst`, `doc/design_review.rst`
 and the run records:
