@@ -92,11 +92,10 @@ Open, and listed in `signoff/pending`:
   pass. `make signoff` therefore ends non-zero at `make equiv-eco_a`, after
   both sign-off runs (INCONCLUSIVE in the clean run on 95fc59e).
 
-Release 1.0 is not declared. `signoff run --release` passed on the base of
-commit 95fc59e (node_fetcher, 28 checks passed, run R11). On the ECO
-revision it was started on the same build and had passed every check through
-routing, IR and macros when this was written; its verdict is not recorded
-here, so release 1.0 waits for it.
+Release 1.0 is commit 95fc59e (runs R11 and E11): `signoff run --release`
+passed on the base (node_fetcher, 28 checks passed) and on the ECO revision
+(node_fetcher_eco, 29 checks passed), both on that clean build. The two
+items above stay open in the project's own checks.
 
 Known weaknesses, listed in `doc/verification.rst`, `doc/design_review.rst`
 and the run records:
