@@ -1,5 +1,5 @@
 # ============================================================================
-# sim_netlist.mk : simulator command of the scan and reset checks
+# sim_netlist.mk : simulator commands of the checks and the bench
 # ============================================================================
 
 SIM_THREADS = 4
@@ -13,3 +13,22 @@ SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns
 
 # Netlists run without the cells' timing
 SIM_NETLIST_OPTIONS = -nospecify
+
+# ----------------------------------------------------------------------------
+# Testbench in both simulators
+# ----------------------------------------------------------------------------
+# The plusargs of a run follow each run command.
+
+# $(call BENCH_SIM_RUN,FILE_LIST,TOP) compiles and runs a testbench in four states
+BENCH_SIM_RUN = $(call SIM_RUN,$(1),$(2),)
+
+VERILATOR      = verilator
+VERILATOR_JOBS = 4
+
+# $(call VERILATOR_BUILD,FILE_LIST,TOP,DIR) builds DIR/bench as the sign-off
+# bench check does, where warnings stop nothing
+VERILATOR_BUILD = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(VERILATOR_JOBS) \
+                  -f $(1) --top-module $(2) -Mdir $(3) -o bench
+
+# $(call VERILATOR_RUN,DIR) runs that build
+VERILATOR_RUN = $(1)/bench
