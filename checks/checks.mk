@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift and reset state simulations
+# checks.mk : scan, reset, rate and simulator agreement checks
 # ============================================================================
 
 include tools/sim_netlist.mk
@@ -84,3 +84,25 @@ check-rate:
 	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(RATE_DIR)/files.f
 	$(call SIM_CHECK,$(RATE_DIR),node_fetcher_tb,BENCH PASS,,+test=rate_miss +period_ns=1.111)
 	@grep '^RATE' $(RATE_DIR)/sim.log
+
+# ----------------------------------------------------------------------------
+# Testbench runs in both simulators
+# ----------------------------------------------------------------------------
+# Every run of design.json and the listed rate miss must print the same SUMMARY
+# line and verdict in the four-state simulator as in Verilator, which the
+# sign-off bench check uses. The rate miss fails in both until the line path
+# changes.
+SIMULATORS_DIR = $(CHECKS_DIR)/simulators
+BENCH_TOP     := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+.PHONY: check-simulators
+check-simulators:
+	rm -rf $(SIMULATORS_DIR)
+	mkdir -p $(SIMULATORS_DIR)
+	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(SIMULATORS_DIR)/files.f
+	$(call VERILATOR_BUILD,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP),$(SIMULATORS_DIR)/verilator_build) \
+	    > $(SIMULATORS_DIR)/verilator_build.log 2>&1 || { tail -20 $(SIMULATORS_DIR)/verilator_build.log; exit 1; }
+	$(PYTHON) checks/compare_simulators.py --design design.json --logs $(SIMULATORS_DIR) --run +test=rate_miss \
+	    --simulator simulator '$(call BENCH_SIM_RUN,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP))' \
+	    --simulator verilator '$(call VERILATOR_RUN,$(SIMULATORS_DIR)/verilator_build)' \
+	    > $(SIMULATORS_DIR)/compare.txt 2>&1; status=$$?; cat $(SIMULATORS_DIR)/compare.txt; exit $$status

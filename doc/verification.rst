@@ -78,7 +78,7 @@ The checks in the following table run in every run, at every edge.
      - 3.3, 8.1
    * - ``ray_ready``, ``req_valid``, ``pair_valid`` and ``line_credit`` are low from the edge after the second edge with ``rst_n`` low to the second edge after it rises
      - 8.1
-   * - with ``test_mode`` high, the same ports and ``ring_out_valid`` are low from the edge after the first edge with the reset pin low to the first edge after it rises
+   * - with ``test_mode`` high, the same ports and ``ring_out_valid`` are low from the first edge with the reset pin low to the first edge after it rises
      - 8.1, 8.2, 8.3
    * - ``ray_ready`` rises within 66 cycles of a core reset or an enabling write, and stays low from 66 cycles after a write of 0 to ``CONTROL`` and after a core reset with ``CONTROL`` at 0
      - 7.1, 7.2
@@ -186,6 +186,21 @@ gate model in ``tb/cells``. The plusarg ``+debug`` prints every transfer. The
 project's simulator and Verilator give the same run for the same ``+seed``,
 because each agent draws from a random stream of its own.
 
+The test sequence sets the values of ``rst_n``, ``ring_rst_n`` and
+``test_mode``, and module processes drive the pins from them. Verilator does
+not update the design's continuous assignments after a class task writes a
+module variable until the next clock edge of that logic. With ``test_mode``
+high the reset synchronizers are bypassed, so a pin written by the sequence
+itself reached the design one edge late in Verilator, and the testbench
+expected the ports low only from the edge after the first edge with the pin
+low. The project's simulator masks the ports from the pin at once, as the
+logic does. It failed ``+test=ring_reset`` at cycle 2,199, where
+``ring_out_valid`` was already low for byte 3 of the frame that the reset cut,
+and in ``+test=core_reset`` the core left reset one cycle earlier (5,246 rays
+and 1,999 requests against 5,245 and 2,000). Both simulators now print the
+same output in every run, and ``make check-simulators`` (section 5) holds
+them to it.
+
 The test ``+test=counters`` runs only by hand on the RTL, in a build with
 ``+define+NF_BENCH_DEPOSIT``. It writes values into the three event counter
 registers of ``nf_event_counters``, 16 counts below a carry into bits 8, 16,
@@ -203,8 +218,9 @@ the carry into bit 29.
 5 Own checks
 ============
 
-Six checks of the project's own judge the layout, the final netlist and the
-listed rate miss, as the following table shows. Each fails when it cannot run, and each was seen to
+Seven checks of the project's own judge the layout, the final netlist, the
+listed rate miss and the agreement of the two simulators, as the following
+table shows. Each fails when it cannot run, and each was seen to
 fail once on a spoiled input.
 
 .. list-table::
@@ -256,6 +272,14 @@ fail once on a spoiled input.
        instances from its stage report
      - a revision DEF with one line buffer SRAM moved by 0.108 um, and the
        limit of added cells set to 100
+   * - ``make check-simulators``
+     - RTL and testbench, by hand
+     - every run of ``design.json`` and ``+test=rate_miss`` prints the same
+       ``SUMMARY`` line and verdict in the project's simulator and in
+       Verilator, in about 25 s with the Verilator build
+     - the testbench before the pin drivers of section 4 (``core_reset`` and
+       ``ring_reset`` differ), and copies of the logs with one count
+       changed, one verdict removed and one log deleted
 
 On the final layout of run R11 the floorplan check passes every rule, with 10
 channels under 14 um, the longest core chain at 764 flops and 1,066 SLVT cells
@@ -316,10 +340,3 @@ the design, and are not closed.
        gives each run's sign-off figure). The worst ends are scan shift
        paths between registers behind different clock gates. A chip clock
        that arrives later than the block's own tree assumes takes it away.
-   * - simulators disagree on a ring reset in test mode
-     - Under the simulator, ``+test=ring_reset`` fails at cycle 2,199, in the
-       ring reset driven with ``test_mode`` high (``ring_out_valid`` is 0 one
-       ring cycle after ``ring_in_valid`` was 1), and ``+test=core_reset``
-       accepts one ray fewer. Verilator, which sign-off uses, passes both, as
-       it does the other runs, which match exactly. The cause is not
-       found.

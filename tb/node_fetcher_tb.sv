@@ -180,6 +180,21 @@ module node_fetcher_tb;
   end
 
   // ==========================================================================
+  // Reset and test mode pins
+  // ==========================================================================
+  // The sequencer sets these, and module processes drive the pins. Verilator
+  // does not update the design's continuous logic after a class task writes a
+  // module variable until that logic's clock edge, so the test mode bypass of
+  // the reset synchronizers would follow the pin one edge late there.
+  logic rst_n_drive      = 1'b0;
+  logic ring_rst_n_drive = 1'b0;
+  logic test_mode_drive  = 1'b0;
+
+  always @(rst_n_drive)      rst_n      <= rst_n_drive;
+  always @(ring_rst_n_drive) ring_rst_n <= ring_rst_n_drive;
+  always @(test_mode_drive)  test_mode  <= test_mode_drive;
+
+  // ==========================================================================
   // Random numbers and node memory
   // ==========================================================================
   longint unsigned random_state [5];
@@ -812,8 +827,9 @@ module node_fetcher_tb;
       finish_run();
     end
 
-    // Ports held low in reset
-    if (in_reset && cycle > 2) begin
+    // Ports held low in reset. In test mode the pin masks them directly, so
+    // they are low already at the first edge that samples the pin low.
+    if ((in_reset || (test_mode && !rst_n)) && cycle > 2) begin
       if (ray_ready !== 1'b0 || req_valid !== 1'b0 || pair_valid !== 1'b0 || line_credit !== 1'b0) begin
         fail($sformatf("in core reset, edge %0d after rst_n fell: ray_ready=%b req_valid=%b pair_valid=%b line_credit=%b, all must be low",
                        cycle - reset_fall_cycle, ray_ready, req_valid, pair_valid, line_credit));
@@ -1205,8 +1221,9 @@ module node_fetcher_tb;
     ring_sync2   = ring_sync1;
     ring_sync1   = ring_rst_n;
 
-    // Output check, one cycle after the input
-    if (in_reset && ring_cycle > 2) begin
+    // Output check, one cycle after the input. A byte that would leave at the
+    // first edge that samples the pin low in test mode is masked by the pin.
+    if ((in_reset || (test_mode && !ring_rst_n)) && ring_cycle > 2) begin
       if (ring_out_valid !== 1'b0) begin
         fail("ring_out_valid high during the ring reset");
       end
@@ -1419,7 +1436,7 @@ module node_fetcher_tb;
         pause_source();
       end
       @(negedge clk);
-      rst_n = 1'b0;
+      rst_n_drive = 1'b0;
       wait_core(3);
       if (first_address >= 0) begin
         source_items.delete();
@@ -1427,7 +1444,7 @@ module node_fetcher_tb;
         resume_source();
       end
       wait_core(low_cycles - 3);
-      rst_n = 1'b1;
+      rst_n_drive = 1'b1;
       while (!(core_sync2 && cycle > reset_end_cycle)) begin
         @(negedge clk);
       end
@@ -1437,14 +1454,14 @@ module node_fetcher_tb;
       logic [63:0] result;
       $display("ring reset at cycle %0d after %0d configuration writes", cycle, config_writes);
       @(negedge ring_clk);
-      ring_rst_n = 1'b0;
+      ring_rst_n_drive = 1'b0;
       if (frame_inside) begin
         wait_ring(4);
         ring_send({32'd0, 8'h05, RUN_LEN, 8'h00, 8'h80}, 4, 0, result);
         wait_ring(2);
       end
       wait_ring(low_cycles);
-      ring_rst_n = 1'b1;
+      ring_rst_n_drive = 1'b1;
       if (access_after) begin
         // First byte sampled at the first ring edge after the reset ends
         ring_send({32'd0, 8'h00, RUN_LEN, 8'h00, 8'h00}, 4, ring_cycle + 3, result);
@@ -1457,25 +1474,25 @@ module node_fetcher_tb;
       end
     endtask
 
-    // In test mode the pins reset their domains without the synchronizers,
-    // so the ports are low from the edge after the first one that samples
-    // the pin low.
+    // In test mode the pins reset their domains without the synchronizers.
+    // The ports are low while the pin is low, and the registers take the
+    // reset at the first edge that samples it.
     task core_reset_direct(int low_cycles);
       @(negedge clk);
-      test_mode <= 1'b1;
+      test_mode_drive = 1'b1;
       wait_core(2);
-      rst_n <= 1'b0;
+      rst_n_drive = 1'b0;
       wait_core(low_cycles);
-      rst_n <= 1'b1;
+      rst_n_drive = 1'b1;
       wait_core(3);
-      test_mode <= 1'b0;
+      test_mode_drive = 1'b0;
     endtask
 
     task ring_reset_direct(int low_cycles);
       logic [63:0] result;
       $display("ring reset in test mode at cycle %0d", cycle);
       @(negedge ring_clk);
-      test_mode <= 1'b1;
+      test_mode_drive = 1'b1;
       fork
         ring_send({32'd0, 8'h00, IDLE_CLOSE, 8'h00, 8'h00}, 4, 0, result);
         begin
@@ -1483,13 +1500,13 @@ module node_fetcher_tb;
             @(negedge ring_clk);
           end
           wait_ring(2);
-          ring_rst_n <= 1'b0;
+          ring_rst_n_drive = 1'b0;
           wait_ring(low_cycles);
-          ring_rst_n <= 1'b1;
+          ring_rst_n_drive = 1'b1;
         end
       join
       wait_ring(3);
-      test_mode <= 1'b0;
+      test_mode_drive = 1'b0;
     endtask
 
     // Each value of a snapshot that a core reset interrupts is the old count or
@@ -1598,14 +1615,14 @@ module node_fetcher_tb;
       longint accepted;
       $display("core reset inside a ring reset at cycle %0d", cycle);
       @(negedge ring_clk);
-      ring_rst_n = 1'b0;
+      ring_rst_n_drive = 1'b0;
       wait_ring(2);
       core_reset(6, -1);
       if (!ring_in_reset_now) begin
         fail("the core reset ended after the ring reset that should hold it");
       end
       wait_ring(8);
-      ring_rst_n = 1'b1;
+      ring_rst_n_drive = 1'b1;
       while (!(ring_sync2 && ring_cycle > ring_reset_end)) begin
         @(negedge clk);
       end
@@ -1636,8 +1653,8 @@ module node_fetcher_tb;
     endtask
 
     task start_up(bit ring_first);
-      rst_n      = 1'b0;
-      ring_rst_n = 1'b0;
+      rst_n_drive      = 1'b0;
+      ring_rst_n_drive = 1'b0;
       shadow_reset();
       config_from_shadow();
       wait_core(8);
@@ -1649,14 +1666,14 @@ module node_fetcher_tb;
       // random streams and so the recorded rates depend.
       if (ring_first) begin
         wait_ring(2);
-        ring_rst_n = 1'b1;
+        ring_rst_n_drive = 1'b1;
         wait_ring(2);
         @(negedge clk);
-        rst_n = 1'b1;
+        rst_n_drive = 1'b1;
       end else begin
-        rst_n = 1'b1;
+        rst_n_drive = 1'b1;
         @(negedge ring_clk);
-        ring_rst_n = 1'b1;
+        ring_rst_n_drive = 1'b1;
         wait_ring(3);
         if (ready_due < 0) begin
           ready_due = cycle + LOAD_CYCLES + LOAD_MARGIN;
