@@ -15,7 +15,10 @@ project's own checks found L-1 to L-9, whose runs are named as in the layout
 runs. A reading of the signed-off base before the ECO revision found C-1 to
 C-6. The ECO plan was reviewed in the same way, by a reviewer who had only the
 requirements and the plan, and its findings are E-1 to E-4. The ECO revision's
-own checks found E-5 to E-8. Bench runs are named by their
+own checks found E-5 to E-8. After release 1.0, the project's own checks
+found V-1 to V-3. The change to the line path that followed was reviewed in
+the same way, by a reviewer who had only the requirements, the plan and the
+change, and its findings are V-4 to V-9. Bench runs are named by their
 plusargs, and the models by the sections of Throughput and protocol models.
 
 .. list-table::
@@ -437,3 +440,80 @@ plusargs, and the models by the sections of Throughput and protocol models.
      - high
      - The outputs are inverted at their own width, then widened.
      - sign-off equiv and rtl checks of the revision
+   * - V-1 pair lost at two workload seeds
+     - At ``RUN_LENGTH`` 22 with five staging registers, the workload lost
+       one pair in the steady state at seeds 76 and 139 of 400 (0.999759).
+       Staging held lines of one and two rays when a burst of returned lines
+       held the line buffer's port for writes, and the pair register waited
+       for a line that was already in the line buffer.
+     - high
+     - Six staging registers per line quarter, with ``RUN_LENGTH`` lowered
+       to 19 to keep the starting utilization of the locked outline. Credit
+       pacing, lower caps and loading ahead into staging were tried and lost
+       as many pairs or more.
+     - ``make check-rate`` (seeds 1 to 400, both revisions), rate attempts
+       record
+   * - V-3 simulators disagree on the test-mode resets
+     - The simulator failed ``+test=ring_reset`` at cycle 2,199 and accepted
+       one ray more in ``+test=core_reset`` than Verilator. Verilator did not
+       update the design's continuous logic after the bench's class wrote
+       ``rst_n``, ``ring_rst_n`` or ``test_mode``, so with ``test_mode`` high
+       the reset bypass followed the pin one edge late there.
+     - medium
+     - The bench drives the three pins from module processes, and its
+       test-mode expectation follows the pin.
+     - ``make check-simulators`` (every run in both simulators)
+   * - V-4 pairs lost beyond the 400 seeds
+     - Six registers at ``RUN_LENGTH`` 19 lost pairs at 4 of the seeds 2,001
+       to 22,000 (2,787, 10,806, 15,365 and 16,966). At seed 2,787 staging was
+       full of one-ray lines when lines 40 to 47 arrived on 8 of 9 cycles, and
+       line 40 waited in the line buffer until cycle 2,160. A directed case
+       whose every generation averages exactly four rays a line, with ten
+       one-ray lines ahead of a late line, loses 9 pairs with five registers,
+       7 with six and 5 with eight.
+     - high
+     - None in this freeze. It needs a second way into staging while writes
+       hold the port, which costs a multiplexer input on every staging flop
+       and does not fit the locked outline, or a burst rule that the L1's
+       owners agree to. Listed as ``rate_bursts``.
+     - ``+test=rate_miss`` at the four seeds, the directed burst run
+   * - V-5 port bound overstated
+     - The plan's table claimed that six registers cover a burst of four
+       lines of one ray, but the directed case loses a pair in a burst of two
+       and of three lines. A burst can begin with a register free but claimed
+       by a read in flight, and after it every one-ray line needs a read.
+     - medium
+     - The bound in plan section 3.6 is restated without the table, with the
+       directed case.
+     - the directed burst run
+   * - V-6 reset value of ``RUN_LEN`` documented as 22
+     - The interface and the integration notes gave ``RUN_LENGTH`` 22, which
+       is ``RUN_LEN``'s reset value, while the RTL resets it to 19. The bench
+       only checked the range 16 to 48, so nothing failed.
+     - medium
+     - Both documents give 19, and the bench compares the reset value with
+       the documented default.
+     - ``+test=ring``
+   * - V-7 figures of the old design in the documents
+     - The plan's unit table, outline table, clock gate and chain tables and
+       several documents still gave five staging registers, ``RUN_LENGTH``
+       22 and the figures of run R11.
+     - low
+     - The documents give the figures of the rebuilt layout.
+     - document reading against run R12
+   * - V-8 model scan blind at 400 seeds
+     - The model's rate scan lost no pair at 400 seeds on the design before
+       the change, against 2 on the RTL, and passed whenever the chosen
+       design lost none, so it also passed on the old design.
+     - low
+     - The scan runs 3,000 seeds, where the old design loses 4 pairs, and
+       fails unless the old design loses some and the chosen one none.
+     - ``make model-rate``
+   * - V-9 run length choice unsupported
+     - The plan said that ``RUN_LENGTH`` 19 gives the layout nearest 48,000,
+       but 18 was only placed, and scaled from its placement it would be
+       about as near.
+     - low
+     - The rule is stated as the largest value within the starting
+       utilization of the outline.
+     - plan section 5.4, placement trials of the rate attempts record

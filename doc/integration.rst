@@ -12,7 +12,7 @@ Node fetcher integration
 The node fetcher ``node_fetcher`` is one flat hard block, placed once in each
 of the 96 ray-tracing units in the slot between the traversal scheduler to the
 north and the node L1 cache to the south. It has one supply pair (VDD, VSS),
-two asynchronous clocks and one parameter, ``RUN_LENGTH``, which is 22 in the
+two asynchronous clocks and one parameter, ``RUN_LENGTH``, which is 19 in the
 hard block. Its function, ports and registers are given in the node fetcher
 interface description, and its floorplan and clocking in the node fetcher
 specification.

@@ -26,7 +26,7 @@ The block has one parameter.
 ============== ======= ======== ============================================
 Parameter      Default Legal    Function
 ============== ======= ======== ============================================
-``RUN_LENGTH`` 22      16 to 48 Largest run, and reset value of ``RUN_LEN``
+``RUN_LENGTH`` 19      16 to 48 Largest run, and reset value of ``RUN_LEN``
 ============== ======= ======== ============================================
 
 2 Data formats

@@ -108,11 +108,12 @@ the first architecture, the reason is the run in the last column.
        against 0.25 on average; 7 is the smallest cap without bubbles on six
        seeds (table 2.4)
    * - Staging registers per line quarter
-     - 5
+     - 6
      - Line buffer reads sustain one line a cycle only with 3, because the
        read enable counts reads in flight (table 2.6). Under the varying L1
-       a burst of returned lines holds off every read, and only 5 leave no
-       bubble with the awaited line already in the line buffer (table 2.8)
+       a burst of returned lines holds off every read. Five leave no bubble
+       on 20 seeds (table 2.8) but lose pairs on the rate scan, six none
+       (table 2.9)
    * - Bypass from capture
      - next line to stage
      - Bypass whenever capture holds the next line to be staged and a staging
@@ -291,6 +292,38 @@ Staging  Seeds with held bubbles  Held bubbles  Seeds at 1.000
 With five registers every remaining bubble is line-late, which the L1's
 latency causes and no staging register can remove.
 
+2.9 Rate scan
+~~~~~~~~~~~~~
+
+``nf_throughput.py --rate-scan`` (``make model-rate``) runs a workload shaped
+like the testbench's rate scan, drawn by the model: the sustained random
+workload of 6,144 rays (rounded down to whole generations) at seeds 1 to
+3,000 under the varying L1, with request 64 answered at the latency bound,
+and the rate taken over the window of the node fetcher interface
+description, section 5. A model seed is not the testbench's seed of the same
+number. The table gives each attempt on the line path at 400 seeds
+(``--seeds 400``) and at 3,000 (631 s with four jobs).
+
+=================================== ========== ============== ===============
+Attempt                             Run length Lost, 400 seeds Lost, 3,000
+=================================== ========== ============== ===============
+five staging registers              22         0              4 (1 seed)
+``CREDIT_CAP`` 6                    22         1              4 (4 seeds)
+``CREDIT_CAP`` 4                    22         20             196 (147 seeds)
+one credit grant every other cycle  22         0              4 (1 seed)
+ahead into any free register        22         0              4 (1 seed)
+six staging registers               22         0              0
+five staging registers              19         0              4 (2 seeds)
+six staging registers               19         0              0
+=================================== ========== ============== ===============
+
+The model loses pairs less often than the RTL, which lost 2 pairs at 400
+seeds with five registers at run length 22, so at 400 seeds it does not tell
+the attempts apart. At 3,000 seeds it ranks them in the same order as the
+testbench. The scan ends with exit code 1 unless the chosen design (six
+registers at run length 19) loses no pair and the design before the change
+loses some.
+
 3 Rates
 -------
 
@@ -313,19 +346,20 @@ Run length  Order       Rays/line  pair_rate  Bubbles  Intake stalls  Bank peak
 48          descending  4.06       1.000      0        0              113
 ==========  ==========  =========  =========  =======  =============  ==========
 
-The other workloads run at run length 32 and give the following rates.
+The other workloads run at run length 32 with six staging registers and give
+the following rates.
 
 =============================================  =======  =========  =========  ===============================
 Workload                                       Offered  Rays/line  pair_rate  Note
 =============================================  =======  =========  =========  ===============================
 Mixed orders, run length 48                    1.000    4.08       1.000      no bubble
 Single-ray lines                               1.000    1.00       0.800      credit limit of 0.8 lines a cycle
-One L1 miss of 200 cycles, then hits           1.000    4.07       0.992      178 bubbles, 176 of them the
+One L1 miss of 200 cycles, then hits           1.000    4.07       0.992      176 bubbles, all of them the
                                                                               miss latency less the hit latency
-L1 miss of 200 cycles every 128 lines          1.000    3.25       0.834      match queue full during misses
+L1 miss of 200 cycles every 128 lines          1.000    3.21       0.845      match queue full during misses
 Bursts of 24, 8 idle cycles = ``IDLE_CLOSE``   0.750    4.06       0.748      1,536 rays written to every bank
 Bursts of 40, 8 idle cycles = ``IDLE_CLOSE``   0.833    4.07       0.832      runs of 32 and 8 alternate banks
-``pair_ready`` high in 70% of cycles           1.000    2.99       0.699      random ``pair_ready``
+``pair_ready`` high in 70% of cycles           1.000    2.99       0.702      random ``pair_ready``
 Return bursts after empty, address 0 first     0.040    1.14       0.040      line to pair 3 cycles for all
 =============================================  =======  =========  =========  ===============================
 
@@ -385,7 +419,7 @@ which the request number stands for.
 ``ray_valid``, the ray's address (0 or 1), ``line_valid``, ``pair_ready`` and
 a core reset chosen freely each cycle. It holds the node requester's previous
 address and its valid bit, the credits, the capture register, the line buffer
-slots, the line buffer read data, five staging registers, the match queue,
+slots, the line buffer read data, six staging registers, the match queue,
 the pair register, the pairing unit's current line and its valid bit, and the
 empty counter. The design's stalls and bypasses are the only ones modelled:
 writes win over reads, capture goes to staging when it holds the next line to
@@ -403,13 +437,14 @@ returns keep the line buffer port busy. A ray without
 the new-line flag while the pairing unit holds no line is an error, which
 covers the first ray after a reset and after the forget.
 
-The model uses 8 slots (more than the staging registers plus two, so that a
-line waits in the buffer while a write holds the port), five staging
+The model uses 9 slots (more than the staging registers plus two, so that a
+line waits in the buffer while a write holds the port), six staging
 registers as in the RTL, line numbers modulo 12, a cap of 2, a match queue of
-5, ray numbers modulo 8 and a forget after one empty cycle. It has 492,031
-states and runs in about 8 s with four threads. Earlier versions held three
-staging registers and 6 slots, and passed the same checks with 420,223 states
-and the same counterexamples of the variants. It leaves out the match queue SRAM latency, the request FIFO, the merge, the credit latency
+5, ray numbers modulo 8 and a forget after one empty cycle. It has 418,255
+states, and ``make model-formal`` runs all six checks in about 19 s with four
+threads. Earlier versions held three staging registers and 6 slots (420,223
+states) and five staging registers and 8 slots (492,031 states), and passed
+the same checks with the same counterexamples of the variants. It leaves out the match queue SRAM latency, the request FIFO, the merge, the credit latency
 (a credit may be used in the next cycle) and line data beyond the line number.
 The forget is taken only in a cycle in which no ray passes the requester; in
 the design the empty count is taken at the intake, several cycles ahead of the

@@ -16,7 +16,7 @@ order, requests each node line once from the node L1 cache and sends every ray
 with its 128-byte node line to the intersection units, one pair per cycle at
 900 MHz. It is one flat block in ASAP7 with 13 SRAM macros and about 48,000
 placed standard cells, in a 4:1 outline between the scheduler to the north and
-the L1 to the south. Its one parameter ``RUN_LENGTH`` (22 in the hard block, legal 16
+the L1 to the south. Its one parameter ``RUN_LENGTH`` (19 in the hard block, legal 16
 to 48) sets the largest run. The ports, the ring registers and every ordering
 rule are given in the node fetcher interface description, which is part of
 this specification.
@@ -149,7 +149,7 @@ there.
      - 664
      - 151
    * - line lanes (``u_line_lane_0`` to ``u_line_lane_3``)
-     - capture, line buffer quarter, five staging registers, line quarter
+     - capture, line buffer quarter, six staging registers, line quarter
        of the pair register
      - 7 x 256 flops each
      - 13,408
@@ -252,7 +252,7 @@ The stages are given in the following table.
      - slot = line number mod 64, in the cycle after capture, and a write
        wins over a read
    * - 1 or later
-     - staging, five registers
+     - staging, six registers
      - loaded from capture (bypass) or, in the cycle after a read, from the
        SRAM output
    * - next
@@ -265,7 +265,7 @@ line is the next one to stage, a staging register is free (counting
 reservations, and counting a register that the pair register empties only
 from the next cycle), and no line buffer read is under way. Any other line is
 read from the line buffer in a cycle without a write. Only one staging
-register loads at an edge, so the five share one input multiplexer. From the edge that samples
+register loads at an edge, so the six share one input multiplexer. From the edge that samples
 ``line_valid`` to the edge that transfers the first pair, a line takes 3
 cycles through the bypass and 5 cycles through the line buffer. Read data is
 registered in the cycle it appears, because the macro's output is unknown in
@@ -279,6 +279,51 @@ for four cycles, one registered signal makes the requester and the pairing
 unit forget the previous address in the same cycle and frees the held slot.
 The node fetcher interface description, section 4.6, leaves the outcome free
 within 8 cycles of the fetcher becoming empty.
+
+The line buffer port bounds the rate. Take a window of *W* cycles in which
+*K* lines arrive and are written. Writes win, so at most *W* - *K* reads
+remain, and the lines staged at the start of the window plus the lines read
+in it must carry *W* pairs. The staging registers hold a window of
+consecutive lines in staging order. A line that arrives while its register
+still holds an earlier line, or while an earlier line waits in the line
+buffer, is written and needs a read of its own later. Once one line waits in
+the line buffer, every line of a burst on consecutive cycles therefore waits
+too, and no read is possible until the burst ends. The first read after it
+loads staging two cycles later, so the staged lines must carry *K* + 2 pairs,
+where *K* counts the burst's cycles from the first line that waits. After
+the burst, lines of one ray each need one read apiece, and reads keep pace
+only at one a cycle.
+
+The credit rules of the node fetcher interface description, section 3.3,
+do not bound *K*. The L1 may hold ``CREDIT_CAP`` (8) unused credits and
+answer them all on consecutive cycles once its data is ready, which happens
+behind a line that was answered late, since lines return in request order.
+Each arrival lets the credit unit grant a new credit two cycles later, and an
+L1 that answers in the next cycle keeps the burst going one line a cycle for
+as long as slots are free. With lines of one ray, six staging registers
+cover a burst of at most four cycles in the best case, and a burst can begin
+with a register free but already claimed by a read in flight. A workload
+that averages four rays a line within every generation can therefore still
+lose pairs when a stretch of one-ray lines meets a burst, and no number of
+staging registers removes that: a directed case of ten one-ray lines ahead of
+a late line loses 9 pairs with five registers, 7 with six and 5 with eight
+(the design review's row V-4). Only a second way into staging while writes
+hold the port would remove it.
+
+The workload of the testbench draws each generation's lines at random, so
+runs of lines with one or two rays occur. At ``RUN_LENGTH`` 22 and five
+registers, the testbench's scan of the workload at seeds 1 to 400 lost one
+pair at seeds 76 and 139. At seed 76 the staging held lines of one and two
+rays when lines 96 to 103 arrived in eleven cycles, and the pair register
+waited one cycle for a line that was already in the line buffer. Six
+registers keep every one of the 400 seeds at 1.000 at ``RUN_LENGTH`` 19
+(section 5.4), and lose one or two pairs at 4 of 20,000 seeds. Lowering
+``CREDIT_CAP`` or pacing the grants shortens the bursts but also lowers the
+line supply, and it lost more pairs than it saved. Loading an arriving line
+into its register ahead of a line that waits in the line buffer, without a
+write, changed nothing at the failing seeds, because a line's register is
+still taken by the line six places earlier when it arrives. The attempts and
+their figures are recorded with the layout runs (rate attempts).
 
 3.7 Credits
 -----------
@@ -473,12 +518,13 @@ the reason for each. The throughput figures are from the cycle-level model
      - 64
      - one slot per credit, freed when the pairing unit moves on
    * - staging registers per quarter
-     - 5
+     - 6
      - writes win the line buffer port, so a burst of returned lines holds
        off every read. Under an in-order L1 with latencies of 16 to 48
        cycles and credit waits of 1 to 8, three and four registers leave
        bubbles in which the awaited line is already in the line buffer
-       (throughput model, 19 and 3 of 20 seeds), five none
+       (throughput model, 19 and 3 of 20 seeds). Five lost a pair at 2 of
+       the testbench's 400 workload seeds, six none (section 3.6)
    * - ``CREDIT_CAP``
      - 8
      - section 6
@@ -502,10 +548,29 @@ Run length  Cells, detailed route   Run
 24          49,188                  T24, one wiring fault
 =========== ======================= ===============================
 
-``RUN_LENGTH`` is 22, the nearest to 48,000. T22 and T23 stopped at detailed
-routing. At 22 the stop was traced to the match queue's pin edge (run R2),
-which the pin-track rule of section 8.1 removed, and the final layout at 22
-(run R4) has 48,494 cells.
+``RUN_LENGTH`` was first set to 22, the nearest to 48,000. T22 and T23
+stopped at detailed routing. At 22 the stop was traced to the match queue's
+pin edge (run R2), which the pin-track rule of section 8.1 removed, and the
+final layout at 22 (run R4) had 48,494 cells.
+
+The sixth staging register of section 3.6 adds 1,024 scan flops and their
+multiplexer inputs. At 22 it raised the utilization after the scan swap to
+47.07%, outside the 46% +- 0.5 of the frozen outline, and the longest chain
+to 808 flops. The die is locked, so the run length now follows from the
+starting utilization. Placement trials with six registers gave the figures in
+the following table (rate attempts, in the run records).
+
+=========== ================= ============= ===============================
+Run length  Synthesis cells   Start util.   Placed cells
+=========== ================= ============= ===============================
+22          42,529            47.07 %       stopped at a chain of 808 flops
+21          41,878            46.78 %       45,072
+20          41,447            46.54 %       45,620
+19          41,030            46.29 %       44,348
+18          40,441            46.00 %       43,927
+=========== ================= ============= ===============================
+
+``RUN_LENGTH`` is 19, the largest value within the outline's utilization.
 
 6 Credits and the L1 latency
 ============================

@@ -54,9 +54,9 @@ proc merge_flop {name} {
 
 # The core reset reaches the head valid flop's next-state gate on its B pin,
 # active high
-set head_gate [logic_driver [[[merge_flop "head_valid\[0\]\$_DFF_P_"] findITerm D] getNet]]
-if {![string match AOI21* [[$head_gate getMaster] getName]]} {
-    error "ECO A: the next state of head valid 0 comes from [[$head_gate getMaster] getName], not an AOI21"
+lassign [head_valid_gate [merge_flop "head_valid\[0\]\$_DFF_P_"]] head_gate load_inverted
+if {$load_inverted} {
+    error "ECO A: the next state of head valid 0 comes from [[$head_gate getMaster] getName], whose reset input is active low"
 }
 set reset_net [[$head_gate findITerm B] getNet]
 

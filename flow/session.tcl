@@ -484,6 +484,30 @@ proc logic_driver {net} {
     }
 }
 
+# The gate that sets a head valid flop's next state, seen through inverters,
+# and whether its load input is the complement of the head load. Synthesis
+# gives either next = !(nonempty_n & load | reset), as an AOI21 or an AO21
+# behind an inverter, or next = (nonempty | !load) & !reset, as an OA21 or
+# an OAI21 behind an inverter.
+proc head_valid_gate {flop} {
+    set net [[$flop findITerm D] getNet]
+    set inverted 0
+    while {1} {
+        set gate [logic_driver $net]
+        if {$gate eq "" || ![regexp {^(INV|CKINV)} [[$gate getMaster] getName]]} break
+        set net [[$gate findITerm A] getNet]
+        set inverted [expr {!$inverted}]
+    }
+    set master [expr {$gate eq "" ? "nothing" : [[$gate getMaster] getName]}]
+    switch -glob $inverted,$master {
+        0,AOI21* - 1,AO21*  { return [list $gate 0] }
+        0,OA21*  - 1,OAI21* { return [list $gate 1] }
+        default {
+            error "ECO taps: the next state of [$flop getName] comes from $master"
+        }
+    }
+}
+
 proc eco_taps {} {
     set taps [dict create]
     for {set i 0} {$i < 7} {incr i} {
@@ -501,16 +525,7 @@ proc eco_taps {} {
         if {$flop eq "NULL" || $nonempty eq "NULL"} {
             error "ECO taps: no head valid or nonempty flop of bank $bank"
         }
-        set gate [logic_driver [[$flop findITerm D] getNet]]
-        # next = !(nonempty_n & load | reset) from an AOI21, or
-        # (nonempty | !load) & !reset from an OA21
-        switch -glob [[$gate getMaster] getName] {
-            AOI21* { set gate_inverts 0 }
-            OA21*  { set gate_inverts 1 }
-            default {
-                error "ECO taps: the next state of head valid $bank comes from [[$gate getMaster] getName]"
-            }
-        }
+        lassign [head_valid_gate $flop] gate gate_inverts
         set found {}
         foreach iterm [$gate getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -534,14 +549,22 @@ proc eco_taps {} {
             set source [$driver getInst]
             if {$source eq $nonempty || [string match "SDF*" [[$source getMaster] getName]]
                 || [string match "DFF*" [[$source getMaster] getName]]} continue
-            # The reset gate reads the reset pin itself, two cells or more back
+            # The reset gate reads the reset pin itself, two cells or more back.
+            # The load gate reads the flop, directly or through inverters.
             set reads_flop 0
             foreach input [$source getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    set input_driver [net_driver [$input getNet]]
-                    if {$input_driver ne "" && [[$input_driver getInst] getName] eq [$flop getName]} {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                set input_net [$input getNet]
+                while {1} {
+                    set input_driver [net_driver $input_net]
+                    if {$input_driver eq ""} break
+                    set input_inst [$input_driver getInst]
+                    if {[$input_inst getName] eq [$flop getName]} {
                         set reads_flop 1
+                        break
                     }
+                    if {![regexp {^(BUF|HB|INV|CKINV)} [[$input_inst getMaster] getName]]} break
+                    set input_net [[$input_inst findITerm A] getNet]
                 }
             }
             if {$reads_flop} {

@@ -18,9 +18,9 @@ MODEL_CHECKS := \
 	pairing_pipeline:FORGET_CLEARS=0:ray_without_a_new-line_flag \
 	pairing_pipeline:BYPASS=0:line_to_pair_over_five_cycles
 
-.PHONY: model model-throughput model-formal
+.PHONY: model model-throughput model-rate model-formal
 
-model: model-throughput model-formal
+model: model-throughput model-rate model-formal
 
 # ----------------------------------------------------------------------------
 # Throughput
@@ -30,6 +30,13 @@ model-throughput:
 	mkdir -p $(MODEL_DIR)
 	python3 model/nf_throughput.py > $(MODEL_DIR)/throughput.txt
 	tail -n 2 $(MODEL_DIR)/throughput.txt
+
+# The line path attempts over 3,000 seeds of the model's rate scan, about
+# ten minutes
+model-rate:
+	mkdir -p $(MODEL_DIR)
+	python3 model/nf_throughput.py --rate-scan --jobs 4 > $(MODEL_DIR)/rate_scan.txt
+	cat $(MODEL_DIR)/rate_scan.txt
 
 # ----------------------------------------------------------------------------
 # Murphi models

@@ -3,9 +3,9 @@
 -- ============================================================================
 
 const
-  SLOTS:        8;    -- line buffer slots, more than STAGING + 2 so reads meet writes
+  SLOTS:        9;    -- line buffer slots, more than STAGING + 2 so reads meet writes
   LINES:        12;   -- line numbers kept modulo LINES
-  STAGING:      5;    -- staging registers
+  STAGING:      6;    -- staging registers
   CAP:          2;    -- credits unused at the L1
   QUEUE:        5;    -- match queue entries
   SEQS:         8;    -- ray numbers kept modulo SEQS

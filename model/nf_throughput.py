@@ -38,15 +38,17 @@ class Config:
     match_depth:      int = 128
     match_latency:    int = 3      # match queue write to pairing head
     credit_cap:       int = 8
+    credit_pace:      int = 1      # cycles from one credit grant to the next, at the least
     credit_to_line:   int = 8      # credit pulse leaving the block to line_valid at the block
     first_credit:     int = 4
     line_slots:       int = 64
-    staging:          int = 5
-    bypass:           str = "next"
+    staging:          int = 6
+    bypass:           str = "next"   # none, awaited, next, or ahead (any free register, no write)
     hit_latency:      int = 24     # request transfer to line_valid
     hit_latency_max:  int = 0      # above hit_latency, each request draws from hit_latency..this
     credit_wait_min:  int = 0      # above 0, each line leaves this..credit_to_line after its data and credit
     l1_seed:          int = 1
+    bound_request:    int = -1     # this request is answered at the latency bound
     idle_close:       int = 16
     forget_delay:     int = 4
     start_delay:      int = -1     # RUN_LENGTH + 16 when negative
@@ -148,6 +150,7 @@ def simulate(config, workload, cycle_limit=None):
     l1_last_send = -1
     l1_send = None
     granted = 0
+    last_grant = -config.credit_pace
     received = 0
     freed = 0
     unused_peak = 0
@@ -160,6 +163,7 @@ def simulate(config, workload, cycle_limit=None):
     arrival = {}
     arrival_loaded = {}
     staging = {}
+    ahead = set()
     next_stage = 0
     pair = None
     current_line = -1
@@ -223,8 +227,10 @@ def simulate(config, workload, cycle_limit=None):
         # credit pulse for the next cycle
         if (cycle + 1 >= config.first_credit
                 and granted - received < config.credit_cap
-                and granted - config.line_slots < freed):
+                and granted - config.line_slots < freed
+                and cycle - last_grant >= config.credit_pace):
             granted += 1
+            last_grant = cycle
             l1_credits.append(cycle + 1 + (0 if l1_drawn else config.credit_to_line))
         unused_peak = max(unused_peak, granted - received)
 
@@ -273,7 +279,12 @@ def simulate(config, workload, cycle_limit=None):
                 pair_stall["match queue"] += 1
         pair = next_pair
 
-        # line buffer port, writes win
+        # line buffer port, writes win. A line that waits behind one in the
+        # line buffer goes ahead into staging only in the ahead mode, which
+        # then skips its write, so that a read can take the port.
+        port_free = capture is None
+        read_before = port_read
+        port_read = False
         if capture is not None:
             line = capture
             lines_written = line + 1
@@ -282,23 +293,31 @@ def simulate(config, workload, cycle_limit=None):
             if config.bypass == "awaited":
                 may_bypass = may_bypass and line == line_start + 1
             # a read loads staging at this edge, as the bypass would
-            may_bypass = may_bypass and not port_read
-            port_read = False
+            may_bypass = may_bypass and not read_before
             if may_bypass:
                 staging[line] = cycle + 1
                 next_stage += 1
-        elif next_stage < lines_written and staging_count < config.staging:
+                port_free = config.bypass == "ahead"
+            elif (config.bypass == "ahead" and not read_before and line > next_stage
+                  and staging_count + line - next_stage < config.staging):
+                staging[line] = cycle + 1
+                ahead.add(line)
+                port_free = True
+        if next_stage in ahead:
+            ahead.discard(next_stage)
+            next_stage += 1
+        elif port_free and next_stage < lines_written and staging_count < config.staging:
             staging[next_stage] = cycle + 2
             next_stage += 1
             port_read = True
-        else:
-            port_read = False
 
         # line return; an L1 with drawn latencies sends in order, each line a
         # drawn wait after both its data and a credit are there
         capture = None
         if l1_drawn and l1_send is None and l1_pending and l1_credits:
             wait = l1_random.randint(config.credit_wait_min, config.credit_to_line)
+            if l1_pending[0][1] == config.bound_request:
+                wait = config.credit_to_line
             l1_send = max(max(l1_pending[0][0], l1_credits[0]) + wait, l1_last_send + 1)
         if l1_drawn:
             returning = l1_send is not None and l1_send <= cycle
@@ -325,6 +344,8 @@ def simulate(config, workload, cycle_limit=None):
             latency = config.hit_latency
             if config.hit_latency_max > config.hit_latency:
                 latency = l1_random.randint(config.hit_latency, config.hit_latency_max)
+            if line == config.bound_request:
+                latency = config.hit_latency_max
             latency = workload.miss.get(line, latency)
             ready = cycle + latency
             if l1_drawn:
@@ -609,6 +630,11 @@ def measure(config, workload, result):
     count = len(cycles)
     if count > 2002:
         first, last = 999, count - 1001
+        # the window of interface section 5 opens after the line answered at the bound
+        if config.bound_request >= 0:
+            bound_arrival = result["arrival"].get(config.bound_request, cycles[-1])
+            while first < last and cycles[first] <= bound_arrival:
+                first += 1
         window_pairs = last - first
         window_cycles = cycles[last] - cycles[first]
     else:
@@ -779,6 +805,68 @@ def sizing_jobs():
     return jobs
 
 
+# A workload shaped like the testbench's rate scan, drawn by the model: each
+# seed draws its own rays and L1 latencies, and request 64 is answered at the
+# latency bound, which opens the window of interface section 5. The model
+# loses pairs less often than the RTL, so the scan runs 3,000 seeds and must
+# see the design before the change lose some.
+RATE_SEEDS = 3000
+RATE_RAYS = 6144
+RATE_ATTEMPTS = (
+    ("before: 5 staging registers", 22, dict(staging=5)),
+    ("credits: CREDIT_CAP 6", 22, dict(staging=5, credit_cap=6)),
+    ("credits: CREDIT_CAP 4", 22, dict(staging=5, credit_cap=4)),
+    ("credits: a grant every other cycle", 22, dict(staging=5, credit_pace=2)),
+    ("ahead: any free register, no write", 22, dict(staging=5, bypass="ahead")),
+    ("deeper: 6 staging registers", 22, dict(staging=6)),
+    ("5 staging registers", 19, dict(staging=5)),
+    ("chosen: 6 staging registers", 19, dict(staging=6)),
+)
+
+
+def rate_jobs(seeds):
+    jobs = []
+    for name, run_length, changes in RATE_ATTEMPTS:
+        for seed in range(1, seeds + 1):
+            count = (RATE_RAYS // (BANKS * run_length)) * BANKS * run_length
+            jobs.append((("rate", name, run_length, seed),
+                         varying(seed, run_length=run_length, bound_request=64, **changes),
+                         dict(kind="sustained", order="random", run_length=run_length,
+                              count=count, seed=1000 + seed)))
+    return jobs
+
+
+def rate_scan(jobs_allowed, seeds):
+    began = time.time()
+    with multiprocessing.get_context("fork").Pool(jobs_allowed) as pool:
+        results = pool.map(run_job, rate_jobs(seeds), chunksize=8)
+    rows = []
+    chosen_lost = None
+    before_lost = None
+    failures = [result for result in results if result["check"] != "ok"]
+    for name, run_length, changes in RATE_ATTEMPTS:
+        picked = [result for result in results if result["label"][1] == name and result["label"][2] == run_length]
+        lossy = [result for result in picked if result["bubbles"]]
+        lost = sum(result["bubbles"] for result in picked)
+        worst = max(picked, key=lambda result: result["bubbles"])
+        rows.append((name, run_length, len(picked), len(lossy), lost,
+                     f"{worst['rate']:.6f}" if lossy else "1.000000",
+                     " ".join(str(result["label"][3]) for result in lossy[:6])))
+        if name.startswith("chosen"):
+            chosen_lost = lost
+        if name.startswith("before"):
+            before_lost = lost
+    print_table(f"Rate scan: the workload at seeds 1 to {seeds}, varying L1, window after the bound line",
+                ("attempt", "RUN_LENGTH", "seeds", "seeds with a loss", "lost pairs", "worst rate",
+                 "first seeds with a loss"), rows)
+    for result in failures:
+        print("REFERENCE MISMATCH", result["label"], result["check"])
+    print(f"{len(results)} runs, {len(failures)} reference mismatches, {time.time() - began:.0f} s")
+    if before_lost == 0:
+        print("the design before the change lost no pair, so this scan does not tell the attempts apart")
+    return 0 if chosen_lost == 0 and before_lost and not failures else 1
+
+
 # ----------------------------------------------------------------------------
 # Tables
 # ----------------------------------------------------------------------------
@@ -797,8 +885,13 @@ def print_table(title, header, rows):
 def main():
     parser = argparse.ArgumentParser(description="node fetcher throughput model")
     parser.add_argument("--quick", action="store_true", help="sustained workload table only")
+    parser.add_argument("--rate-scan", action="store_true",
+                        help="the workload at 400 seeds for each line path attempt")
+    parser.add_argument("--seeds", type=int, default=RATE_SEEDS, help="seeds of the rate scan")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+    if arguments.rate_scan:
+        return rate_scan(arguments.jobs, arguments.seeds)
 
     began = time.time()
     jobs = main_jobs() + ([] if arguments.quick else sizing_jobs())

@@ -4,8 +4,8 @@
 module nf_line_fetcher #(
   parameter int CREDIT_CAP = 8,
   // Writes win the line buffer port, so a burst of returned lines holds off
-  // every read. Five staging registers keep one pair a cycle through it.
-  parameter int STAGES     = 5
+  // every read. Six staging registers keep one pair a cycle through it.
+  parameter int STAGES     = 6
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -2,7 +2,7 @@
 // nf_line_lane.sv : one line quarter, capture to pair register
 // ============================================================================
 module nf_line_lane #(
-  parameter int STAGES = 5
+  parameter int STAGES = 6
 ) (
   input  logic                      clk,
   input  logic                      scan_en,

@@ -2,7 +2,7 @@
 // nf_pairing.sv : pairing control, line staging order, pair ray part
 // ============================================================================
 module nf_pairing #(
-  parameter int STAGES = 5
+  parameter int STAGES = 6
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

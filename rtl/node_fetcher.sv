@@ -2,7 +2,7 @@
 // node_fetcher.sv : ray-stream node fetcher, top level
 // ============================================================================
 module node_fetcher #(
-  parameter int RUN_LENGTH = 22
+  parameter int RUN_LENGTH = 19
 ) (
   input  logic           clk,
   input  logic           rst_n,
