@@ -71,27 +71,40 @@ check-reset-netlist:
 	@grep '^RESET' $(RESET_DIR)/netlist/sim.log
 
 # ----------------------------------------------------------------------------
-# Pair rate at the seeds that lose a pair
+# Pair rate over the workload seeds
 # ----------------------------------------------------------------------------
-# The testbench's rate_miss run repeats the workload at the seeds listed as a
-# miss in the verification description, and passes only at a rate of 1.000.
-RATE_DIR   = $(CHECKS_DIR)/rate
+# The testbench's rate_scan run repeats the workload after a core reset at
+# every seed of its range and passes only when no seed loses a pair in the
+# steady state. check-rate-rtl scans CHECK_RTL with CHECK_BENCH, and
+# check-rate scans the base and the ECO revision.
+RATE_DIR     = $(CHECKS_DIR)/rate
 CHECK_BENCH ?= tb/node_fetcher_tb.sv
+RATE_ARGS    = +test=rate_scan +seed_first=1 +seed_last=400 +period_ns=1.111
+RATE_SUMMARY = RATE SCAN seeds 1 to 400: run=400 with_loss=0 lost_pairs=0
 
-.PHONY: check-rate
-check-rate:
+.PHONY: check-rate check-rate-rtl check-rate-eco
+
+check-rate: check-rate-rtl check-rate-eco
+
+check-rate-rtl:
 	@mkdir -p $(RATE_DIR)
 	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(RATE_DIR)/files.f
-	$(call SIM_CHECK,$(RATE_DIR),node_fetcher_tb,BENCH PASS,,+test=rate_miss +period_ns=1.111)
-	@grep '^RATE' $(RATE_DIR)/sim.log
+	$(call SIM_CHECK,$(RATE_DIR),node_fetcher_tb,BENCH PASS,,$(RATE_ARGS))
+	@grep -q '^$(RATE_SUMMARY) ' $(RATE_DIR)/sim.log \
+	    || { echo "no '$(RATE_SUMMARY)' in $(RATE_DIR)/sim.log"; exit 1; }
+	@grep -E '^RATE (LOSS|SCAN)' $(RATE_DIR)/sim.log
+
+# The revision's patched tree, with its own bench
+check-rate-eco: $(ECO_TREE)/applied
+	$(MAKE) --no-print-directory CHECKS_DIR=$(ECO_DIR)/checks CHECK_RTL="$(ECO_RTL)" \
+	    CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv check-rate-rtl
 
 # ----------------------------------------------------------------------------
 # Testbench runs in both simulators
 # ----------------------------------------------------------------------------
-# Every run of design.json and the listed rate miss must print the same SUMMARY
-# line and verdict in the four-state simulator as in Verilator, which the
-# sign-off bench check uses. The rate miss fails in both until the line path
-# changes.
+# Every run of design.json and the two rate runs must print the same
+# SUMMARY line and verdict in the four-state simulator as in Verilator, which
+# the sign-off bench check uses.
 SIMULATORS_DIR = $(CHECKS_DIR)/simulators
 BENCH_TOP     := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
@@ -102,7 +115,7 @@ check-simulators:
 	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(SIMULATORS_DIR)/files.f
 	$(call VERILATOR_BUILD,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP),$(SIMULATORS_DIR)/verilator_build) \
 	    > $(SIMULATORS_DIR)/verilator_build.log 2>&1 || { tail -20 $(SIMULATORS_DIR)/verilator_build.log; exit 1; }
-	$(PYTHON) checks/compare_simulators.py --design design.json --logs $(SIMULATORS_DIR) --run +test=rate_miss \
+	$(PYTHON) checks/compare_simulators.py --design design.json --logs $(SIMULATORS_DIR) --run +test=rate_miss --run +test=rate_scan \
 	    --simulator simulator '$(call BENCH_SIM_RUN,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP))' \
 	    --simulator verilator '$(call VERILATOR_RUN,$(SIMULATORS_DIR)/verilator_build)' \
 	    > $(SIMULATORS_DIR)/compare.txt 2>&1; status=$$?; cat $(SIMULATORS_DIR)/compare.txt; exit $$status

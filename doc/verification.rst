@@ -126,7 +126,7 @@ models.
      - 5, plan 12.1
      - DR-1, DR-3
    * - ``+test=orders``
-     - random, ascending and descending orders at exactly four rays a line within each generation, single-ray lines, a miss before 31 hits over 2 x ``RUN_LENGTH`` lines a generation, each with its rate; then the listed miss of section 6, the workload of ``+test=workload`` at seed 76, which loses one pair and fails the run
+     - random, ascending and descending orders at exactly four rays a line within each generation, single-ray lines, a miss before 31 hits over 2 x ``RUN_LENGTH`` lines a generation, each with its rate
      - 5
      - DR-1, DR-3
    * - ``+test=bursts``
@@ -201,6 +201,25 @@ and 1,999 requests against 5,245 and 2,000). Both simulators now print the
 same output in every run, and ``make check-simulators`` (section 5) holds
 them to it.
 
+The test ``+test=rate_scan`` runs the workload of ``+test=workload`` with
+6,144 rays at every seed from ``+seed_first`` to ``+seed_last`` (1 to 400
+unless given). Each seed follows a core reset, and its random streams restart
+at the first edge with ``ray_ready`` high, so a seed reads the same rate in
+any range. Each seed prints ``RATE seed=N`` with its rate over the window of
+interface section 5. A seed that loses pairs prints ``RATE LOSS`` and the
+scan goes on, so the limit of five errors cannot end it early. The run ends
+with one ``RATE SCAN`` line that gives the seeds run, the seeds with a loss,
+the lost pairs and the worst rate, and fails once if any seed lost a pair. A
+seed takes about 7,550 cycles, and the cycle limit allows 10,000 for each seed
+and for the start-up. The test is not in ``design.json``, which holds the
+limit of twelve runs, and ``make check-rate`` runs it (section 5). On the RTL
+of commit 4ffa454, with five staging registers and ``RUN_LENGTH`` 22, the scan
+fails on both revisions with one pair lost at seed 76 and one at seed 139
+(0.999759 at both), and every other seed reads 1.000. With six staging
+registers and ``RUN_LENGTH`` 19 all 400 seeds read 1.000 on both revisions,
+in the simulator and in Verilator. ``+test=rate_miss`` repeats seeds 76 and
+139 alone.
+
 The test ``+test=counters`` runs only by hand on the RTL, in a build with
 ``+define+NF_BENCH_DEPOSIT``. It writes values into the three event counter
 registers of ``nf_event_counters``, 16 counts below a carry into bits 8, 16,
@@ -219,7 +238,7 @@ the carry into bit 29.
 ============
 
 Seven checks of the project's own judge the layout, the final netlist, the
-listed rate miss and the agreement of the two simulators, as the following
+pair rate over 400 workload seeds and the agreement of the two simulators, as the following
 table shows. Each fails when it cannot run, and each was seen to
 fail once on a spoiled input.
 
@@ -259,11 +278,12 @@ fail once on a spoiled input.
      - an RTL copy without the reset of ``ray_ready``, and the netlist
        before the power-up reset order (design review, L-2)
    * - ``make check-rate``
-     - RTL, by hand and in ``make signoff``'s pending list
-     - the workload at seeds 76 and 139 reads a pair rate of 1.000 in the
-       steady state of interface section 5
-     - fails today on the listed miss (0.999759 at both seeds), and failed
-       first on a start before the ring reset had ended
+     - RTL of the base and of the ECO revision, ``make signoff``
+     - the workload at seeds 1 to 400, each after a core reset, reads a pair
+       rate of 1.000 in the steady state of interface section 5, in one
+       simulator run of 6 to 10 s for each revision
+     - the RTL of commit 4ffa454 (five staging registers), which loses one
+       pair at seeds 76 and 139 (0.999759) on both revisions
    * - ``checks/eco_rules.py``
      - final layouts of the base and the ECO revision, sign-off
      - macros, pins and special nets equal to the base, clock tree cells
@@ -274,9 +294,10 @@ fail once on a spoiled input.
        limit of added cells set to 100
    * - ``make check-simulators``
      - RTL and testbench, by hand
-     - every run of ``design.json`` and ``+test=rate_miss`` prints the same
-       ``SUMMARY`` line and verdict in the project's simulator and in
-       Verilator, in about 25 s with the Verilator build
+     - every run of ``design.json``, ``+test=rate_miss`` and
+       ``+test=rate_scan`` prints the same ``SUMMARY`` line and verdict in
+       the project's simulator and in Verilator, in about 45 s with the
+       Verilator build
      - the testbench before the pin drivers of section 4 (``core_reset`` and
        ``ring_reset`` differ), and copies of the logs with one count
        changed, one verdict removed and one log deleted
@@ -301,25 +322,16 @@ the design, and are not closed.
 
    * - Weakness
      - Detail
-   * - a pair lost in the steady state (listed miss)
-     - Interface section 5 now opens the rate window only after the L1 has
-       answered one request at its latency bound. This removes the seed
-       dependence of the old window, whose rate fell when the L1 model's
-       latency reached a new maximum inside it. In the new window, 2 of
-       400 seeds of the 6,144-ray workload (76 and 139) still lose one pair
-       in about 4,160, with every line within the bound. At seed 76 (the
-       first lost cycle follows the 1,434th pair), 12 lines arrive in 14
-       cycles. Line writes win the line buffer's port, and none of the lines
-       is next in staging order, so all of them go to the buffer and the
-       reads wait. The five staging registers hold lines of one or two rays,
-       and they empty before a read gets through. The pair output then stays
-       idle for one cycle. The match queue is not full (57 rays), and the L1
-       holds 7 to 8 credits. The merge issues in every cycle, and at most 18
-       of the 64 slots are taken. The cause is the line path of plan section
-       3.6, and the RTL is frozen. ``make check-rate`` runs seeds 76 and 139
-       and fails until the line path or section 5 changes, and the item is
-       listed as pending in sign-off. The workload run's seeds 1 to 9 read
-       1.000.
+   * - the pair rate beyond the scan
+     - Six staging registers cover a burst of *K* lines that begins while
+       staging is full only when the staged lines carry *K* + 2 pairs (plan
+       section 3.6), and the credit rules let an L1 that holds finished lines
+       send them one a cycle while slots are free. One pair a cycle therefore
+       rests on the workload's mix of rays per line, not on a bound. The scan
+       of seeds 1 to 400 reads 1.000 on both revisions, and so did seeds 401
+       to 2,000 of the bench at ``RUN_LENGTH`` 19. At ``RUN_LENGTH`` 22 six
+       registers lost one pair at seed 3,637 of 4,000, which that run length
+       no longer uses.
    * - mutant survivors
      - The bench of commit 454e1ad catches 28 of 30 mutants of the general
        draw and 20 of 20 of the control draw (the mutant check run alone).

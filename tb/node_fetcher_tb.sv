@@ -55,10 +55,16 @@ module node_fetcher_tb;
   // Pairs that the steady-state window must hold at the least
   localparam int WINDOW_LEAST      = 2000;
 
-  // Listed miss (verification section 6): at these seeds the workload loses
-  // one pair in the steady state. The rate_miss run fails on them until the
-  // line path is fixed, and is run by the project's own rate check.
+  // With five staging registers per line quarter, the workload lost one pair
+  // in the steady state at these seeds. The rate_miss run repeats them and
+  // must read 1.000 at both.
   localparam int MISS_SEEDS [2]    = '{76, 139};
+
+  // Default seed range of the rate scan, and the cycles allowed for start-up
+  // and for each seed. A seed of the workload takes about 7,550 cycles.
+  localparam int SCAN_FIRST_SEED   = 1;
+  localparam int SCAN_LAST_SEED    = 400;
+  localparam int SCAN_SEED_CYCLES  = 10000;
 
   // Request classes of issued rays
   localparam int NEW  = 0;
@@ -1764,6 +1770,14 @@ module node_fetcher_tb;
       end
     endtask
 
+    // Last measured steady-state rate. While rate_scanning is set, a lost
+    // pair is printed and left to the scan to count, so that the error limit
+    // cannot end the scan early.
+    bit     rate_scanning = 1'b0;
+    bit     rate_measured = 1'b0;
+    longint rate_lost     = 0;
+    longint rate_micro    = 0;
+
     // Sustained rate of interface section 5 (Throughput): pairs over cycles
     // from the 1,000th pair, or from the first pair after the arrival of the
     // line that the L1 model answered at its latency bound if that is later,
@@ -1778,7 +1792,9 @@ module node_fetcher_tb;
       longint cycles;
       longint micro;
       longint gap_at;
+      string  message;
       measure_active = 1'b0;
+      rate_measured  = 1'b0;
       count = measure_cycles.size();
       if (l1_bound_arrival < 0) begin
         fail($sformatf("pair_rate at seed %0d: the L1 model never answered request %0d at its latency bound, so the rate window never opened",
@@ -1797,6 +1813,9 @@ module node_fetcher_tb;
       pairs  = last - first + 1;
       cycles = measure_cycles[last] - measure_cycles[first] + 1;
       micro  = (pairs * 1000000) / cycles;
+      rate_measured = 1'b1;
+      rate_lost     = cycles - pairs;
+      rate_micro    = micro;
       if (figure) begin
         $display("FIGURE pair_rate %0d.%06d", micro / 1000000, micro % 1000000);
       end
@@ -1808,8 +1827,13 @@ module node_fetcher_tb;
         while (gap_at < last && measure_cycles[gap_at + 1] == measure_cycles[gap_at] + 1) begin
           gap_at++;
         end
-        fail($sformatf("pair_rate at seed %0d is %0d.%06d, below 1.000 in the steady state of interface section 5: %0d pairs in %0d cycles, the first lost cycle after pair %0d at cycle %0d",
-                       at_seed, micro / 1000000, micro % 1000000, pairs, cycles, gap_at, measure_cycles[gap_at]));
+        message = $sformatf("pair_rate at seed %0d is %0d.%06d, below 1.000 in the steady state of interface section 5: %0d pairs in %0d cycles, the first lost cycle after pair %0d at cycle %0d",
+                            at_seed, micro / 1000000, micro % 1000000, pairs, cycles, gap_at, measure_cycles[gap_at]);
+        if (rate_scanning) begin
+          $display("RATE LOSS %s", message);
+        end else begin
+          fail(message);
+        end
       end
     endtask
 
@@ -2024,11 +2048,71 @@ module node_fetcher_tb;
       measure_stop("miss_burst_rate", 1'b0);
     endtask
 
+    // Regression of the two seeds that lost a pair with five staging
+    // registers, each from a core reset as in the scan
     task test_rate_miss();
       start_up(1'b0);
       foreach (MISS_SEEDS[index]) begin
-        $display("listed miss: the workload at seed %0d, which loses a pair in the steady state", MISS_SEEDS[index]);
+        $display("rate regression: the workload at seed %0d, which lost a pair with five staging registers", MISS_SEEDS[index]);
         workload_again(MISS_SEEDS[index]);
+      end
+    endtask
+
+    // The workload at every seed from +seed_first to +seed_last, each after a
+    // core reset. A seed that loses pairs is counted and the scan goes on, and
+    // the run fails once at the end.
+    task test_rate_scan();
+      int     first_seed;
+      int     last_seed;
+      int     seeds_run;
+      int     loss_seeds [$];
+      string  loss_list;
+      longint lost;
+      longint worst_micro;
+      int     worst_seed;
+      first_seed = SCAN_FIRST_SEED;
+      last_seed  = SCAN_LAST_SEED;
+      void'($value$plusargs("seed_first=%d", first_seed));
+      void'($value$plusargs("seed_last=%d", last_seed));
+      if (last_seed < first_seed) begin
+        fail($sformatf("rate_scan: no seed from %0d to %0d", first_seed, last_seed));
+        return;
+      end
+      cycle_limit = cycle + longint'(last_seed - first_seed + 2) * SCAN_SEED_CYCLES;
+
+      start_up(1'b0);
+      rate_scanning = 1'b1;
+      seeds_run     = 0;
+      lost          = 0;
+      worst_micro   = 0;
+      worst_seed    = -1;
+      for (int at_seed = first_seed; at_seed <= last_seed; at_seed++) begin
+        workload_again(at_seed);
+        seeds_run++;
+        if (rate_measured) begin
+          if (rate_lost > 0) begin
+            loss_seeds.push_back(at_seed);
+            lost += rate_lost;
+          end
+          if (worst_seed < 0 || rate_micro < worst_micro) begin
+            worst_micro = rate_micro;
+            worst_seed  = at_seed;
+          end
+        end
+      end
+      rate_scanning = 1'b0;
+
+      // Summary
+      $display("RATE SCAN seeds %0d to %0d: run=%0d with_loss=%0d lost_pairs=%0d worst_rate=%0d.%06d worst_seed=%0d",
+               first_seed, last_seed, seeds_run, loss_seeds.size(), lost, worst_micro / 1000000, worst_micro % 1000000,
+               worst_seed);
+      if (loss_seeds.size() > 0) begin
+        loss_list = "";
+        foreach (loss_seeds[index]) begin
+          loss_list = {loss_list, $sformatf(" %0d", loss_seeds[index])};
+        end
+        fail($sformatf("rate_scan: %0d of %0d seeds lost %0d pairs in the steady state of interface section 5, at seeds%s",
+                       loss_seeds.size(), seeds_run, lost, loss_list));
       end
     endtask
 
@@ -2725,6 +2809,21 @@ module node_fetcher_tb;
     shadow_reset();
     reference_reset();
     phase = test_name;
+
+    // The rate scan is started here rather than in the case list below,
+    // because the ECO revision's patch replaces that list whole. The disable
+    // keeps the list from running after finish_run, since Verilator goes on
+    // after $finish until the block waits.
+    if (test_name == "rate_scan") begin
+      tests = new();
+      tests.l1_default();
+      tests.ports_open();
+      tests.test_rate_scan();
+      tests.wait_core(20);
+      finish_run();
+      disable main;
+    end
+
     tests = new();
     tests.l1_default();
     tests.ports_open();
