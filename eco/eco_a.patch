@@ -1,8 +1,7 @@
-diff --git a/model/nf_reference.py b/model/nf_reference.py
-index c88abb1..b552d5d 100644
+diff -ruN a/model/nf_reference.py b/model/nf_reference.py
 --- a/model/nf_reference.py
 +++ b/model/nf_reference.py
-@@ -80,14 +80,25 @@ def form_generations(transfers, run_length=32, idle_close=16, final_close=True):
+@@ -80,14 +80,25 @@
      return generations
  
  
@@ -36,7 +35,7 @@ index c88abb1..b552d5d 100644
  
  
  # ----------------------------------------------------------------------------
-@@ -136,8 +147,10 @@ def reference(transfers, run_length=32, idle_close=16, pair_cycles=None,
+@@ -136,8 +147,10 @@
      pairs = []
      banks = []
      generation_of = []
@@ -48,11 +47,10 @@ index c88abb1..b552d5d 100644
              pairs.append(ray)
              banks.append(bank)
              generation_of.append(index)
-diff --git a/model/nf_throughput.py b/model/nf_throughput.py
-index 60152b3..ccec006 100644
+diff -ruN a/model/nf_throughput.py b/model/nf_throughput.py
 --- a/model/nf_throughput.py
 +++ b/model/nf_throughput.py
-@@ -125,6 +125,7 @@ def simulate(config, workload, cycle_limit=None):
+@@ -127,6 +127,7 @@
      bank_peak = [0] * BANKS
      drain_blocked = 0
      merge_generation = 0
@@ -60,7 +58,7 @@ index 60152b3..ccec006 100644
      merge_waiting = True
      start_at = None
      start_delay = config.delay()
-@@ -387,6 +388,12 @@ def simulate(config, workload, cycle_limit=None):
+@@ -408,6 +409,12 @@
                      break
                  if best is None or entry[0][0] < head[best][0][0]:
                      best = bank
@@ -73,11 +71,10 @@ index 60152b3..ccec006 100644
              if missing:
                  merge_idle["head missing"] += 1
                  merge_reason = "head missing"
-diff --git a/rtl/nf_merge.sv b/rtl/nf_merge.sv
-index 72a98e2..03ab943 100644
+diff -ruN a/rtl/nf_merge.sv b/rtl/nf_merge.sv
 --- a/rtl/nf_merge.sv
 +++ b/rtl/nf_merge.sv
-@@ -49,6 +49,12 @@ module nf_merge #(
+@@ -49,6 +49,12 @@
    (* keep *)
    logic [6:0][7:0]        equal;
    logic [7:0][7:0]        beats;
@@ -90,7 +87,7 @@ index 72a98e2..03ab943 100644
    logic [7:0]             win;
    logic [7:0]             pop;
    logic [7:0][63:0]       win_ray;
-@@ -319,13 +325,26 @@ module nf_merge #(
+@@ -319,13 +325,26 @@
    // Winner
    // ==========================================================================
  
@@ -120,7 +117,7 @@ index 72a98e2..03ab943 100644
        end else begin : g_self
          assign beats[i][j] = 1'b1;
        end
-@@ -339,6 +358,46 @@ module nf_merge #(
+@@ -339,6 +358,46 @@
      assign win_ray[i] = win[i] ? head_ray[i] : '0;
    end
  
