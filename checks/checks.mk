@@ -100,9 +100,46 @@ check-rate-eco: $(ECO_TREE)/applied
 	    CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv check-rate-rtl
 
 # ----------------------------------------------------------------------------
+# Listed rate misses
+# ----------------------------------------------------------------------------
+# rate_miss runs the workload seeds that lose pairs and rate_burst the
+# directed burst cases (design review V-4 and V-5). Both fail until the line
+# path changes, so they stay out of check-rate. Each run passes only with its
+# bench pass line and a summary of no lost pair, and both revisions run even
+# when the first fails.
+RATE_LISTED_DIR   = $(CHECKS_DIR)/rate_listed
+RATE_LISTED_TESTS = rate_miss rate_burst
+
+.PHONY: check-rate-listed check-rate-listed-rtl check-rate-listed-eco
+
+check-rate-listed:
+	@status=0; \
+	$(MAKE) --no-print-directory check-rate-listed-rtl || status=1; \
+	$(MAKE) --no-print-directory check-rate-listed-eco || status=1; \
+	exit $$status
+
+check-rate-listed-rtl:
+	@mkdir -p $(RATE_LISTED_DIR)
+	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(RATE_LISTED_DIR)/files.f
+	@status=0; \
+	for test in $(RATE_LISTED_TESTS); do \
+	    log=$(RATE_LISTED_DIR)/$$test.log; \
+	    $(call SIM_RUN,$(RATE_LISTED_DIR)/files.f,node_fetcher_tb,) +test=$$test +period_ns=1.111 > $$log 2>&1; \
+	    grep -E '^RATE (LOSS|MISS|BURST)|^BURST case=[0-9]+ late_line|^ERROR|^BENCH' $$log; \
+	    if ! grep -q '^BENCH PASS' $$log || ! grep -qE '^RATE (MISS|BURST) .* lost_pairs=0$$' $$log; then \
+	        echo "$$test fails in $$log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+check-rate-listed-eco: $(ECO_TREE)/applied
+	$(MAKE) --no-print-directory CHECKS_DIR=$(ECO_DIR)/checks CHECK_RTL="$(ECO_RTL)" \
+	    CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv check-rate-listed-rtl
+
+# ----------------------------------------------------------------------------
 # Testbench runs in both simulators
 # ----------------------------------------------------------------------------
-# Every run of design.json and the two rate runs must print the same
+# Every run of design.json and the three rate runs must print the same
 # SUMMARY line and verdict in the four-state simulator as in Verilator, which
 # the sign-off bench check uses.
 SIMULATORS_DIR = $(CHECKS_DIR)/simulators
@@ -115,7 +152,7 @@ check-simulators:
 	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(SIMULATORS_DIR)/files.f
 	$(call VERILATOR_BUILD,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP),$(SIMULATORS_DIR)/verilator_build) \
 	    > $(SIMULATORS_DIR)/verilator_build.log 2>&1 || { tail -20 $(SIMULATORS_DIR)/verilator_build.log; exit 1; }
-	$(PYTHON) checks/compare_simulators.py --design design.json --logs $(SIMULATORS_DIR) --run +test=rate_miss --run +test=rate_scan \
+	$(PYTHON) checks/compare_simulators.py --design design.json --logs $(SIMULATORS_DIR) --run +test=rate_miss --run +test=rate_scan --run +test=rate_burst \
 	    --simulator simulator '$(call BENCH_SIM_RUN,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP))' \
 	    --simulator verilator '$(call VERILATOR_RUN,$(SIMULATORS_DIR)/verilator_build)' \
 	    > $(SIMULATORS_DIR)/compare.txt 2>&1; status=$$?; cat $(SIMULATORS_DIR)/compare.txt; exit $$status

@@ -19,6 +19,7 @@ module node_fetcher_tb;
   localparam int BANKS             = 8;
   localparam int RUN_LENGTH_LOW    = 16;
   localparam int RUN_LENGTH_HIGH   = 48;
+  localparam int RUN_LENGTH_DEFAULT = 19;
 
   // The specification bounds no read-ahead of the pairing unit, so the slot
   // check lets this many freed lines hide behind pairs that have not left.
@@ -55,16 +56,29 @@ module node_fetcher_tb;
   // Pairs that the steady-state window must hold at the least
   localparam int WINDOW_LEAST      = 2000;
 
-  // With five staging registers per line quarter, the workload lost one pair
-  // in the steady state at these seeds. The rate_miss run repeats them and
-  // must read 1.000 at both.
-  localparam int MISS_SEEDS [2]    = '{76, 139};
+  // Listed miss (design review V-4): with six staging registers the workload
+  // loses pairs in the steady state at these seeds, one each and two at
+  // 15365. The rate_miss run fails on them until the line path changes.
+  localparam int MISS_SEEDS [4]    = '{2787, 10806, 15365, 16966};
 
   // Default seed range of the rate scan, and the cycles allowed for start-up
   // and for each seed. A seed of the workload takes about 7,550 cycles.
   localparam int SCAN_FIRST_SEED   = 1;
   localparam int SCAN_LAST_SEED    = 400;
   localparam int SCAN_SEED_CYCLES  = 10000;
+
+  // Directed burst cases of rate_burst, also a listed miss (design review
+  // V-4 and V-5). The middle generation starts with BURST_ONES one-ray lines,
+  // and the line after them is ready BURST_LATE cycles after its request, so
+  // the lines behind it arrive as a burst. The rest of that generation's rays
+  // go on BURST_HEAVY lines, or on the rest of its 2 x RUN_LENGTH lines where
+  // that is 0.
+  localparam int BURST_CASES                = 3;
+  localparam int BURST_ONES  [BURST_CASES]  = '{10, 10, 8};
+  localparam int BURST_LATE  [BURST_CASES]  = '{49, 49, 51};
+  localparam int BURST_HEAVY [BURST_CASES]  = '{0, 8, 8};
+  localparam int BURST_GENERATIONS          = 30;
+  localparam int BURST_HIT_LATENCY          = 16;
 
   // Request classes of issued rays
   localparam int NEW  = 0;
@@ -363,6 +377,14 @@ module node_fetcher_tb;
   // Request number since the core reset that the L1 answers at its latency
   // bound, l1_latency_max plus l1_credit_latency_max; 0 for none
   int     l1_bound_request      = 0;
+  // Directed latencies: every request's when l1_fixed_latency is 0 or more,
+  // and l1_late_latency for request l1_late_request
+  int     l1_fixed_latency      = -1;
+  int     l1_late_request       = 0;
+  int     l1_late_latency       = 0;
+  // With l1_full_bound the bound takes L1_CREDIT_LATENCY in place of
+  // l1_credit_latency_max, for an L1 that answers sooner than it must
+  bit     l1_full_bound         = 1'b0;
   int     request_stall_percent = 0;
   longint request_stall_until   = 0;
   int     pair_stall_percent    = 0;
@@ -727,7 +749,7 @@ module node_fetcher_tb;
   int          l1_latency_most    = 0;
 
   function automatic int l1_latency_bound();
-    return l1_latency_max + l1_credit_latency_max;
+    return l1_latency_max + (l1_full_bound ? L1_CREDIT_LATENCY : l1_credit_latency_max);
   endfunction
 
   function automatic void l1_reset();
@@ -999,6 +1021,12 @@ module node_fetcher_tb;
         if ((l1_miss_every > 0 && l1_number % l1_miss_every == 1) || random_chance(MEMORY, l1_miss_percent)) begin
           latency = l1_miss_latency;
         end
+        if (l1_fixed_latency >= 0) begin
+          latency = l1_fixed_latency;
+        end
+        if (l1_number == l1_late_request) begin
+          latency = l1_late_latency;
+        end
         if (l1_number == l1_bound_request) begin
           latency = l1_latency_max;
         end
@@ -1014,7 +1042,7 @@ module node_fetcher_tb;
         ready = (l1_credits[0] > l1_requests[0].ready_cycle) ? l1_credits[0] : l1_requests[0].ready_cycle;
         l1_send_cycle = ready + random_range(MEMORY, l1_credit_latency_min, l1_credit_latency_max);
         if (l1_requests[0].at_bound) begin
-          l1_send_cycle = ready + l1_credit_latency_max;
+          l1_send_cycle = ready + (l1_full_bound ? L1_CREDIT_LATENCY : l1_credit_latency_max);
         end
         if (l1_send_cycle <= l1_last_send) begin
           l1_send_cycle = l1_last_send + 1;
@@ -1727,17 +1755,16 @@ module node_fetcher_tb;
     endtask
 
     // Rays per line within each generation, over all and at the least,
-    // printed as figures or, for the workload's further seeds, as plain lines
-    task count_lines_stop(bit figure = 1'b1);
-      string head;
+    // printed as figures or, for the workload's further seeds and the burst
+    // cases, as plain lines that start with head
+    task count_lines_stop(string head = "FIGURE");
       count_lines = 1'b0;
       if (counted_lines == 0) begin
         fail("no generation was counted for the rays per line");
         return;
       end
-      head = figure ? "FIGURE " : "SEED ";
-      $display("%srays_per_line %0d.%03d", head, counted_rays / counted_lines, ((counted_rays * 1000) / counted_lines) % 1000);
-      $display("%sleast_rays_per_line %0d.%03d", head, least_rays / least_lines, ((least_rays * 1000) / least_lines) % 1000);
+      $display("%s rays_per_line %0d.%03d", head, counted_rays / counted_lines, ((counted_rays * 1000) / counted_lines) % 1000);
+      $display("%s least_rays_per_line %0d.%03d", head, least_rays / least_lines, ((least_rays * 1000) / least_lines) % 1000);
       if (least_rays < 4 * least_lines) begin
         fail($sformatf("a workload generation holds %0d rays over %0d lines, under four a line", least_rays, least_lines));
       end
@@ -1771,8 +1798,8 @@ module node_fetcher_tb;
     endtask
 
     // Last measured steady-state rate. While rate_scanning is set, a lost
-    // pair is printed and left to the scan to count, so that the error limit
-    // cannot end the scan early.
+    // pair is printed and left to the scan or the listed-miss run to count,
+    // so that the error limit cannot end the run early.
     bit     rate_scanning = 1'b0;
     bit     rate_measured = 1'b0;
     longint rate_lost     = 0;
@@ -1783,8 +1810,8 @@ module node_fetcher_tb;
     // line that the L1 model answered at its latency bound if that is later,
     // to the 1,000th pair before the last, both counted, truncated to six
     // decimals. It must be one pair per cycle; the first lost cycle is named
-    // for the trace.
-    task steady_rate(int at_seed, bit figure);
+    // for the trace. The label names the seed or case in the RATE lines.
+    task steady_rate(string label, bit figure);
       longint count;
       longint first;
       longint last;
@@ -1797,8 +1824,8 @@ module node_fetcher_tb;
       rate_measured  = 1'b0;
       count = measure_cycles.size();
       if (l1_bound_arrival < 0) begin
-        fail($sformatf("pair_rate at seed %0d: the L1 model never answered request %0d at its latency bound, so the rate window never opened",
-                       at_seed, l1_bound_request));
+        fail($sformatf("pair_rate at %s: the L1 model never answered request %0d at its latency bound, so the rate window never opened",
+                       label, l1_bound_request));
         return;
       end
       first = 999;
@@ -1807,7 +1834,7 @@ module node_fetcher_tb;
       end
       last = count - 1001;
       if (last - first + 1 < WINDOW_LEAST) begin
-        fail($sformatf("pair_rate at seed %0d: the window holds %0d pairs, under %0d", at_seed, last - first + 1, WINDOW_LEAST));
+        fail($sformatf("pair_rate at %s: the window holds %0d pairs, under %0d", label, last - first + 1, WINDOW_LEAST));
         return;
       end
       pairs  = last - first + 1;
@@ -1819,16 +1846,16 @@ module node_fetcher_tb;
       if (figure) begin
         $display("FIGURE pair_rate %0d.%06d", micro / 1000000, micro % 1000000);
       end
-      $display("RATE seed=%0d pair_rate %0d.%06d: pairs %0d to %0d of %0d in %0d cycles; the line at the bound of %0d cycles arrived at cycle %0d, later lines took at most %0d cycles, %0d over the bound",
-               at_seed, micro / 1000000, micro % 1000000, first, last, count, cycles, l1_latency_bound(), l1_bound_arrival,
+      $display("RATE %s pair_rate %0d.%06d: pairs %0d to %0d of %0d in %0d cycles; the line at the bound of %0d cycles arrived at cycle %0d, later lines took at most %0d cycles, %0d over the bound",
+               label, micro / 1000000, micro % 1000000, first, last, count, cycles, l1_latency_bound(), l1_bound_arrival,
                l1_latency_most, l1_over_bound);
       if (pairs != cycles) begin
         gap_at = first;
         while (gap_at < last && measure_cycles[gap_at + 1] == measure_cycles[gap_at] + 1) begin
           gap_at++;
         end
-        message = $sformatf("pair_rate at seed %0d is %0d.%06d, below 1.000 in the steady state of interface section 5: %0d pairs in %0d cycles, the first lost cycle after pair %0d at cycle %0d",
-                            at_seed, micro / 1000000, micro % 1000000, pairs, cycles, gap_at, measure_cycles[gap_at]);
+        message = $sformatf("pair_rate at %s is %0d.%06d, below 1.000 in the steady state of interface section 5: %0d pairs in %0d cycles, the first lost cycle after pair %0d at cycle %0d",
+                            label, micro / 1000000, micro % 1000000, pairs, cycles, gap_at, measure_cycles[gap_at]);
         if (rate_scanning) begin
           $display("RATE LOSS %s", message);
         end else begin
@@ -2011,8 +2038,8 @@ module node_fetcher_tb;
       count_lines_start();
       offer_pool(generation_rays(rays), 2 * run_length, RUNS_PER_GEN * run_length);
       drain();
-      count_lines_stop(figure);
-      steady_rate(at_seed, figure);
+      count_lines_stop(figure ? "FIGURE" : "SEED");
+      steady_rate($sformatf("seed=%0d", at_seed), figure);
       l1_bound_request = 0;
       wait_core(60);
       snapshot_check(1'b1);
@@ -2048,13 +2075,31 @@ module node_fetcher_tb;
       measure_stop("miss_burst_rate", 1'b0);
     endtask
 
-    // Regression of the two seeds that lost a pair with five staging
-    // registers, each from a core reset as in the scan
+    // Listed miss of design review V-4: the seeds that lose pairs with six
+    // staging registers, each from a core reset as in the scan. The run
+    // fails until the line path changes.
     task test_rate_miss();
+      int     with_loss;
+      longint lost;
       start_up(1'b0);
+      rate_scanning = 1'b1;
+      with_loss     = 0;
+      lost          = 0;
       foreach (MISS_SEEDS[index]) begin
-        $display("rate regression: the workload at seed %0d, which lost a pair with five staging registers", MISS_SEEDS[index]);
+        $display("listed miss: the workload at seed %0d", MISS_SEEDS[index]);
         workload_again(MISS_SEEDS[index]);
+        if (rate_measured && rate_lost > 0) begin
+          with_loss++;
+          lost += rate_lost;
+        end
+      end
+      rate_scanning = 1'b0;
+
+      // Summary
+      $display("RATE MISS seeds=%0d with_loss=%0d lost_pairs=%0d", $size(MISS_SEEDS), with_loss, lost);
+      if (lost > 0) begin
+        fail($sformatf("rate_miss: %0d of %0d listed seeds lost %0d pairs in the steady state of interface section 5 (listed miss, design review V-4)",
+                       with_loss, $size(MISS_SEEDS), lost));
       end
     endtask
 
@@ -2113,6 +2158,132 @@ module node_fetcher_tb;
         end
         fail($sformatf("rate_scan: %0d of %0d seeds lost %0d pairs in the steady state of interface section 5, at seeds%s",
                        loss_seeds.size(), seeds_run, lost, loss_list));
+      end
+    endtask
+
+    // One directed case after a core reset. Addresses ascend, so the lines
+    // are requested in the order the rays arrive. Every generation but the
+    // middle one holds four rays on each line.
+    task burst_case(int index);
+      int          group;
+      int          line;
+      int          late_line;
+      int          heavy_lines;
+      int          heavy_rays;
+      int          burst;
+      logic [23:0] address;
+      core_reset(8, -1);
+      while (ray_ready !== 1'b1) begin
+        @(negedge clk);
+      end
+
+      // L1 hits at a fixed latency, data ready at most 48 cycles after the
+      // request and credits answered in the next cycle
+      l1_default();
+      ports_open();
+      l1_latency_min        = BURST_HIT_LATENCY;
+      l1_latency_max        = 48;
+      l1_credit_latency_min = 1;
+      l1_credit_latency_max = 1;
+      l1_fixed_latency      = BURST_HIT_LATENCY;
+      l1_full_bound         = 1'b1;
+      l1_bound_request      = BOUND_REQUEST;
+
+      // Generations
+      group       = RUNS_PER_GEN * run_length;
+      heavy_lines = (BURST_HEAVY[index] > 0) ? BURST_HEAVY[index] : 2 * run_length - BURST_ONES[index];
+      heavy_rays  = group - BURST_ONES[index];
+      address     = 24'h010000;
+      line        = 0;
+      late_line   = -1;
+      for (int generation = 0; generation < BURST_GENERATIONS; generation++) begin
+        if (generation != BURST_GENERATIONS / 2) begin
+          offer_sloped(group, 4, address, 1);
+          address += 24'(group / 4);
+          line    += group / 4;
+        end else begin
+          offer_sloped(BURST_ONES[index], 1, address, 1);
+          address  += 24'(BURST_ONES[index]);
+          line     += BURST_ONES[index];
+          late_line = line;
+          for (int k = 0; k < heavy_lines; k++) begin
+            repeat (heavy_rays / heavy_lines + ((k < heavy_rays % heavy_lines) ? 1 : 0)) begin
+              offer_ray(address);
+            end
+            address++;
+            line++;
+          end
+        end
+      end
+
+      // The late line is ready after more than l1_latency_max cycles and
+      // leaves one cycle later. The port cannot tell that from data ready
+      // L1_CREDIT_LATENCY - 1 cycles earlier and sent L1_CREDIT_LATENCY
+      // cycles after it, which the interface allows.
+      l1_late_request = late_line + 1;
+      l1_late_latency = BURST_LATE[index];
+      $display("burst case %0d: %0d one-ray lines, line %0d (request %0d) ready after %0d cycles, %0d heavy lines, other hits after %0d cycles",
+               index + 1, BURST_ONES[index], late_line, l1_late_request, l1_late_latency, heavy_lines, BURST_HIT_LATENCY);
+      measure_start();
+      count_lines_start();
+      drain();
+      count_lines_stop($sformatf("BURST case=%0d", index + 1));
+      steady_rate($sformatf("burst case %0d", index + 1), 1'b0);
+
+      // Burst behind the late line
+      burst = 0;
+      if (late_line < line_arrival.size()) begin
+        burst = 1;
+        while (late_line + burst < line_arrival.size()
+               && line_arrival[late_line + burst] == line_arrival[late_line + burst - 1] + 1) begin
+          burst++;
+        end
+      end
+      $display("BURST case=%0d late_line=%0d burst_lines=%0d lost_pairs=%0d", index + 1, late_line, burst,
+               rate_measured ? rate_lost : -1);
+
+      // The case must lie inside the steady state of interface section 5
+      if (late_line >= line_arrival.size() || line_arrival[late_line] <= l1_bound_arrival) begin
+        fail($sformatf("burst case %0d: line %0d did not arrive after the line answered at the bound", index + 1, late_line));
+      end
+      if (l1_over_bound > 0) begin
+        fail($sformatf("burst case %0d: %0d lines arrived later than the latency bound of %0d cycles, outside the steady state",
+                       index + 1, l1_over_bound, l1_latency_bound()));
+      end
+
+      l1_bound_request = 0;
+      l1_fixed_latency = -1;
+      l1_late_request  = 0;
+      l1_full_bound    = 1'b0;
+      wait_core(60);
+      snapshot_check(1'b1);
+    endtask
+
+    // Listed miss of design review V-4 and V-5: every burst case loses pairs
+    // with six staging registers, and the run fails until the line path
+    // changes. A lost pair is counted, so the error limit cannot end it early.
+    task test_rate_burst();
+      int     with_loss;
+      longint lost;
+      cycle_limit = cycle + longint'(BURST_CASES + 1) * SCAN_SEED_CYCLES;
+      start_up(1'b0);
+      rate_scanning = 1'b1;
+      with_loss     = 0;
+      lost          = 0;
+      for (int index = 0; index < BURST_CASES; index++) begin
+        burst_case(index);
+        if (rate_measured && rate_lost > 0) begin
+          with_loss++;
+          lost += rate_lost;
+        end
+      end
+      rate_scanning = 1'b0;
+
+      // Summary
+      $display("RATE BURST cases=%0d with_loss=%0d lost_pairs=%0d", BURST_CASES, with_loss, lost);
+      if (lost > 0) begin
+        fail($sformatf("rate_burst: %0d of %0d burst cases lost %0d pairs in the steady state of interface section 5 (listed miss, design review V-4)",
+                       with_loss, BURST_CASES, lost));
       end
     endtask
 
@@ -2374,6 +2545,13 @@ module node_fetcher_tb;
       logic [63:0] result;
       start_up(1'b1);
       l1_default();
+
+      // RUN_LEN resets to RUN_LENGTH, and its first read after power-up
+      // must give the documented default
+      if (run_length != RUN_LENGTH_DEFAULT) begin
+        fail($sformatf("RUN_LEN reads %0d after the power-up reset, expected the documented default of RUN_LENGTH, %0d",
+                       run_length, RUN_LENGTH_DEFAULT));
+      end
 
       // Reset values and unlisted addresses
       ring_check(CONTROL, 8'h01);
@@ -2810,15 +2988,19 @@ module node_fetcher_tb;
     reference_reset();
     phase = test_name;
 
-    // The rate scan is started here rather than in the case list below,
-    // because the ECO revision's patch replaces that list whole. The disable
-    // keeps the list from running after finish_run, since Verilator goes on
-    // after $finish until the block waits.
-    if (test_name == "rate_scan") begin
+    // The rate scan and the burst cases are started here rather than in the
+    // case list below, because the ECO revision's patch replaces that list
+    // whole. The disable keeps the list from running after finish_run, since
+    // after $finish Verilator goes on until the block waits.
+    if (test_name == "rate_scan" || test_name == "rate_burst") begin
       tests = new();
       tests.l1_default();
       tests.ports_open();
-      tests.test_rate_scan();
+      if (test_name == "rate_scan") begin
+        tests.test_rate_scan();
+      end else begin
+        tests.test_rate_burst();
+      end
       tests.wait_core(20);
       finish_run();
       disable main;
