@@ -79,19 +79,28 @@ $(SYNTH_DIR)/checked: $(SYNTH_NETLIST) tools/equal_nets.py
 # stitched); dropped outputs leave both designs, as scan_out does once the
 # chains drive it. eqcheck refuses symbolic links and inputs in its own folder,
 # so it runs in the real folder with its inputs in in/.
+#
+# The tree builder copies clock gates, and eqcheck pairs no copy with the
+# RTL's gate. A netlist with copies is proved in two jobs: job.yaml proves
+# single.v, the netlist with each copy joined to its original, against the
+# RTL, and copies.yaml proves the netlist against single.v. Only the second
+# lets the first edge of each clock pass unseen (EQ_SETTLE_TICKS), since a
+# copy may power up open while its original is shut.
 
-EQ_DIR       = build/eq
-EQ_WALL_S    = 3600
-EQ_THREADS   = 8
-EQ_CLOCKS    = clk ring_clk
-EQ_IGNORED   = TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
+EQ_DIR          = build/eq
+EQ_WALL_S       = 3600
+EQ_THREADS      = 4
+EQ_CLOCKS       = clk ring_clk
+EQ_IGNORED      = TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
+EQ_SETTLE_TICKS = 1
 
 define EQUIV_NETLIST
 .PHONY: equiv-$(1)
 equiv-$(1): $(EQ_DIR)/$(1)/passed
 
-$(EQ_DIR)/$(1)/eq.inputs: $(2) $(or $(5),$(RTL_FILES)) design.json $(SYNTH_DIR)/liberty.txt tools/eqcheck/job.py tools/eqcheck/drop_ports.py FORCE
-	$$(call CONTENT_STAMP,$(GATESYN) --version; $(EQCHECK) --version; echo $(3) $(4) $(EQ_WALL_S))
+$(EQ_DIR)/$(1)/eq.inputs: $(2) $(or $(5),$(RTL_FILES)) design.json $(SYNTH_DIR)/liberty.txt tools/eqcheck/job.py \
+                          tools/eqcheck/drop_ports.py tools/eqcheck/join_gate_copies.py FORCE
+	$$(call CONTENT_STAMP,$(GATESYN) --version; $(EQCHECK) --version; echo $(3) $(4) $(EQ_WALL_S) $(EQ_SETTLE_TICKS))
 
 $(EQ_DIR)/$(1)/passed: $(EQ_DIR)/$(1)/eq.inputs
 	rm -rf $(EQ_DIR)/$(1)/in $(EQ_DIR)/$(1)/work $$@
@@ -102,22 +111,36 @@ $(EQ_DIR)/$(1)/passed: $(EQ_DIR)/$(1)/eq.inputs
 	    || { tail -20 $(EQ_DIR)/$(1)/reference.log; exit 1; }
 	$(if $(4),$(PYTHON) tools/eqcheck/drop_ports.py --top $(DESIGN_TOP) $(addprefix --port ,$(4)) $(2) $(EQ_DIR)/$(1)/in/netlist.v,cp $(2) $(EQ_DIR)/$(1)/in/netlist.v)
 	cp -r $(or $(6),$(SYNTH_DIR))/hints $(EQ_DIR)/$(1)/in/hints
-	$(PYTHON) tools/eqcheck/job.py --top $(DESIGN_TOP) --reference in/reference.v --netlist in/netlist.v \
+	$(PYTHON) tools/eqcheck/join_gate_copies.py $(EQ_DIR)/$(1)/in/netlist.v $(EQ_DIR)/$(1)/in/single.v
+	$(PYTHON) tools/eqcheck/job.py --top $(DESIGN_TOP) --reference in/reference.v --netlist in/single.v \
 	    --findings $(EQ_DIR)/$(1)/in/reference.findings $$(addprefix --lib ,$$(shell cat $(SYNTH_DIR)/liberty.txt)) \
 	    $(addprefix --clock ,$(EQ_CLOCKS)) $(addprefix --hold ,$(3)) --hints in/hints \
 	    $(addprefix --ignore ,$(EQ_IGNORED)) \
 	    --wall $(EQ_WALL_S) --threads $(EQ_THREADS) --report work/report.json --log work/eqcheck.log \
 	    -o $(EQ_DIR)/$(1)/job.yaml
+	$(PYTHON) tools/eqcheck/job.py --top $(DESIGN_TOP) --reference in/single.v --cells --boxes in/reference.v.boxes \
+	    --netlist in/netlist.v $$(addprefix --lib ,$$(shell cat $(SYNTH_DIR)/liberty.txt)) \
+	    $(addprefix --clock ,$(EQ_CLOCKS)) $(addprefix --hold ,$(3)) $(addprefix --ignore ,$(EQ_IGNORED)) \
+	    --settle $(EQ_SETTLE_TICKS) --wall $(EQ_WALL_S) --threads $(EQ_THREADS) \
+	    --report work/copies_report.json --log work/copies.log -o $(EQ_DIR)/$(1)/copies.yaml
 	cd "$$$$(readlink -f $(EQ_DIR)/$(1))" && $(EQCHECK) --config job.yaml > work/eqcheck.out 2>&1 \
 	    || { tail -20 work/eqcheck.out; exit 1; }
 	@grep Verdict $(EQ_DIR)/$(1)/work/eqcheck.out
+	cd "$$$$(readlink -f $(EQ_DIR)/$(1))" && if cmp -s in/single.v in/netlist.v; then \
+	    echo "no copies of clock gates: the netlist itself was proved"; \
+	else \
+	    $(EQCHECK) --config copies.yaml > work/copies.out 2>&1 || { tail -20 work/copies.out; exit 1; }; \
+	    grep Verdict work/copies.out; \
+	fi
 	@touch $$@
 endef
 
 PLACED_NETLIST = build/layout/placed.v
+FINAL_NETLIST  = build/handoff/$(DESIGN_TOP).v
 
 $(eval $(call EQUIV_NETLIST,synth,$(SYNTH_NETLIST),,))
 $(eval $(call EQUIV_NETLIST,placed,$(PLACED_NETLIST),scan_en=0,scan_out))
+$(eval $(call EQUIV_NETLIST,final,$(FINAL_NETLIST),scan_en=0,scan_out))
 
 # ----------------------------------------------------------------------------
 # ECO revision

@@ -14,12 +14,15 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
 parser.add_argument("--reference", required=True)
 parser.add_argument("--netlist", required=True)
+parser.add_argument("--boxes", help="ports of the black boxes; the reference's own by default")
+parser.add_argument("--cells", action="store_true", help="the reference is a netlist of library cells")
 parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--clock", action="append", default=[])
 parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE, an input held in the check")
 parser.add_argument("--hints", action="append", default=[])
 parser.add_argument("--findings", help="findings of the reference; an x there makes x a don't-care")
 parser.add_argument("--ignore", action="append", default=[], help="cells without function, such as taps")
+parser.add_argument("--settle", type=int, default=0, help="ticks of each clock that the netlist runs alone")
 parser.add_argument("--wall", type=int, default=3600)
 parser.add_argument("--threads", type=int, default=8)
 parser.add_argument("--report", default="report.json")
@@ -27,7 +30,7 @@ parser.add_argument("--log", default="eqcheck.log")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
-boxes = args.reference + ".boxes"
+boxes = args.boxes or args.reference + ".boxes"
 
 # Where the RTL leaves a value open, synthesis may choose it.
 golden_x = "free"
@@ -44,10 +47,10 @@ lines = [
     f"verilog_design2_top: '{args.top}'",
     f"liberty_files: {quoted(args.lib)}",
     "mode: replace",
-    f"golden_x: {golden_x}",
-    "coarse_cells: true",
-    f"clock: {quoted(args.clock)}",
 ]
+if not args.cells:
+    lines += [f"golden_x: {golden_x}", "coarse_cells: true"]
+lines.append(f"clock: {quoted(args.clock)}")
 
 # Two asynchronous clocks: the crossings are judged by sign-off, not here.
 if len(args.clock) > 1:
@@ -56,6 +59,13 @@ if len(args.clock) > 1:
 if args.hold:
     held = ", ".join(item.replace("=", ": ") for item in args.hold)
     lines.append(f"constants: {{{held}}}")
+
+# Copies of a clock gate power up apart, so the registers behind them may load
+# apart at the first edge. The netlist runs that edge of each clock alone.
+if args.settle:
+    lines.append(f"settle_ticks: {args.settle}")
+    if len(args.clock) > 1:
+        lines.append("settle_on: two_clocks")
 
 if args.ignore:
     lines.append(f"ignored_cells: {quoted(args.ignore)}")
