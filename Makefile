@@ -121,14 +121,16 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff check-final
 signoff: $(LAYOUT)/final.gds handoff
-	$(MAKE) check-final check-scan check-reset
+	$(MAKE) check-final check-scan check-reset check-rate-rtl check-simulators
 	signoff run signoff/node_fetcher.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) equiv-final
 	$(MAKE) signoff-eco
 
 # The revision's own checks run on its netlist, chains and RTL
 signoff-eco: eco-tree eco-gds eco-handoff build/eco/synth/node_fetcher.v
 	$(MAKE) $(ECO_KEEP) LAYOUT=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) CHECKS_DIR=$(ECO_DIR)/checks \
-	    CHECK_RTL="$(ECO_RTL)" CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv check-final check-scan check-reset
+	    CHECK_RTL="$(ECO_RTL)" CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(ECO_TREE)/design.json \
+	    check-final check-scan check-reset check-rate-rtl check-simulators
 	$(PYTHON) checks/eco_rules.py --base $(LAYOUT)/final.def --revision $(ECO_LAYOUT)/final.def --reports $(ECO_LAYOUT)/reports
 	signoff run signoff/node_fetcher_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) equiv-eco_a equiv-eco_b

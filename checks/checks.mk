@@ -143,6 +143,7 @@ check-rate-listed-eco: $(ECO_TREE)/applied
 # SUMMARY line and verdict in the four-state simulator as in Verilator, which
 # the sign-off bench check uses.
 SIMULATORS_DIR = $(CHECKS_DIR)/simulators
+CHECK_DESIGN  ?= design.json
 BENCH_TOP     := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
 .PHONY: check-simulators
@@ -152,7 +153,7 @@ check-simulators:
 	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(SIMULATORS_DIR)/files.f
 	$(call VERILATOR_BUILD,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP),$(SIMULATORS_DIR)/verilator_build) \
 	    > $(SIMULATORS_DIR)/verilator_build.log 2>&1 || { tail -20 $(SIMULATORS_DIR)/verilator_build.log; exit 1; }
-	$(PYTHON) checks/compare_simulators.py --design design.json --logs $(SIMULATORS_DIR) --run +test=rate_miss --run +test=rate_scan --run +test=rate_burst \
+	$(PYTHON) checks/compare_simulators.py --design $(CHECK_DESIGN) --logs $(SIMULATORS_DIR) --run +test=rate_miss --run +test=rate_scan --run +test=rate_burst \
 	    --simulator simulator '$(call BENCH_SIM_RUN,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP))' \
 	    --simulator verilator '$(call VERILATOR_RUN,$(SIMULATORS_DIR)/verilator_build)' \
 	    > $(SIMULATORS_DIR)/compare.txt 2>&1; status=$$?; cat $(SIMULATORS_DIR)/compare.txt; exit $$status

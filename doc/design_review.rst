@@ -453,6 +453,17 @@ plusargs, and the models by the sections of Throughput and protocol models.
        as many pairs or more.
      - ``make check-rate`` (seeds 1 to 400, both revisions), rate attempts
        record
+   * - V-2 no proof after the clock tree
+     - The equivalence check ended INCONCLUSIVE on the base's final netlist
+       and after each ECO, pairing none of 10,586 registers, so neither ECO
+       had a proof against its own patched RTL. The tree builder's 689
+       copies of clock gates had no partner in the RTL.
+     - high
+     - Each netlist with copies is proved in two jobs: with every copy
+       joined to its original against the RTL, and as built against the
+       joined netlist with the first clock edges unseen.
+     - ``make equiv-final``, ``make equiv-eco_a``, ``make equiv-eco_b``,
+       equivalence record
    * - V-3 simulators disagree on the test-mode resets
      - The simulator failed ``+test=ring_reset`` at cycle 2,199 and accepted
        one ray more in ``+test=core_reset`` than Verilator. Verilator did not

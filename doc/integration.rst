@@ -157,7 +157,7 @@ the tester drives each reset directly on its own clock.
 ========= ============ ==============
 Chain     Clock        Flops
 ========= ============ ==============
-0 to 22   ``clk``      763 or 764 each
+0 to 22   ``clk``      774 or 775 each
 23        ``ring_clk`` 151
 ========= ============ ==============
 
@@ -165,8 +165,8 @@ Chain 23 shifts on ``ring_clk`` and must be hooked to a tester channel timed
 on that clock. The chains are stitched by placed location after the first
 placement, so ``scan_out`` is tied low in the RTL and driven only in the
 netlist from the layout. The lengths above are those of the base's final
-layout (run R11 of the layout runs). The ECO revision adds flops to chains 12,
-18 and 23 (section 11). In the functional mode ``scan_en`` and ``test_mode``
+layout (run R12 of the layout runs). The ECO revision adds flops to chains 13,
+17 and 23 (section 11). In the functional mode ``scan_en`` and ``test_mode``
 must be held low. While the chains shift, the tester holds ``rst_n`` and
 ``ring_rst_n`` released and drives and samples every port 4 ns from the
 clock.
@@ -224,9 +224,9 @@ pair output (``pair_*``)                    555 ps    555 ps
 control ring (``ring_in*``, ``ring_out*``)  4 ns      4 ns
 =========================================== ========= =========
 
-The block's clock tree brings its port registers within 26.3 ps of the mean
-arrival at the slow corner, with a mean insertion delay of 354.8 ps (sign-off
-of run R11). ``rst_n`` and ``ring_rst_n`` are asynchronous to both
+The block's clock tree brings its port registers within 18.7 ps of the mean
+arrival at the slow corner, with a mean insertion delay of 314.0 ps (sign-off
+of run R12). ``rst_n`` and ``ring_rst_n`` are asynchronous to both
 clocks.
 
 10 Hand-off views
@@ -267,8 +267,8 @@ Item                            Base                             ECO revision
 ring register 0x03              reserved, reads 0                ``REQUEST_CAP``, resets to 0x40
 equal head addresses            lowest-numbered bank first       first bank after the tie pointer
 open node requests              up to the match queue's 128      at most ``REQUEST_CAP``
-scan chains 12, 18 and 23       763, 763 and 151 flops           766, 770 and 158 flops
-cells                           47,789                           48,000
+scan chains 13, 17 and 23       774, 775 and 151 flops           777, 782 and 158 flops
+cells                           48,242                           48,451
 timing views                    the base's Liberty and SPEF      the revision's own, of the same arcs
 =============================== ================================ ====================================
 

@@ -91,13 +91,13 @@ The path of a ray and of a line is given in the following table.
 3.1 Units
 ---------
 
-Synthesis at commit 7b68629, of the RTL at ``RUN_LENGTH`` 22, gives 41,452
-standard cells and 13 macros, 17,714 of the cells registers, and 19,432.8 um2
-including the macros' Liberty area. Its flat netlist keeps only the 28
-comparator modules, so the counts by unit in the following table come from a
-synthesis of the same design at the same commit with every unit kept whole.
-That run gives 42,575 cells, because no optimization crosses a unit boundary
-there.
+Synthesis at commit a9a0399, of the RTL at ``RUN_LENGTH`` 19 with six
+staging registers per line quarter, gives 41,030 standard cells and 13
+macros, 17,963 of the cells registers, and 19,491.2 um2 including the macros'
+Liberty area. Its flat netlist keeps only the 28 comparator modules, so the
+counts by unit in the following table come from a synthesis of the same
+design at the same commit with every unit kept whole. That run gives 42,105
+cells, because no optimization crosses a unit boundary there.
 
 .. list-table::
    :header-rows: 1
@@ -112,14 +112,14 @@ there.
      - skid buffer behind ``ray_ready``, which comes from a flop, and the idle
        counter that places close events in the ray stream
      - 2 x 64 flops, 8-bit idle count
-     - 527
+     - 498
      - 144
    * - run former (``u_run_former``)
      - stable insertion sort into a collect buffer, move of a closed run into
        a free drain buffer, drain one ray a cycle into its bank, bank rotation
      - collect buffer and 3 drain buffers of ``RUN_LENGTH`` x 64 flops
-     - 11,873
-     - 5,791
+     - 10,411
+     - 5,011
    * - generation queue (``u_generation_queue``)
      - closed generations in order, with bank mask and ray count, written
        when no drain buffer holds one of their runs
@@ -130,36 +130,36 @@ there.
      - one SRAM port each, reads win over drain writes, space reserved per
        run, run lengths queued to mark each run's last ray
      - pointers, 4 run lengths each
-     - 3,465
+     - 3,394
      - 568
    * - merge unit (``u_merge``)
      - per bank a prefetch FIFO and a head, 28 pairwise compares, pick of
        the lowest head of the current generation, start delay, issue queue
      - 8 x 4 x 65 FIFO flops, 8 x 65 head flops, 2 x 64 issue flops
-     - 8,927
+     - 8,943
      - 2,890
    * - node requester (``u_requester``)
      - new-line detection with a valid bit, request FIFO, outstanding count
      - 4 x 24 flops, 8-bit count
-     - 533
+     - 534
      - 138
    * - match queue (``u_match_queue``)
      - issued rays in order in a two-port SRAM, new-line flag in flops
      - 128 x 64 SRAM, 128 flag flops
-     - 664
+     - 669
      - 151
    * - line lanes (``u_line_lane_0`` to ``u_line_lane_3``)
      - capture, line buffer quarter, six staging registers, line quarter
        of the pair register
-     - 7 x 256 flops each
-     - 13,408
-     - 7,168
+     - 8 x 256 flops each
+     - 14,459
+     - 8,192
    * - pairing unit (``u_pairing``)
      - match queue read ahead, staging order and bypass, line buffer control,
        ray part of the pair register, slot release, empty rule
      - 3 x 65 flops, 64 pair flops
-     - 758
-     - 329
+     - 779
+     - 334
    * - credits (``u_credit``)
      - credit pulses to the L1 under the cap and the slot count
      - 4-bit unused and 7-bit taken counters
@@ -169,12 +169,12 @@ there.
      - ring node, registers, configuration and snapshot crossings, event
        counters
      - 380 flops
-     - 1,643
+     - 1,645
      - 380
    * - reset synchronizers and glue
      - two reset synchronizers, top-level wiring
      - 4 flops
-     - 77
+     - 73
      - 4
 
 3.2 Merge loop
@@ -413,8 +413,10 @@ utilization after detailed placement          46.84 %
 The height is rounded up to whole rows. At ``RUN_LENGTH`` 32 the same rule
 gave 430.92 x 107.73 um (runs P1, P2 and R1).
 
-The RTL is frozen as of commit 4ffa454 (``RUN_LENGTH`` 22), and with it the
-outline in the following table. Since the freeze the die and core are fixed
+The RTL was first frozen as of commit 4ffa454 (``RUN_LENGTH`` 22), and with
+it the outline in the table above. The line path change of section 3.6 froze
+it again as of commit a9a0399 (``RUN_LENGTH`` 19, six staging registers),
+within the same outline, where the utilization after the scan swap is 46.29%. Since the freeze the die and core are fixed
 numbers of the flow's settings (396 rows of 7,920 sites), so no change of
 synthesis, and not the resynthesis of the ECO revision, can move the die, the
 macros or the pins. The floorplan step prints the starting utilization that
@@ -983,26 +985,26 @@ path is the merge loop, from ``head_ray[449]`` through ``u_compare_2_7`` to
 timing with scan flops, clock gates, OCV and uncertainty must come within 55 ps
 of the period before RTL freeze.
 
-The sign-off run on the final layout of run R9, timed on extracted wires with
-the clock tree, gives the slacks in the following table. Flat timing of the
-one level is the sign-off timing itself.
+The sign-off run on the final layout of run R12, timed on extracted wires
+with the clock tree, gives the slacks in the following table. Flat timing of
+the one level is the sign-off timing itself.
 
 ========== ============== ============= ============= =============
 Mode       Corner         Setup WNS     Setup TNS     Hold WNS
 ========== ============== ============= ============= =============
-``func``   SS             +106.1 ps     0             +28.5 ps
-``func``   TT             +237.6 ps     0             +16.6 ps
-``func``   FF             +305.2 ps     0             +8.9 ps
-``shift``  SS             +857.1 ps     0             +28.5 ps
-``shift``  TT             +935.1 ps     0             +16.6 ps
-``shift``  FF             +976.2 ps     0             +8.9 ps
+``func``   SS             +74.5 ps      0             +16.3 ps
+``func``   TT             +242.8 ps     0             +7.6 ps
+``func``   FF             +299.1 ps     0             +1.9 ps
+``shift``  SS             +857.4 ps     0             +16.3 ps
+``shift``  TT             +934.9 ps     0             +7.6 ps
+``shift``  FF             +977.0 ps     0             +1.9 ps
 ========== ============== ============= ============= =============
 
 10 Test and clock gating
 ========================
 
 Every flop is a scan flop except the first stages of the reset and crossing
-synchronizers, which see asynchronous inputs. In run R4 17,708 flops are scan
+synchronizers, which see asynchronous inputs. In run R12 17,957 flops are scan
 flops and six stay plain, as the following table shows.
 
 ================================================== ==========================
@@ -1021,38 +1023,38 @@ placed location after the first global placement, into 23 core chains on
 ``clk`` and one ring chain on ``ring_clk``. After the clock tree the core
 chains are reordered along it, which keeps their lengths. No chain reaches a
 synchronizer's first stage, since those flops are on none. The chains of run
-R4 are given in the following table.
+R12 are given in the following table.
 
 ================================ ============ ============ ================
 Chains                           Clock        Flops each   Flops in all
 ================================ ============ ============ ================
-0, 1, 3, 4, 6, 7, 9, 10, 12, 13, ``clk``      763          11,445
-15, 16, 18, 19, 21
-2, 5, 8, 11, 14, 17, 20, 22      ``clk``      764          6,112
+0 to 4, 6 to 10, 12 to 16,       ``clk``      774          14,706
+18 to 21
+5, 11, 17, 22                    ``clk``      775          3,100
 23                               ``ring_clk`` 151          151
 ================================ ============ ============ ================
 
 Clock gates (``ICGx1_ASAP7_75t_L`` behind ``nf_clock_gate``, sized up by the
-layout's repair) sit on every group of registers with a common enable, 92 in
-all at ``RUN_LENGTH`` 22, as the following table shows. ``scan_en`` holds
+layout's repair) sit on every group of registers with a common enable, 93 in
+all at ``RUN_LENGTH`` 19, as the following table shows. ``scan_en`` holds
 every gate open.
 
 ================================================ ====== ==========================
 Register group                                   Gates  Enable
 ================================================ ====== ==========================
-collect buffer entries                           22     an insert that moves the entry
+collect buffer entries                           19     an insert that moves the entry
 drain buffer stores                              3      load of a closed run
 prefetch FIFO entries                            32     write into the entry
 request output register                          1      pop, or a push while empty
-capture, five staging, pair quarter, per lane    28     line_valid, stage load,
+capture, six staging, pair quarter, per lane     32     line_valid, stage load,
                                                         pair load
 match queue read ahead, pair ray part            4      read data, pop
 snapshot held values, ring copy                  2      take, capture
 ================================================ ====== ==========================
 
 LVT is the default and SLVT is used only where timing repair needs it, at most
-25% of all cells. Synthesis at commit 7b68629 has 536 SLVT cells, 1.29%, and
-the final layout of run R9 661 of 49,701, 1.33%.
+25% of all cells. Synthesis at commit a9a0399 has 566 SLVT cells, 1.38%, and
+the final layout of run R12 1,245 of 48,242, 2.58%.
 
 11 ECO readiness
 ================

@@ -146,9 +146,9 @@ models.
      - 7.1, 8.2
      - DR-7
    * - ``+test=ring``
-     - reset values, unlisted and reserved addresses, frames for other nodes and done frames, bursts of 1 to 3, 5, 6 and 8 bytes, ``RUN_LEN`` of 0, 1, 7, 16, ``RUN_LENGTH`` + 1 and 255, ``IDLE_CLOSE`` of 0, 3 and 40, the intake disabled under traffic, enabling ``CONTROL`` writes at eight phases of the two clocks with ``ray_ready`` held low through the third edge of ``clk``, snapshots under traffic and when quiet
+     - the first ``RUN_LEN`` read after power-up equal to the documented default of 19, reset values, unlisted and reserved addresses, frames for other nodes and done frames, bursts of 1 to 3, 5, 6 and 8 bytes, ``RUN_LEN`` of 0, 1, 7, 16, ``RUN_LENGTH`` + 1 and 255, ``IDLE_CLOSE`` of 0, 3 and 40, the intake disabled under traffic, enabling ``CONTROL`` writes at eight phases of the two clocks with ``ray_ready`` held low through the third edge of ``clk``, snapshots under traffic and when quiet
      - 6.1 to 6.3, 7.2, 7.3
-     - 
+     - V-6
    * - ``+test=ties``
      - runs of 4, 1 and ``RUN_LENGTH`` rays over two or three addresses, start banks moved by idle closes
      - 4.3, 4.7
@@ -217,8 +217,41 @@ of commit 4ffa454, with five staging registers and ``RUN_LENGTH`` 22, the scan
 fails on both revisions with one pair lost at seed 76 and one at seed 139
 (0.999759 at both), and every other seed reads 1.000. With six staging
 registers and ``RUN_LENGTH`` 19 all 400 seeds read 1.000 on both revisions,
-in the simulator and in Verilator. ``+test=rate_miss`` repeats seeds 76 and
-139 alone.
+in the simulator and in Verilator.
+
+The test ``+test=rate_miss`` runs the workload at the four seeds of design
+review row V-4 (2,787, 10,806, 15,365 and 16,966), each after a core reset as
+in the scan, while seeds 76 and 139 stay in the scan. It is a listed miss and
+fails until the line path changes. With six staging registers it loses one
+pair at each seed and two at 15,365, and it ends with one ``RATE MISS`` line
+that gives the seeds, the seeds with a loss and the lost pairs.
+
+The test ``+test=rate_burst`` runs three directed burst cases, each after a
+core reset. Addresses ascend, and every generation but the middle one of 30
+holds four rays on each line. The L1 model answers every request after 16
+cycles and every credit in the next cycle. Request 64 is answered at the
+bound of 56 cycles, which counts the full ``L1_CREDIT_LATENCY``. The middle
+generation starts with one-ray lines, and the line after them is ready 49 or
+51 cycles after its request, so the lines behind it arrive on consecutive
+cycles. The following table gives the cases and their results on both
+revisions.
+
+====== ============== ============== ================== ======= ===========
+Case   One-ray lines  Late line      Lines for the rest Burst   Pairs lost
+                      ready after    of the generation
+====== ============== ============== ================== ======= ===========
+1      10             49 cycles      28                 8 lines 7
+2      10             49 cycles      8                  2 lines 1
+3      8              51 cycles      8                  3 lines 1
+====== ============== ============== ================== ======= ===========
+
+A case also fails the run when a generation holds fewer than four rays a
+line, when a line arrives later than the bound after its request, or when the
+late line arrives before the line answered at the bound. Each case prints
+``BURST case=N`` with the burst length and the lost pairs, and the run ends
+with one ``RATE BURST`` line. It is a listed miss of rows V-4 and V-5 and
+fails until the line path changes. Neither test is in ``design.json``, and
+``make check-rate-listed`` runs both (section 5).
 
 The test ``+test=counters`` runs only by hand on the RTL, in a build with
 ``+define+NF_BENCH_DEPOSIT``. It writes values into the three event counter
@@ -237,8 +270,9 @@ the carry into bit 29.
 5 Own checks
 ============
 
-Seven checks of the project's own judge the layout, the final netlist, the
-pair rate over 400 workload seeds and the agreement of the two simulators, as the following
+Eight checks of the project's own judge the layout, the final netlist, the
+pair rate over 400 workload seeds, the listed rate misses and the agreement
+of the two simulators, as the following
 table shows. Each fails when it cannot run, and each was seen to
 fail once on a spoiled input.
 
@@ -284,6 +318,13 @@ fail once on a spoiled input.
        simulator run of 6 to 10 s for each revision
      - the RTL of commit 4ffa454 (five staging registers), which loses one
        pair at seeds 76 and 139 (0.999759) on both revisions
+   * - ``make check-rate-listed``
+     - RTL of the base and of the ECO revision, by hand
+     - ``+test=rate_miss`` and ``+test=rate_burst`` each end with ``BENCH
+       PASS`` and a summary of no lost pair, in about 6 s for both revisions
+     - fails today: the RTL with six staging registers loses 5 pairs at the
+       four seeds and 9 in the three burst cases on both revisions (listed
+       as ``rate_bursts``)
    * - ``checks/eco_rules.py``
      - final layouts of the base and the ECO revision, sign-off
      - macros, pins and special nets equal to the base, clock tree cells
@@ -294,21 +335,24 @@ fail once on a spoiled input.
        limit of added cells set to 100
    * - ``make check-simulators``
      - RTL and testbench, by hand
-     - every run of ``design.json``, ``+test=rate_miss`` and
-       ``+test=rate_scan`` prints the same ``SUMMARY`` line and verdict in
-       the project's simulator and in Verilator, in about 45 s with the
-       Verilator build
+     - every run of ``design.json``, ``+test=rate_miss``,
+       ``+test=rate_scan`` and ``+test=rate_burst`` prints the same
+       ``SUMMARY`` line and verdict in the project's simulator and in
+       Verilator, in about 52 s with the Verilator build
      - the testbench before the pin drivers of section 4 (``core_reset`` and
        ``ring_reset`` differ), and copies of the logs with one count
        changed, one verdict removed and one log deleted
 
-On the final layout of run R11 the floorplan check passes every rule, with 10
-channels under 14 um, the longest core chain at 764 flops and 1,066 SLVT cells
-of 47,789. The scan check finds all 24 chains at their traced lengths in
-2,396 shift cycles, and the reset check finds every handshake output known
-from the third edge on, in the RTL and in the netlist. On the ECO revision
-(run E11) the same checks pass with the longest core chain at 770 flops, the
-ring chain at 158 and 2,414 shift cycles, and the ECO rule check passes.
+On the final layout of run R12 the floorplan check passes every rule, with 10
+channels under 14 um, the longest core chain at 775 flops, 1,245 SLVT cells
+of 48,242, and 46.29% utilization after the scan swap. The scan check finds
+all 24 chains at their traced lengths in 2,429 shift cycles, and the reset
+check finds every handshake output known from the third edge on, in the RTL
+and in the netlist. On the ECO revision (run E12) the same checks pass with
+the longest core chain at 782 flops, the ring chain at 158 and 2,450 shift
+cycles, and the ECO rule check passes. The rate check reads 1.000 at all 400
+seeds on both revisions, and the simulator check finds both simulators
+agreeing on every run of both revisions.
 
 6 Known weaknesses
 ==================
@@ -333,15 +377,22 @@ the design, and are not closed.
        registers lost one pair at seed 3,637 of 4,000, which that run length
        no longer uses.
    * - mutant survivors
-     - The bench of commit 454e1ad catches 28 of 30 mutants of the general
-       draw and 20 of 20 of the control draw (the mutant check run alone).
-       Two survive. Bit 29 of the pair counter needs 2^29 pairs, which no
-       short run reaches. The manual RTL test ``+test=counters`` (section 4)
-       catches it by writing the counter directly, but sign-off cannot run
-       that test. The inverted reset value of the ring node's target
-       flag changes no port in simulation, since the flag is written at
-       byte 1 before it is used at byte 3, and the sign-off command's proof
-       ran out of time on it.
+     - On the RTL of freeze 2 the bench catches 28 of 30 mutants of the
+       general draw and 19 of 20 of the control draw, on both revisions (the
+       sign-off runs of R12 and E12). Three survive. Bit 29 of the pair
+       counter needs 2^29 pairs, which no short run reaches. The manual RTL
+       test ``+test=counters`` (section 4) catches it by writing the counter
+       directly, but sign-off cannot run that test. The inverted reset value
+       of the ring node's target flag changes no port in simulation, since
+       the flag is written at byte 1 before it is used at byte 3, and the
+       sign-off command's proof ran out of time on it. The control draw's
+       survivor holds ``!occupied[18]`` at 1 in the collect buffer's last
+       ``at_end`` term. It cannot change the design's behaviour: the insert
+       that fills entry 18 (``RUN_LENGTH`` - 1) reaches the run length, so
+       it also sets ``collect_closed``, and ``occupied`` masks a closed run,
+       so ``occupied[18]`` is never 1. This rests on reading the RTL; the
+       sign-off command's proof of it ran out of time, and no test can catch
+       it.
    * - ring output during idle
      - ``ring_out_data`` passes ``ring_in_data`` through logic while
        ``ring_out_valid`` is low. The interface leaves the data free then,

@@ -29,6 +29,12 @@ merge unit between banks 3 and 4.*
 
 ## Targets and results
 
+The figures in this section are those of release 1.0 (commit 95fc59e). Later
+commits change the RTL (freeze 2 at commit a9a0399: six staging registers
+per line quarter and `RUN_LENGTH` 19), the testbench, the equivalence jobs
+after the clock tree and the documents. Their rebuild is not yet recorded
+here.
+
 Both revisions were built from an empty build folder in a fresh clone of
 commit 95fc59e with `make signoff SIGNOFF_FLAGS=--record` (layout run R11
 and ECO run E11 of `runs/runs.rst`), and their sign-off figures are recorded
