@@ -414,9 +414,10 @@ The height is rounded up to whole rows. At ``RUN_LENGTH`` 32 the same rule
 gave 430.92 x 107.73 um (runs P1, P2 and R1).
 
 The RTL was first frozen as of commit 4ffa454 (``RUN_LENGTH`` 22), and with
-it the outline in the table above. The line path change of section 3.6 froze
-it again as of commit a9a0399 (``RUN_LENGTH`` 19, six staging registers),
-within the same outline, where the utilization after the scan swap is 46.29%. Since the freeze the die and core are fixed
+it the outline in the following table. The line path change of section 3.6
+froze it again as of commit a9a0399 (``RUN_LENGTH`` 19, six staging
+registers), within the same outline, where the utilization after the scan
+swap is 46.29%. Since the first freeze the die and core are fixed
 numbers of the flow's settings (396 rows of 7,920 sites), so no change of
 synthesis, and not the resynthesis of the ECO revision, can move the die, the
 macros or the pins. The floorplan step prints the starting utilization that
@@ -1099,7 +1100,10 @@ four per node line within each generation. The figure ``pair_rate`` is the
 sustained rate of that section, measured over its window at the run's seed,
 and the run prints it as ``FIGURE pair_rate R``. The run then repeats the
 workload at eight more seeds, each after a core reset and with 6,144 rays.
-The rate must be 1.0 at every seed.
+The rate must be 1.0 at every seed. The rate scan repeats the workload at
+seeds 1 to 400 on both revisions and must read 1.0 at each, and two listed
+misses run the four seeds and the three directed bursts that still lose
+pairs (section 3.6).
 
 Further runs use random, ascending and descending address orders, lines of a
 single ray, and an L1 miss followed by a burst of hits, and print their own

@@ -102,12 +102,41 @@ sign-off equiv check named ``config_toggle`` and ``issue_ready``: a cap write
 did not flip the configuration toggle, and the compare inverted the count
 inside a widening cast.
 
-Not closed
-==========
+Rebuild on RTL freeze 2 (run E12)
+=================================
 
-The equivalence tool after each ECO (``make equiv-eco_a``, ``make
-equiv-eco_b``) ends INCONCLUSIVE: it pairs none of 10,586 registers. It does
-the same on the base's final netlist of run R10, whose placed netlist it
-proves, so the routed netlist, not the ECO, stops it. The revision's
-equivalence rests on the sign-off command's equiv and rtl checks, and the
-item is listed as pending.
+The line path change of RTL freeze 2 (six staging registers, ``RUN_LENGTH``
+19) changed the base's synthesis, so both patches were rebased and both ECO
+scripts ran again, unchanged but for the tap finder, on the final database of
+base run R12. Synthesis now builds three of the eight head valid next states
+as an AO21 behind an inverter, or as an OA21 behind one whose load input
+reads the head valid flop through another inverter. The tap finder at the
+floorplan sees through both, and every one of the 40 head load taps of the
+netlists at ``RUN_LENGTH`` 18 to 22 was checked against its cone in the
+design review of the change. The figures of E12 are given in the following
+table, from the stage reports and ``checks/merge_loop_report.tcl`` at SS.
+
+=================================== ============== ============== ==============
+Figure                              Base R12       after ECO A    after ECO B
+=================================== ============== ============== ==============
+cells added                         n/a            105            104
+placed instances moved              n/a            0              0
+final cells                         48,242         48,347         48,451
+setup WNS at SS, flow (ps)          +59.2          +51.5          +51.6
+hold WNS at SS / FF, flow (ps)      +16.2 / +2.8   +16.2 / +2.8   +16.2 / +2.8
+merge loop, head registers (ps)     +81.0          n/m            +71.4
+tie pointer (ps)                    n/a            n/m            +51.6
+``issue_ready`` from ``req_ready``  +245.8         n/m            +130.4
+DRC markers                         0              0              0
+=================================== ============== ============== ==============
+
+Equivalence
+===========
+
+The equivalence tool ended INCONCLUSIVE after each ECO of run E11, as on the
+base's final netlist, because it paired none of the registers behind the
+copies of clock gates that the tree builder makes. Each netlist after the
+tree is now proved in two jobs (the equivalence record): ``make
+equiv-eco_a`` proves the netlist after ECO A against the RTL with patch A,
+and ``make equiv-eco_b`` the netlist after ECO B against the RTL with both
+patches. Both end EQUIVALENT on the netlists of E11 and of E12.

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. line_path_rate.rst : rate attempts on the line path, before run R12
+.. line_path_rate.rst : rate attempts on the line path, L18 to L22 and R12
 .. ============================================================================
 
 ==============================
@@ -77,8 +77,8 @@ A sixth staging register per line quarter reads 1.000 at every seed. At
 outside the floorplan check's 46% +- 0.5, and the longest scan chain to 808
 flops. ``RUN_LENGTH`` is therefore lowered to the largest value that keeps
 the starting utilization, as the following table of placement trials shows
-(specification, section 5.4). The trials ran the flow to detailed placement
-in scratch folders.
+(specification, section 5.4). The trials (runs L18 to L22) ran the flow to
+detailed placement in scratch folders.
 
 =========== ================= ============= ================ =============
 Run length  Synthesis cells   Start util.   Placed cells     Setup WNS (ps)
@@ -111,3 +111,11 @@ The attempts other than the chosen one were run on the RTL and the model
 only, without layout. Synthesis counts marked n/m were not measured. The
 credit attempts would change the credit rules of the interface description,
 section 3.3, which the chosen change leaves as they are.
+
+Result
+======
+
+The clean build of RTL freeze 2 (run R12) and its ECO revision (run E12)
+read 1.000 at every one of the 400 seeds in ``make check-rate``, and
+``make check-rate-listed`` fails, as listed, with 5 pairs lost at the four
+seeds of row V-4 and 9 in the three directed burst cases.

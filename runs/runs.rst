@@ -22,10 +22,15 @@ the supply grid steps of the sign-off record to commit 0204ebf in the working
 tree. From R5 on, the figures are those of the flow's final report. R10 and R11
 were each built from an empty build folder in a fresh clone, R11 with the
 routed hold repair limited to the ends under its margin, and E11 is the ECO
-revision made from R11 in the same build. The sign-off figures of the whole
-runs on R11 and E11 are in ``signoff.csv``, which the sign-off command writes
-when ``make signoff`` is run with ``SIGNOFF_FLAGS=--record``. At sign-off R11
-read setup +105.7 ps at SS and hold +12.7 ps at SS and +2.0 ps at FF.
+revision made from R11 in the same build. Runs L18 to L22 are placement
+trials of RTL freeze 2 (six staging registers) at five values of
+``RUN_LENGTH``, in scratch folders. R12 is the clean build of RTL freeze 2 in
+a fresh clone, and E12 the ECO revision made from it. The sign-off figures of
+the whole runs on R12 and E12 are in ``signoff.csv``, which the sign-off
+command writes when ``make signoff`` is run with ``SIGNOFF_FLAGS=--record``.
+At sign-off R11 read setup +105.7 ps at SS and hold +12.7 ps at SS and +2.0 ps
+at FF, and R12 setup +74.5 ps at SS and hold +16.3 ps at SS and +1.9 ps at
+FF.
 
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 Run Commit                  Stage reached  WNS (ps) TNS (ps) Hold (ps)    Overflow DRC Placed cells Util.
@@ -48,6 +53,13 @@ R9  90af1a8                 final          +86.6    0.0      +29.9 / +9.2 0     
 R10 f57a27a                 final          +93.6    0.0      +25.8 / +7.7 0        0   48,730       48.18%
 R11 95fc59e                 final          +93.7    0.0      +18.4 / +2.9 0        0   47,789       48.06%
 E11 95fc59e, ECO A and B    final          +80.2    0.0      +18.4 / +2.9 0        0   48,000       48.11%
+L22 a9a0399 + RUN_LENGTH 22 scan stitch    n/a      n/a      n/a          n/a      n/a n/a          n/a
+L21 a9a0399 + RUN_LENGTH 21 detailed place +41.7    0.0      -8.1         none     n/a 45,072       47.53%
+L20 a9a0399 + RUN_LENGTH 20 detailed place +44.1    0.0      -8.1         none     n/a 45,620       47.41%
+L19 a9a0399                 detailed place +39.6    0.0      -8.1         none     n/a 44,348       47.00%
+L18 a9a0399 + RUN_LENGTH 18 detailed place +51.4    0.0      -8.1         none     n/a 43,927       46.74%
+R12 cbaa808                 final          +59.2    0.0      +16.2 / +2.8 0        0   48,242       48.42%
+E12 cbaa808, ECO A and B    final          +51.6    0.0      +16.2 / +2.8 0        0   48,451       48.47%
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 
 Records of the runs that decided something are listed below.
@@ -58,4 +70,7 @@ Records of the runs that decided something are listed below.
 * Router markers at the match queue (runs R2 to R4).
 * First sign-off runs (runs R4 to R9).
 * Clock tree skew and routed hold repair (runs R9 to R11).
-* ECO revision on the routed base (run E11).
+* ECO revision on the routed base (runs E11 and E12).
+* Rate attempts on the line path (runs L18 to L22, R12).
+* Equivalence after the clock tree (runs R11, E11, R12 and E12).
+* Sign-off of release 1.1 (runs R12 and E12).
