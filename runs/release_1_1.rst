@@ -88,6 +88,19 @@ mutants caught, all / control   28 of 30 / 19 of  28 of 30 / 19 of
 DRC violations                  0                 0
 =============================== ================= =================
 
+Release runs
+============
+
+``signoff run --release`` then ran on both configurations in the same clone,
+on the same build, one after the other, and ended with the following lines.
+Its record check compared the figures with ``runs/signoff.csv`` (26 and 27
+items).
+
+::
+
+    SIGNOFF PASS node_fetcher: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS node_fetcher_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 Not closed
 ==========
 
