@@ -387,12 +387,12 @@ the design, and are not closed.
        the flag is written at byte 1 before it is used at byte 3, and the
        sign-off command's proof ran out of time on it. The control draw's
        survivor holds ``!occupied[18]`` at 1 in the collect buffer's last
-       ``at_end`` term. It cannot change the design's behaviour: the insert
-       that fills entry 18 (``RUN_LENGTH`` - 1) reaches the run length, so
-       it also sets ``collect_closed``, and ``occupied`` masks a closed run,
-       so ``occupied[18]`` is never 1. This rests on reading the RTL; the
-       sign-off command's proof of it ran out of time, and no test can catch
-       it.
+       ``at_end`` term. It cannot change the design's behaviour, and this is
+       proved: ``make model-collect-end`` shows by k-induction that
+       ``occupied[18]`` is never 1 at ``RUN_LENGTH`` 19, with the run
+       length's range proved on the configuration crossing, and a variant
+       that lets the run length reach 20 gives the counterexample
+       (collect buffer mutant proof record). No test can catch it.
    * - ring output during idle
      - ``ring_out_data`` passes ``ring_in_data`` through logic while
        ``ring_out_valid`` is low. The interface leaves the data free then,

@@ -18,9 +18,18 @@ MODEL_CHECKS := \
 	pairing_pipeline:FORGET_CLEARS=0:ray_without_a_new-line_flag \
 	pairing_pipeline:BYPASS=0:line_to_pair_over_five_cycles
 
-.PHONY: model model-throughput model-rate model-formal
+# Each check is "task expectation": pass, or the assertion that the task must
+# fail. The wide task lets the run length reach RUN_LENGTH + 1.
+COLLECT_END_CHECKS := \
+	crossing:pass \
+	crossing_cover:pass \
+	former:pass \
+	former_cover:pass \
+	former_wide:last_entry_closed
 
-model: model-throughput model-rate model-formal
+.PHONY: model model-throughput model-rate model-formal model-collect-end
+
+model: model-throughput model-rate model-formal model-collect-end
 
 # ----------------------------------------------------------------------------
 # Throughput
@@ -73,6 +82,37 @@ model-formal:
 	      echo "PASS $$tag: counterexample found ($$message)"; \
 	    else \
 	      echo "FAIL $$tag: expected the error '$$message'"; status=1; \
+	    fi; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Collect buffer proofs
+# ----------------------------------------------------------------------------
+
+model-collect-end:
+	mkdir -p $(FORMAL_DIR)
+	@status=0; \
+	for check in $(COLLECT_END_CHECKS); do \
+	  task=$${check%%:*}; expect=$${check#*:}; work=$(FORMAL_DIR)/collect_end_$$task; \
+	  timeout -k 10 $(MODEL_TIMEOUT) sby -f -d $$work formal/collect_end.sby $$task > $$work.log 2>&1; result=$$?; \
+	  seconds=$$(sed -n 's/.*summary: Elapsed clock time.*(\([0-9]*\)).*/\1/p' $$work.log); \
+	  if [ $$result -eq 124 ]; then \
+	    echo "FAIL $$task: over $(MODEL_TIMEOUT) s"; status=1; \
+	  elif [ "$$expect" = pass ]; then \
+	    if [ $$result -eq 0 ] && grep -q "DONE (PASS, rc=0)" $$work.log \
+	       && { case $$task in *_cover) true ;; *) grep -q "successful proof by k-induction" $$work.log ;; esac; }; then \
+	      echo "PASS $$task: $$seconds s"; \
+	    else \
+	      echo "FAIL $$task: see $$work.log"; status=1; \
+	    fi; \
+	  else \
+	    if [ $$result -eq 2 ] && grep -q "DONE (FAIL, rc=2)" $$work.log \
+	       && grep -q "failed assertion .*\.$$expect at" $$work.log; then \
+	      echo "PASS $$task: counterexample ($$expect), $$seconds s"; \
+	    else \
+	      echo "FAIL $$task: expected $$expect to fail, see $$work.log"; status=1; \
 	    fi; \
 	  fi; \
 	done; \
