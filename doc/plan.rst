@@ -908,6 +908,12 @@ hold cells at the clock tree                    about 2,800     2,339           
 delay cells in the final netlist                n/a             3,371           4,608
 =============================================== =============== =============== ==================
 
+Release 1.2 builds the tree without copies of the clock gates. Each gate is
+first placed at the middle of its registers, and the tree behind it switches
+only while it is open, which took the cell power of the workload from
+14.880 mW in run R12 to 13.129 mW in trial C7 (section 14). The capture gates move about 40 ps up the tree, and the line
+buffer's SRAMs stand 80 ps ahead of the registers' mean instead of 50.
+
 Most hold cells stand behind the input ports. Their minimum input delay of 0
 counts from the mean clock arrival, and 5% OCV on about 360 ps of latency then
 asks 60 to 80 ps of delay at the slow corner, 80.4 ps at ``line_data`` in run
@@ -1200,7 +1206,7 @@ placement it took 962.7 ps against its 800 ps budget. The final layout of run
 R9 meets setup with 86.6 ps to spare at the slow corner in the flow's timing,
 and ECO A still has to fit in the loop.
 
-The inputs meet hold through about 2,600 hold cells (section 8.6), which rest
+The inputs meet hold through about 1,900 hold cells (section 8.6), which rest
 on a minimum input delay of 0 from the mean clock arrival. A chip that
 delivers ``clk`` later than the block's own tree assumes takes that hold
 margin away.
@@ -1219,3 +1225,29 @@ in 8.36 x 33.6 um is the densest load of the block (runs R7 and R8 of the
 first sign-off runs). A grid change, a larger SRAM power or a move of the
 chip's bumps changes it first. Every SRAM timing and power figure rests on
 typical-only views and is an estimate.
+
+14 Power and cell targets of release 1.2
+========================================
+
+The second stepping of the block keeps its function, outline, pins and every
+target above, and asks for less power and fewer cells. The following table
+gives its two targets, measured on the base, against run R12 of release 1.1.
+
+=================================== ========== ================= =====================
+Target                              R12        Bound             Measured by
+=================================== ========== ================= =====================
+cell power on the workload          14.880 mW  13.392 mW or less ``power_mw`` less
+(``power_mw - macro_power_mw``)                (10% below)       ``macro_power_mw``,
+                                                                 sign-off goal
+hold delay cells, all stages        2,912      728 or fewer      ``make check-hold-cells``
+final placed cells                  48,242     48,241 or fewer   sign-off goal
+=================================== ========== ================= =====================
+
+Cell power is taken from the sign-off command's power check, at its typical
+corner, on the testbench's workload run. ``macro_power_mw`` holds the SRAMs'
+Liberty power and their fixed 38 mW for IR, so the difference is the
+standard cells' own. Hold delay cells are the cells that the hold repair of
+every stage adds, which it names ``hold<N>``. Both margins of release 1.1 are
+kept: hold at FF no lower than +1.9 ps in either mode, and setup WNS at SS at
+least +25 ps at sign-off, so that later ECOs keep room. The baseline and the
+attempts are recorded in the run records.

@@ -28,66 +28,92 @@ foreach inst [[block] getInsts] {
 puts "SRAM clock pins off the tree: [llength $sram_clock_pins]"
 
 # ----------------------------------------------------------------------------
+# Clock gates among their registers
+# ----------------------------------------------------------------------------
+# Placement leaves the clock nets out, so each gate stands by its enable
+# logic, up to 190 um from the middle of its registers for the pair quarters.
+# Each gate moves to that middle, so that the tree behind it, which switches
+# only while the gate is open, starts there.
+set moved_gates 0
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} continue
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    incr moved_gates
+}
+detailed_placement
+puts "clock gates moved among their registers: $moved_gates"
+
+# ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
-# Clock gates are copied beside their registers. A single gate in the middle
-# of the die shares little of the tree with the registers that feed its own,
-# and the derates on the two branches then cost every copy path its hold.
+# Each clock gate keeps one instance with a tree of its own behind it. Copies
+# beside the registers put every gated group's load on the free-running
+# tree, which switches in every cycle, while most groups are open 3% of the
+# time or less.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
-    -distance_between_buffers $cts_buffer_distance -clone_clock_gates
+    -distance_between_buffers $cts_buffer_distance
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Early gates
 # ----------------------------------------------------------------------------
-# The drain buffers copy the collect registers bit for bit with no logic in
-# between, so a drain leaf that comes later than its collect leaf misses hold
-# on every bit. Each drain gate, and each copy of it, moves up its branch to
-# the net whose arrival comes closest to its own less the lead. The drain
-# registers only feed the bank write multiplexers, which keep ample hold.
-set gates [lmap inst [[block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || ![regexp $cts_early_gates [$inst getName]]} continue
-    set inst
-}]
+# Each gate of an early group moves up its branch to the net that brings its
+# clock pin closest to its own arrival less the group's lead. Each net on the
+# way up is tried and timed, because the longer wire from a higher buffer
+# takes back part of the gain.
 set early_gates 0
-foreach inst $gates {
-    set clock_pin [$inst findITerm CLK]
-    set leaf [$clock_pin getNet]
-    set before [clock_arrival [get_pins [$inst getName]/CLK] SS]
-    set target [expr {$before - $cts_early_gate_lead}]
-    set best $leaf
-    set best_miss $cts_early_gate_lead
-    set net $leaf
-    while {1} {
-        set driver [lindex [lmap iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            $iterm getInst
-        }] 0]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set net [[$driver findITerm A] getNet]
-        set upper [lindex [lmap iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            $iterm getInst
-        }] 0]
-        if {$upper eq ""} break
-        set arrival [clock_arrival [get_pins [$upper getName]/Y] SS]
-        if {abs($arrival - $target) < $best_miss} {
-            set best $net
-            set best_miss [expr {abs($arrival - $target)}]
+foreach {pattern lead} $cts_early_gates {
+    set gates [lmap inst [[block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || ![regexp $pattern [$inst getName]]} continue
+        set inst
+    }]
+    foreach inst $gates {
+        set clock_pin [$inst findITerm CLK]
+        set sta_pin [get_pins [$inst getName]/CLK]
+        set leaf [$clock_pin getNet]
+        set before [clock_arrival $sta_pin SS]
+        set target [expr {$before - $lead}]
+        set best $leaf
+        set best_miss $lead
+        set net $leaf
+        while {1} {
+            set driver_pin [net_driver $net]
+            if {$driver_pin eq "" || ![string match BUF* [[[$driver_pin getInst] getMaster] getName]]} break
+            set net [[[$driver_pin getInst] findITerm A] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            estimate_parasitics -placement
+            set arrival [clock_arrival $sta_pin SS]
+            if {abs($arrival - $target) < $best_miss} {
+                set best $net
+                set best_miss [expr {abs($arrival - $target)}]
+            }
+            if {$arrival < $target} break
         }
-        if {$arrival < $target} break
-    }
-    if {$best eq $leaf} continue
+        $clock_pin disconnect
+        $clock_pin connect $best
+        if {$best eq $leaf} {
+            continue
+        }
 
-    # A leaf buffer left without loads goes, with its own feed if that empties
-    $clock_pin disconnect
-    $clock_pin connect $best
-    remove_dead_logic $leaf
-    estimate_parasitics -placement
-    puts [format "early gate: %s from %.1f to %.1f ps" [$inst getName] $before \
-              [clock_arrival [get_pins [$inst getName]/CLK] SS]]
-    incr early_gates
+        # A leaf buffer left without loads goes, with its own feed if that empties
+        remove_dead_logic $leaf
+        estimate_parasitics -placement
+        puts [format "early gate: %s from %.1f to %.1f ps" [$inst getName] $before [clock_arrival $sta_pin SS]]
+        incr early_gates
+    }
 }
 puts "early gates: $early_gates moved up the tree"
 
@@ -134,7 +160,6 @@ puts "clock taps: [llength $taps] nets of the clk tree"
 # reach and a delay is priced by the delays measured on the first pin, and the
 # best few are measured in turn.
 set db [ord::get_db]
-set target [expr {$register_mean(SS) - $sram_clock_lead}]
 set delay_cells [concat {{}} $sram_clock_delay_cells]
 set delay_estimate [dict create]
 set index 0
@@ -143,6 +168,7 @@ set sram_clock_cells {}
 foreach iterm $sram_clock_pins {
     set macro [$iterm getInst]
     set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+    set target [expr {$register_mean(SS) - [dict get $sram_clock_lead [[$macro getMaster] getName]]}]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set pin_x [um $pin_x]
     set pin_y [um $pin_y]

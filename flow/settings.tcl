@@ -168,20 +168,29 @@ set cap_margin             10
 # value is a mean of all layers and far more resistive.
 set clock_wire_layer       M5
 set cts_root_buffer        BUFx24_ASAP7_75t_L
-set cts_buffers            {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Smaller buffers serve the leaves of the trees behind the gates, which
+# switch only while their gate is open
+set cts_buffers            {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set cts_buffer_distance    100
 set cts_max_skew           30
 
-# Gates whose registers copy those of other gates bit for bit hang about this
-# much earlier on the tree, in ps at SS. The pattern also matches the copies
-# that the tree builder makes of a gate.
-set cts_early_gates        {u_run_former[._]g_drain}
-set cts_early_gate_lead    25
+# Gates that hang earlier on the tree, by a lead in ps at SS. The drain
+# registers copy the collect registers bit for bit. The line capture
+# registers take line_data, whose minimum delay of 0 counts from the mean
+# arrival, so each ps of lead there saves delay at 1,024 inputs.
+set cts_early_gates        [list \
+    {u_run_former[._]g_drain}               25 \
+    {u_line_lane_[0-3][._]u_capture_gate}   40]
 
 # SRAM clock pins hang on the register tree, each behind a buffer of its own,
 # about 50 ps ahead of the registers' mean arrival at the slow corner, which
-# pays the SRAM inputs' 50 ps of hold from the write paths' setup slack.
-set sram_clock_lead        50
+# pays the SRAM inputs' 50 ps of hold from the write paths' setup slack. The
+# line buffer's SRAMs are written from the early capture registers and so
+# stand further ahead.
+set sram_clock_lead        [dict create \
+    fakeram_256x64         50 \
+    fakeregfile_128x64     50 \
+    fakeram7_64x256        80]
 set sram_clock_buffer      BUFx4f_ASAP7_75t_L
 set sram_clock_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set sram_tap_reach         60.0
@@ -195,6 +204,9 @@ set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP
 # cells, so only the ends that miss the margin are repaired.
 set setup_margin           10
 set hold_margin            2
+# Hold delay cells of all stages together in the final layout: a quarter of
+# the 2,912 of run R12
+set hold_cell_limit        728
 
 # ----------------------------------------------------------------------------
 # Routing

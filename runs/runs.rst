@@ -24,7 +24,10 @@ were each built from an empty build folder in a fresh clone, R11 with the
 routed hold repair limited to the ends under its margin, and E11 is the ECO
 revision made from R11 in the same build. Runs L18 to L22 are placement
 trials of RTL freeze 2 (six staging registers) at five values of
-``RUN_LENGTH``, in scratch folders. R12 is the clean build of RTL freeze 2 in
+``RUN_LENGTH``, in scratch folders. Runs C1 to C8 are trials of the clock
+tree and hold repair for release 1.2 on R12's placement, in scratch build
+folders, with their cell power in the record of the attempts; n/m marks a
+figure whose report was overwritten by the next trial before it was read. R12 is the clean build of RTL freeze 2 in
 a fresh clone, and E12 the ECO revision made from it. The sign-off figures of
 the whole runs on R12 and E12 are in ``signoff.csv``, which the sign-off
 command writes when ``make signoff`` is run with ``SIGNOFF_FLAGS=--record``.
@@ -60,6 +63,14 @@ L19 a9a0399                 detailed place +39.6    0.0      -8.1         none  
 L18 a9a0399 + RUN_LENGTH 18 detailed place +51.4    0.0      -8.1         none     n/a 43,927       46.74%
 R12 cbaa808                 final          +59.2    0.0      +16.2 / +2.8 0        0   48,242       48.42%
 E12 cbaa808, ECO A and B    final          +51.6    0.0      +16.2 / +2.8 0        0   48,451       48.47%
+C1  7e8d359 + tree trial    final          +88.6    0.0      n/m / +2.0   0        0   47,973       n/m
+C2  7e8d359 + tree trial    final          +91.8    0.0      n/m / +2.4   0        0   47,597       n/m
+C3  7e8d359 + tree trial    final          +49.3    0.0      n/m / +2.8   0        0   47,669       n/m
+C4  7e8d359 + tree trial    final          +79.4    0.0      n/m / +2.4   0        0   47,395       n/m
+C5  7e8d359 + tree trial    final          +113.0   0.0      +13.1 / +4.6 0        0   46,769       47.88%
+C6  7e8d359 + tree trial    final          +86.3    0.0      n/m / +3.0   0        0   47,403       n/m
+C7  7e8d359 + tree trial    final          +85.4    0.0      +10.3 / +2.8 0        0   47,332       47.89%
+C8  7e8d359 + tree trial    final          +60.2    0.0      +2.7 / +2.2  0        0   47,110       47.86%
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 
 Records of the runs that decided something are listed below.
@@ -74,3 +85,6 @@ Records of the runs that decided something are listed below.
 * Rate attempts on the line path (runs L18 to L22, R12).
 * Equivalence after the clock tree (runs R11, E11, R12 and E12).
 * Sign-off of release 1.1 (runs R12 and E12).
+* Collect buffer mutant proof (RTL of commit 7e8d359).
+* Power and hold cell baseline of run R12.
+* Power and hold cell attempts (runs C1 to C8, H1 to H6).
