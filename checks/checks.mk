@@ -137,6 +137,16 @@ check-rate-listed-eco: $(ECO_TREE)/applied
 	    CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv check-rate-listed-rtl
 
 # ----------------------------------------------------------------------------
+# Hold delay cells of the final layout
+# ----------------------------------------------------------------------------
+# The target of release 1.2, a quarter of run R12's count, is not met and is
+# listed. The check stays out of make signoff until it passes.
+.PHONY: check-hold-cells
+
+check-hold-cells: $(LAYOUT)/final.odb
+	$(PNR) checks/hold_cells.tcl
+
+# ----------------------------------------------------------------------------
 # Testbench runs in both simulators
 # ----------------------------------------------------------------------------
 # Every run of design.json and the three rate runs must print the same

@@ -152,6 +152,21 @@ VSS = [
 ]
 
 # ----------------------------------------------------------------------------
+# Targets of release 1.2
+# ----------------------------------------------------------------------------
+# Cell power on the workload at least 10% below the 14.880 mW of run R12, and
+# fewer placed cells than R12's 48,242 (specification, section 14). The hold
+# cell target is judged by the project's own check.
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 13.392
+
+[[goal]]
+figure = "placed_cells"
+max    = 48241
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -33,6 +33,17 @@ max = 300
 figure = "cells_moved"
 max = 1000
 
+# The base's cell power and cell count targets of release 1.2 hold for the
+# revision too (specification, section 14)
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 13.392
+
+[[goal]]
+figure = "placed_cells"
+max    = 48241
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

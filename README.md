@@ -40,9 +40,12 @@ not applicable, the frozen check against the base among them), and its own
 floorplan, scan shift, reset, ECO rule, rate, simulator and equivalence
 checks passed. `make signoff` ended with exit 0 (`runs/release_1_1.rst`). The
 lock check is not applicable in a clone outside the project's folder, and
-`signoff lock` passes in it. Later commits change documents, run records and
-the document part of the second ECO patch, and no RTL, testbench,
-constraint, flow or tool file. SRAM timing, power and IR figures rest on the
+`signoff lock` passes in it. The commits from cbaa808 to 7e8d359 change
+documents, run records and the document part of the second ECO patch, and no
+RTL, testbench, constraint, flow or tool file. Later commits work towards
+release 1.2 (section Status): they change the clock tree stage of the flow
+and add a proof and targets, and the figures in this table stay those of R12
+and E12 until the rebuild of release 1.2 passes. SRAM timing, power and IR figures rest on the
 macros' typical-only views and are estimates.
 
 | Target | Requirement | Base (R12) | ECO revision (E12) | Status |
@@ -92,6 +95,19 @@ Open, and listed in `signoff/pending`:
   lines). No number of staging registers removes it (design review V-4).
   `make check-rate-listed` fails on it.
 
+- `hold_cells`: release 1.2 asks for at most 728 hold delay cells, a quarter
+  of R12's 2,912. The flow of release 1.2 has 2,462 in its trial run C7,
+  1,814 of them between `line_data` and the line capture registers, whose
+  0 ps minimum input delay from the mean clock arrival asks 38 to 60 ps at FF
+  at registers up to 400 um from the clock pin. Six attempts reached 1,875 at
+  best (`runs/power_recovery.rst`). `make check-hold-cells` fails on it.
+
+Release 1.2 is in progress: the clock tree without gate copies, with each
+gate placed among its registers, took the workload's cell power from
+14.880 mW (R12) to 13.129 mW in trial C7, 11.8% lower, against the target of
+10% (`runs/power_baseline.rst`, `runs/power_recovery.rst`). It is not yet
+signed off.
+
 Releases:
 
 - Release 1.0 is commit 95fc59e (runs R11 and E11), with five staging
@@ -108,9 +124,8 @@ and the run records:
 - Three mutants survive: bit 29 of the pair counter, which a by-hand test
   with a deposit catches but the sign-off bench cannot run; the ring node's
   target flag reset value, which changes no port in simulation; and the
-  collect buffer's last entry with its occupied term stuck at 1, which no
-  input can reach by a reading of the RTL, because the insert that fills
-  that entry also closes the run.
+  collect buffer's last entry with its occupied term stuck at 1, which is
+  proved unreachable (`make model-collect-end`, `runs/collect_buffer_mutant.rst`).
 - The static IR drop, 2.55%, is the figure nearest its limit.
 
 ## Build and test
