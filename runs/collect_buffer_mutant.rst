@@ -64,9 +64,9 @@ The proofs rest on the following assumptions.
   the intake never presents, such as a ray and a lone close together.
 
 The clocks are free inputs in the multiclock model, so each step may or may
-not hold a rising edge. The clock gate cell is replaced by a behavioural model
-in the formal file: a latch that is open while the clock is low and holds
-``ENA | SE``, and an AND of the clock with the latch. The gated registers hold
+not hold a rising edge. The clock gate cell is the testbench's model of it: a
+latch that is open while the clock is low and holds ``ENA | SE``, and an AND
+of the clock with the latch. The gated registers hold
 only ray data, which is outside the cone of the assertions.
 
 The assumption on ``cfg_run_length`` is discharged because the run former has
@@ -136,8 +136,8 @@ Solver       Yices 2.7.0 through ``yosys-smtbmc``
 Not checked
 ===========
 
-The proofs hold at ``RUN_LENGTH`` 19 only. They are on the RTL with a
-behavioural clock gate, not on the netlist or the ASAP7 cell. The crossing
+The proofs hold at ``RUN_LENGTH`` 19 only. They are on the RTL with the
+testbench's model of the clock gate, not on the netlist or the ASAP7 cell. The crossing
 proof treats each value that ``clk`` samples from ``ring_run_length`` as one
 settled value. That the ring's held values are stable when the core takes
 them is the crossing's handshake, which is not part of this proof. Scan shift
