@@ -165,7 +165,7 @@ Chain 23 shifts on ``ring_clk`` and must be hooked to a tester channel timed
 on that clock. The chains are stitched by placed location after the first
 placement, so ``scan_out`` is tied low in the RTL and driven only in the
 netlist from the layout. The lengths above are those of the base's final
-layout (run R12 of the layout runs). The ECO revision adds flops to chains 13,
+layout (runs R12 and R13 of the layout runs). The ECO revision adds flops to chains 13,
 17 and 23 (section 11). In the functional mode ``scan_en`` and ``test_mode``
 must be held low. While the chains shift, the tester holds ``rst_n`` and
 ``ring_rst_n`` released and drives and samples every port 4 ns from the
@@ -224,9 +224,11 @@ pair output (``pair_*``)                    555 ps    555 ps
 control ring (``ring_in*``, ``ring_out*``)  4 ns      4 ns
 =========================================== ========= =========
 
-The block's clock tree brings its port registers within 18.7 ps of the mean
-arrival at the slow corner, with a mean insertion delay of 314.0 ps (sign-off
-of run R12). ``rst_n`` and ``ring_rst_n`` are asynchronous to both
+The block's clock tree brings its port registers within 49.0 ps of the mean
+arrival at the slow corner, with a mean insertion delay of 346.9 ps (sign-off
+of run R13, release 1.2). The line capture registers stand earliest, since
+their gates hang about 40 ps up the tree to shorten the ``line_data`` hold
+repair. ``rst_n`` and ``ring_rst_n`` are asynchronous to both
 clocks.
 
 10 Hand-off views

@@ -898,21 +898,22 @@ into the SRAMs pay for it from their setup slack. After the tree is built the sc
 are reordered along it, which cut the hold cells of run R1 from over 20,000
 to about 2,800. The tree as built is given in the following table.
 
-=============================================== =============== =============== ==================
-Figure (slow corner)                            R1              R4              R9
-=============================================== =============== =============== ==================
-insertion delay, registers' mean                about 364 ps    339.9 ps        347.6 ps
-SRAM clock pins ahead of the registers' mean    35 to 66 ps     38.1 to 56.9 ps 43.7 to 57.8 ps
-largest offset of a port register from the mean about 12 ps     15.3 ps         12.2 ps (sign-off)
-hold cells at the clock tree                    about 2,800     2,339           2,321
-delay cells in the final netlist                n/a             3,371           4,608
-=============================================== =============== =============== ==================
+=============================================== =============== =============== ================== ================
+Figure (slow corner)                            R1              R4              R9                 R13
+=============================================== =============== =============== ================== ================
+insertion delay, registers' mean                about 364 ps    339.9 ps        347.6 ps           364.6 ps
+SRAM clock pins ahead of the registers' mean    35 to 66 ps     38.1 to 56.9 ps 43.7 to 57.8 ps    49.7 to 85.9 ps
+largest offset of a port register from the mean about 12 ps     15.3 ps         12.2 ps (sign-off) 47.1 ps
+hold cells at the clock tree                    about 2,800     2,339           2,321              1,781
+delay cells in the final netlist                n/a             3,371           4,608              2,349
+=============================================== =============== =============== ================== ================
 
 Release 1.2 builds the tree without copies of the clock gates. Each gate is
 first placed at the middle of its registers, and the tree behind it switches
 only while it is open, which took the cell power of the workload from
-14.880 mW in run R12 to 13.129 mW in trial C7 (section 14). The capture gates move about 40 ps up the tree, and the line
-buffer's SRAMs stand 80 ps ahead of the registers' mean instead of 50.
+14.880 mW in run R12 to 13.129 mW in trial C7 (section 14). The capture gates
+move about 40 ps up the tree, and the line buffer's SRAMs stand 80 ps ahead
+of the registers' mean instead of 50. R13 is the clean build of that flow.
 
 Most hold cells stand behind the input ports. Their minimum input delay of 0
 counts from the mean clock arrival, and 5% OCV on about 360 ps of latency then
@@ -1250,4 +1251,7 @@ standard cells' own. Hold delay cells are the cells that the hold repair of
 every stage adds, which it names ``hold<N>``. Both margins of release 1.1 are
 kept: hold at FF no lower than +1.9 ps in either mode, and setup WNS at SS at
 least +25 ps at sign-off, so that later ECOs keep room. The baseline and the
-attempts are recorded in the run records.
+attempts are recorded in the run records. The clean build of release 1.2 (run R13)
+reads 13.129 mW of cell power, 2,462 hold delay cells and 47,332 placed
+cells (649 of them SLVT, 1.37%), with setup +110.0 ps at SS and hold
++2.2 ps at FF at sign-off, so the hold cell target is the one not met.

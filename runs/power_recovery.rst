@@ -70,6 +70,24 @@ is the one of its own sign-off run. The committed flow, rebuilt from
 placement with the tree builder's gate copies left off by omitting the
 option rather than by refusing them, gave C7 again to the cell.
 
+The following table gives the cells that each stage adds in R12 and in the
+clean build of the release 1.2 flow (run R13, which repeats C7 cell for
+cell), from their databases.
+
+========================= ================ ================
+Cells added               R12              R13
+========================= ================ ================
+tree buffers              268              859
+clock gate copies         768              0
+SRAM clock cells          18               21
+port buffers at the tree  59               46
+hold cells at the tree    2,324            1,793
+hold cells, global route  585              665
+hold cells, routed        3                4
+setup repair at the tree  -326             -409
+final placed cells        48,242           47,332
+========================= ================ ================
+
 2 Hold delay cells
 ==================
 

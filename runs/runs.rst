@@ -27,7 +27,10 @@ trials of RTL freeze 2 (six staging registers) at five values of
 ``RUN_LENGTH``, in scratch folders. Runs C1 to C8 are trials of the clock
 tree and hold repair for release 1.2 on R12's placement, in scratch build
 folders, with their cell power in the record of the attempts; n/m marks a
-figure whose report was overwritten by the next trial before it was read. R12 is the clean build of RTL freeze 2 in
+figure whose report was overwritten by the next trial before it was read. R13
+is the clean build of release 1.2 in a fresh clone, and E13 the ECO revision
+made from it. At sign-off R13 read setup +110.0 ps at SS and hold +9.2 ps at
+SS and +2.2 ps at FF. R12 is the clean build of RTL freeze 2 in
 a fresh clone, and E12 the ECO revision made from it. The sign-off figures of
 the whole runs on R12 and E12 are in ``signoff.csv``, which the sign-off
 command writes when ``make signoff`` is run with ``SIGNOFF_FLAGS=--record``.
@@ -71,6 +74,8 @@ C5  7e8d359 + tree trial    final          +113.0   0.0      +13.1 / +4.6 0     
 C6  7e8d359 + tree trial    final          +86.3    0.0      n/m / +3.0   0        0   47,403       n/m
 C7  7e8d359 + tree trial    final          +85.4    0.0      +10.3 / +2.8 0        0   47,332       47.89%
 C8  7e8d359 + tree trial    final          +60.2    0.0      +2.7 / +2.2  0        0   47,110       47.86%
+R13 b18000a                 final          +85.4    0.0      +10.3 / +2.8 0        0   47,332       47.89%
+E13 b18000a, ECO A and B    final          +50.2    0.0      +11.7 / +2.8 0        0   47,541       47.95%
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 
 Records of the runs that decided something are listed below.
@@ -88,3 +93,4 @@ Records of the runs that decided something are listed below.
 * Collect buffer mutant proof (RTL of commit 7e8d359).
 * Power and hold cell baseline of run R12.
 * Power and hold cell attempts (runs C1 to C8, H1 to H6).
+* Sign-off of release 1.2 (runs R13 and E13).
