@@ -73,12 +73,23 @@ $(SYNTH_DIR)/checked: $(SYNTH_NETLIST) tools/equal_nets.py
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
 # ----------------------------------------------------------------------------
-# $(call EQUIV_NETLIST,NAME,NETLIST,HELD_INPUTS,DROPPED_OUTPUTS[,RTL,SYNTH_DIR])
+# $(call EQUIV_NETLIST,NAME,NETLIST,HELD_INPUTS,DROPPED_OUTPUTS[,RTL,SYNTH_DIR[,REGISTER_MAP]])
 # defines the target equiv-NAME, against the design's RTL unless an ECO's RTL
 # and its synthesis are named. Held inputs are NAME=VALUE words (scan_en=0 once chains are
 # stitched); dropped outputs leave both designs, as scan_out does once the
 # chains drive it. eqcheck refuses symbolic links and inputs in its own folder,
 # so it runs in the real folder with its inputs in in/.
+#
+# eqcheck pairs registers by name, and searched for 12 minutes without an
+# answer when the 14 flops of ECO B had spare names. The register map, lines
+# of NETLIST_INSTANCE RTL_REGISTER, names each such flop after its register in
+# the netlist under proof. Only names change, so a wrong pair can cost the
+# proof but never pass a wrong netlist.
+#
+# A clock gate in front of mapped flops has no partner in an RTL that loads
+# them by an enable, and the check ended without an answer. With a map,
+# single.v therefore also has each such gate folded into a mux on its flops'
+# data, and the second job proves the gate equal to the mux.
 #
 # The tree builder copies clock gates, and eqcheck pairs no copy with the
 # RTL's gate. A netlist with copies is proved in two jobs: job.yaml proves
@@ -88,6 +99,9 @@ $(SYNTH_DIR)/checked: $(SYNTH_NETLIST) tools/equal_nets.py
 # copy may power up open while its original is shut.
 
 EQ_DIR          = build/eq
+# Hold repair also places RVT delay cells, which synthesis does not use
+EQ_RVT_DELAYS   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+EQ_LIBERTY      = $(shell cat $(SYNTH_DIR)/liberty.txt) $(EQ_RVT_DELAYS)
 EQ_WALL_S       = 3600
 EQ_THREADS      = 4
 EQ_CLOCKS       = clk ring_clk
@@ -99,7 +113,8 @@ define EQUIV_NETLIST
 equiv-$(1): $(EQ_DIR)/$(1)/passed
 
 $(EQ_DIR)/$(1)/eq.inputs: $(2) $(or $(5),$(RTL_FILES)) design.json $(SYNTH_DIR)/liberty.txt tools/eqcheck/job.py \
-                          tools/eqcheck/drop_ports.py tools/eqcheck/join_gate_copies.py FORCE
+                          tools/eqcheck/drop_ports.py tools/eqcheck/join_gate_copies.py \
+                          tools/eqcheck/name_registers.py tools/eqcheck/fold_gates.py $(7) FORCE
 	$$(call CONTENT_STAMP,$(GATESYN) --version; $(EQCHECK) --version; echo $(3) $(4) $(EQ_WALL_S) $(EQ_SETTLE_TICKS))
 
 $(EQ_DIR)/$(1)/passed: $(EQ_DIR)/$(1)/eq.inputs
@@ -110,16 +125,19 @@ $(EQ_DIR)/$(1)/passed: $(EQ_DIR)/$(1)/eq.inputs
 	    -o $(EQ_DIR)/$(1)/in/reference.v $(or $(5),$(RTL_FILES)) > $(EQ_DIR)/$(1)/reference.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/$(1)/reference.log; exit 1; }
 	$(if $(4),$(PYTHON) tools/eqcheck/drop_ports.py --top $(DESIGN_TOP) $(addprefix --port ,$(4)) $(2) $(EQ_DIR)/$(1)/in/netlist.v,cp $(2) $(EQ_DIR)/$(1)/in/netlist.v)
+	$(if $(7),$(PYTHON) tools/eqcheck/name_registers.py --map $(7) --reference $(EQ_DIR)/$(1)/in/reference.v \
+	    $(EQ_DIR)/$(1)/in/netlist.v $(EQ_DIR)/$(1)/in/netlist.v)
 	cp -r $(or $(6),$(SYNTH_DIR))/hints $(EQ_DIR)/$(1)/in/hints
 	$(PYTHON) tools/eqcheck/join_gate_copies.py $(EQ_DIR)/$(1)/in/netlist.v $(EQ_DIR)/$(1)/in/single.v
+	$(if $(7),$(PYTHON) tools/eqcheck/fold_gates.py --map $(7) $(EQ_DIR)/$(1)/in/single.v $(EQ_DIR)/$(1)/in/single.v)
 	$(PYTHON) tools/eqcheck/job.py --top $(DESIGN_TOP) --reference in/reference.v --netlist in/single.v \
-	    --findings $(EQ_DIR)/$(1)/in/reference.findings $$(addprefix --lib ,$$(shell cat $(SYNTH_DIR)/liberty.txt)) \
+	    --findings $(EQ_DIR)/$(1)/in/reference.findings $$(addprefix --lib ,$$(EQ_LIBERTY)) \
 	    $(addprefix --clock ,$(EQ_CLOCKS)) $(addprefix --hold ,$(3)) --hints in/hints \
 	    $(addprefix --ignore ,$(EQ_IGNORED)) \
 	    --wall $(EQ_WALL_S) --threads $(EQ_THREADS) --report work/report.json --log work/eqcheck.log \
 	    -o $(EQ_DIR)/$(1)/job.yaml
 	$(PYTHON) tools/eqcheck/job.py --top $(DESIGN_TOP) --reference in/single.v --cells --boxes in/reference.v.boxes \
-	    --netlist in/netlist.v $$(addprefix --lib ,$$(shell cat $(SYNTH_DIR)/liberty.txt)) \
+	    --netlist in/netlist.v $$(addprefix --lib ,$$(EQ_LIBERTY)) \
 	    $(addprefix --clock ,$(EQ_CLOCKS)) $(addprefix --hold ,$(3)) $(addprefix --ignore ,$(EQ_IGNORED)) \
 	    --settle $(EQ_SETTLE_TICKS) --wall $(EQ_WALL_S) --threads $(EQ_THREADS) \
 	    --report work/copies_report.json --log work/copies.log -o $(EQ_DIR)/$(1)/copies.yaml
@@ -166,6 +184,15 @@ $(ECO_SYNTH)/node_fetcher.v: build/eco/tree/applied tools/synth.tcl $(SDC_FILES)
 	$(GATESYN) tools/synth.tcl $(ECO_SYNTH) -files $(ECO_SYNTH)/files.txt > $(ECO_SYNTH)/synth.log 2>&1 \
 	    || { tail -20 $(ECO_SYNTH)/synth.log; rm -f $@; exit 1; }
 
+# ECO B alone, for the metal revision
+METAL_SYNTH = build/metal/synth
+
+$(METAL_SYNTH)/node_fetcher.v: build/metal/tree/applied tools/synth.tcl $(SDC_FILES)
+	mkdir -p $(METAL_SYNTH)
+	printf '%s\n' $(METAL_RTL) > $(METAL_SYNTH)/files.txt
+	$(GATESYN) tools/synth.tcl $(METAL_SYNTH) -files $(METAL_SYNTH)/files.txt > $(METAL_SYNTH)/synth.log 2>&1 \
+	    || { tail -20 $(METAL_SYNTH)/synth.log; rm -f $@; exit 1; }
+
 build/eco/patch/%.v: eco/%.sv eco/%.sdc $(SYNTH_DIR)/liberty.txt
 	mkdir -p build/eco/patch
 	$(GATESYN) --top $* $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/liberty.txt)) --sdc eco/$*.sdc \
@@ -179,6 +206,28 @@ $(ECO_RTL_A): build/eco/tree_a/applied ;
 $(ECO_RTL_AB): build/eco/tree/applied ;
 $(EQ_DIR)/eco_a/eq.inputs: $(ECO_SYNTH_A)/node_fetcher.v
 $(EQ_DIR)/eco_b/eq.inputs: $(ECO_SYNTH)/node_fetcher.v
+
+# The metal revision keeps the spare flops' names, and its ECO script maps them
+METAL_RTL          = $(addprefix build/metal/tree/,$(RTL_FILES))
+METAL_REGISTER_MAP = build/metal/layout/reports/spare_registers.txt
+$(eval $(call EQUIV_NETLIST,metal,build/metal/handoff/$(DESIGN_TOP).v,scan_en=0,scan_out,$(METAL_RTL),,$(METAL_REGISTER_MAP)))
+$(METAL_REGISTER_MAP): build/metal/layout/metal.def ;
+$(METAL_RTL): build/metal/tree/applied ;
+$(EQ_DIR)/metal/eq.inputs: $(METAL_SYNTH)/node_fetcher.v
+
+# ----------------------------------------------------------------------------
+# Metal revision
+# ----------------------------------------------------------------------------
+# ECO B's cells for the metal revision are synthesized into the spare types
+# of the pool's ECO B clusters alone, which the layout settings name.
+SPARE_TYPES = $(shell printf 'source flow/settings.tcl\nputs [lsort -unique [concat {*}[lmap {name kind anchor offset} $$spare_clusters {dict keys $$spare_mix($$kind)}]]]\n' | tclsh)
+
+build/metal/patch/%.v: eco/%.sv eco/%.sdc flow/settings.tcl tools/spare_dont_use.py $(SYNTH_DIR)/liberty.txt
+	mkdir -p build/metal/patch
+	$(PYTHON) tools/spare_dont_use.py $(shell cat $(SYNTH_DIR)/liberty.txt) --types $(SPARE_TYPES) > build/metal/patch/dont_use.txt
+	$(GATESYN) --top $* $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/liberty.txt)) --sdc eco/$*.sdc \
+	    --threads 4 $$(cat build/metal/patch/dont_use.txt) --same-polarity -o $@ eco/$*.sv \
+	    > build/metal/patch/$*.log 2>&1 || { tail -20 build/metal/patch/$*.log; rm -f $@; exit 1; }
 
 .DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
 
