@@ -8,6 +8,7 @@ CHECKS_DIR       ?= build/checks
 CHECK_NETLIST    ?= $(HANDOFF)/$(DESIGN_TOP).v
 CHECK_CHAINS     ?= $(LAYOUT)/reports/scan_chains.rpt
 CHECK_RTL        ?= $(RTL_FILES)
+CHECK_DESIGN     ?= design.json
 KIT_CELL_MODELS  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 SCAN_CHAINS      = 24
@@ -25,6 +26,10 @@ define NETLIST_CELLS
 	$(PYTHON) checks/scan_shift/cell_models.py --kit-models $(KIT_CELL_MODELS) \
 	    --clock-gate $(CLOCK_GATE_MODEL) --output $(2)/cells.v $(1)
 endef
+
+# The bench's defines from CHECK_DESIGN, as lines of a file list
+BENCH_DEFINES = $(shell $(PYTHON) -c 'import json, sys; \
+    print(" ".join("+define+" + name for name in json.load(open(sys.argv[1]))["bench"].get("defines") or []))' $(CHECK_DESIGN))
 
 # $(call SIM_CHECK,DIR,TOP,PASS_WORD,INCLUDE_DIRS,OPTIONS) runs DIR/files.f and
 # passes only on the bench's pass line
@@ -76,19 +81,19 @@ check-reset-netlist:
 # The testbench's rate_scan run repeats the workload after a core reset at
 # every seed of its range and passes only when no seed loses a pair in the
 # steady state. check-rate-rtl scans CHECK_RTL with CHECK_BENCH, and
-# check-rate scans the base and the ECO revision.
+# check-rate scans the base, the ECO revision and the metal revision.
 RATE_DIR     = $(CHECKS_DIR)/rate
 CHECK_BENCH ?= tb/node_fetcher_tb.sv
 RATE_ARGS    = +test=rate_scan +seed_first=1 +seed_last=400 +period_ns=1.111
 RATE_SUMMARY = RATE SCAN seeds 1 to 400: run=400 with_loss=0 lost_pairs=0
 
-.PHONY: check-rate check-rate-rtl check-rate-eco
+.PHONY: check-rate check-rate-rtl check-rate-eco check-rate-metal
 
-check-rate: check-rate-rtl check-rate-eco
+check-rate: check-rate-rtl check-rate-eco check-rate-metal
 
 check-rate-rtl:
 	@mkdir -p $(RATE_DIR)
-	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(RATE_DIR)/files.f
+	printf '%s\n' $(BENCH_DEFINES) $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(RATE_DIR)/files.f
 	$(call SIM_CHECK,$(RATE_DIR),node_fetcher_tb,BENCH PASS,,$(RATE_ARGS))
 	@grep -q '^$(RATE_SUMMARY) ' $(RATE_DIR)/sim.log \
 	    || { echo "no '$(RATE_SUMMARY)' in $(RATE_DIR)/sim.log"; exit 1; }
@@ -99,28 +104,37 @@ check-rate-eco: $(ECO_TREE)/applied
 	$(MAKE) --no-print-directory CHECKS_DIR=$(ECO_DIR)/checks CHECK_RTL="$(ECO_RTL)" \
 	    CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv check-rate-rtl
 
+# The metal revision's tree, whose bench takes the defines of its design
+# description
+METAL_CHECK_TREE = CHECKS_DIR=$(METAL_DIR)/checks CHECK_RTL="$(addprefix $(METAL_TREE)/,$(RTL_FILES))" \
+                   CHECK_BENCH=$(METAL_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(METAL_TREE)/design.json
+
+check-rate-metal: $(METAL_TREE)/applied
+	$(MAKE) --no-print-directory $(METAL_CHECK_TREE) check-rate-rtl
+
 # ----------------------------------------------------------------------------
 # Listed rate misses
 # ----------------------------------------------------------------------------
 # rate_miss runs the workload seeds that lose pairs and rate_burst the
 # directed burst cases (design review V-4 and V-5). Both fail until the line
 # path changes, so they stay out of check-rate. Each run passes only with its
-# bench pass line and a summary of no lost pair, and both revisions run even
-# when the first fails.
+# bench pass line and a summary of no lost pair, and every revision runs even
+# when another fails.
 RATE_LISTED_DIR   = $(CHECKS_DIR)/rate_listed
 RATE_LISTED_TESTS = rate_miss rate_burst
 
-.PHONY: check-rate-listed check-rate-listed-rtl check-rate-listed-eco
+.PHONY: check-rate-listed check-rate-listed-rtl check-rate-listed-eco check-rate-listed-metal
 
 check-rate-listed:
 	@status=0; \
 	$(MAKE) --no-print-directory check-rate-listed-rtl || status=1; \
 	$(MAKE) --no-print-directory check-rate-listed-eco || status=1; \
+	$(MAKE) --no-print-directory check-rate-listed-metal || status=1; \
 	exit $$status
 
 check-rate-listed-rtl:
 	@mkdir -p $(RATE_LISTED_DIR)
-	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(RATE_LISTED_DIR)/files.f
+	printf '%s\n' $(BENCH_DEFINES) $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(RATE_LISTED_DIR)/files.f
 	@status=0; \
 	for test in $(RATE_LISTED_TESTS); do \
 	    log=$(RATE_LISTED_DIR)/$$test.log; \
@@ -135,6 +149,9 @@ check-rate-listed-rtl:
 check-rate-listed-eco: $(ECO_TREE)/applied
 	$(MAKE) --no-print-directory CHECKS_DIR=$(ECO_DIR)/checks CHECK_RTL="$(ECO_RTL)" \
 	    CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv check-rate-listed-rtl
+
+check-rate-listed-metal: $(METAL_TREE)/applied
+	$(MAKE) --no-print-directory $(METAL_CHECK_TREE) check-rate-listed-rtl
 
 # ----------------------------------------------------------------------------
 # Hold delay cells of the final layout
@@ -151,19 +168,24 @@ check-hold-cells: $(LAYOUT)/final.odb
 # ----------------------------------------------------------------------------
 # Every run of design.json and the three rate runs must print the same
 # SUMMARY line and verdict in the four-state simulator as in Verilator, which
-# the sign-off bench check uses.
+# the sign-off bench check uses. check-simulators-rtl compares the runs of
+# CHECK_DESIGN, and check-simulators those of the base and the metal revision.
 SIMULATORS_DIR = $(CHECKS_DIR)/simulators
-CHECK_DESIGN  ?= design.json
 BENCH_TOP     := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
-.PHONY: check-simulators
-check-simulators:
+.PHONY: check-simulators check-simulators-rtl check-simulators-metal
+check-simulators: check-simulators-rtl check-simulators-metal
+
+check-simulators-rtl:
 	rm -rf $(SIMULATORS_DIR)
 	mkdir -p $(SIMULATORS_DIR)
-	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(SIMULATORS_DIR)/files.f
+	printf '%s\n' $(BENCH_DEFINES) $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(SIMULATORS_DIR)/files.f
 	$(call VERILATOR_BUILD,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP),$(SIMULATORS_DIR)/verilator_build) \
 	    > $(SIMULATORS_DIR)/verilator_build.log 2>&1 || { tail -20 $(SIMULATORS_DIR)/verilator_build.log; exit 1; }
 	$(PYTHON) checks/compare_simulators.py --design $(CHECK_DESIGN) --logs $(SIMULATORS_DIR) --run +test=rate_miss --run +test=rate_scan --run +test=rate_burst \
 	    --simulator simulator '$(call BENCH_SIM_RUN,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP))' \
 	    --simulator verilator '$(call VERILATOR_RUN,$(SIMULATORS_DIR)/verilator_build)' \
 	    > $(SIMULATORS_DIR)/compare.txt 2>&1; status=$$?; cat $(SIMULATORS_DIR)/compare.txt; exit $$status
+
+check-simulators-metal: $(METAL_TREE)/applied
+	$(MAKE) --no-print-directory $(METAL_CHECK_TREE) check-simulators-rtl

@@ -176,6 +176,31 @@ after its first five errors. Each run also prints ``FIGURE cycles``.
 The sizes of the runs follow the run length read at start-up, so that each
 run tests the same cases at any ``RUN_LENGTH`` from 16 to 48.
 
+3.1 Metal revision
+------------------
+
+The metal revision carries ECO B alone, wired into spare cells of the base
+layout, and keeps the base's fixed tie priority. Its tree is the base with
+the patch of ECO B applied (``make metal-tree``). Its testbench is the one of
+that patch, built with the define ``NF_FIXED_TIE_PRIORITY``, and it runs the
+twelve entries of the patched design description. The following table gives
+the runs that cover the revision's own behaviour.
+
+================================== =============================================
+Behaviour                          Runs
+================================== =============================================
+``REQUEST_CAP`` of 0, 1, 64, 127   ``+test=cap``, with each value written under traffic
+core reset with the ring running   ``+test=core_reset``, and the cap run's core resets at a cap of 2 and while a cap of 5 is written
+ring reset with the core running   ``+test=ring_reset``, and the cap run's ring reset at a cap of 3
+fixed tie priority                 ``+test=ties``, checked take by take from bank 0 up, and the reference model in every run
+================================== =============================================
+
+On the metal tree the sign-off command's coverage and mutant checks reach
+100% of lines and branches and catch 28 of 30 mutants of the general draw
+and 19 of 20 of the control draw. The survivors are the three of section 6.
+The rate scan, the listed rate runs and the simulator comparison of section
+5 also run on the metal tree.
+
 4 Running
 =========
 
@@ -312,18 +337,19 @@ fail once on a spoiled input.
      - an RTL copy without the reset of ``ray_ready``, and the netlist
        before the power-up reset order (design review, L-2)
    * - ``make check-rate``
-     - RTL of the base and of the ECO revision, ``make signoff``
+     - RTL of the base, the ECO revision and the metal revision, CI
      - the workload at seeds 1 to 400, each after a core reset, reads a pair
        rate of 1.000 in the steady state of interface section 5, in one
        simulator run of 6 to 10 s for each revision
      - the RTL of commit 4ffa454 (five staging registers), which loses one
        pair at seeds 76 and 139 (0.999759) on both revisions
    * - ``make check-rate-listed``
-     - RTL of the base and of the ECO revision, by hand
+     - RTL of the base, the ECO revision and the metal revision, by hand
      - ``+test=rate_miss`` and ``+test=rate_burst`` each end with ``BENCH
-       PASS`` and a summary of no lost pair, in about 6 s for both revisions
+       PASS`` and a summary of no lost pair, in about 7 s for the three
+       revisions
      - fails today: the RTL with six staging registers loses 5 pairs at the
-       four seeds and 9 in the three burst cases on both revisions (listed
+       four seeds and 9 in the three burst cases on every revision (listed
        as ``rate_bursts``)
    * - ``checks/eco_rules.py``
      - final layouts of the base and the ECO revision, sign-off
@@ -334,11 +360,11 @@ fail once on a spoiled input.
      - a revision DEF with one line buffer SRAM moved by 0.108 um, and the
        limit of added cells set to 100
    * - ``make check-simulators``
-     - RTL and testbench, by hand
+     - RTL and testbench of the base and the metal revision, CI
      - every run of ``design.json``, ``+test=rate_miss``,
        ``+test=rate_scan`` and ``+test=rate_burst`` prints the same
        ``SUMMARY`` line and verdict in the project's simulator and in
-       Verilator, in about 52 s with the Verilator build
+       Verilator, in about 84 s for both with their Verilator builds
      - the testbench before the pin drivers of section 4 (``core_reset`` and
        ``ring_reset`` differ), and copies of the logs with one count
        changed, one verdict removed and one log deleted
