@@ -43,7 +43,8 @@ $(LAYOUT)/pins.inputs:         flow/pins.tcl         $(FLOW_COMMON) $(LAYOUT)/fl
 $(LAYOUT)/pdn.inputs:          flow/pdn.tcl          $(FLOW_COMMON) $(LAYOUT)/pins.odb
 $(LAYOUT)/scan_swap.inputs:    flow/scan_swap.tcl    $(FLOW_COMMON) $(LAYOUT)/pdn.odb
 $(LAYOUT)/global_place.inputs: flow/global_place.tcl $(FLOW_COMMON) $(LAYOUT)/scan_swap.odb
-$(LAYOUT)/scan_stitch.inputs:  flow/scan_stitch.tcl  $(FLOW_COMMON) $(LAYOUT)/global_place.odb
+$(LAYOUT)/spares.inputs:       flow/spares.tcl       $(FLOW_COMMON) $(LAYOUT)/global_place.odb
+$(LAYOUT)/scan_stitch.inputs:  flow/scan_stitch.tcl  $(FLOW_COMMON) $(LAYOUT)/spares.odb
 $(LAYOUT)/placed.inputs:       flow/detail_place.tcl $(FLOW_COMMON) $(LAYOUT)/scan_stitch.odb
 $(LAYOUT)/cts.inputs:          flow/cts.tcl          $(FLOW_COMMON) $(LAYOUT)/placed.odb
 $(LAYOUT)/global_route.inputs: flow/global_route.tcl $(FLOW_COMMON) $(LAYOUT)/cts.odb
@@ -121,19 +122,33 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff check-final
 signoff: $(LAYOUT)/final.gds handoff
-	$(MAKE) check-final check-scan check-reset check-rate-rtl check-simulators
+	$(MAKE) check-final check-scan check-reset check-rate-rtl check-simulators-rtl
 	signoff run signoff/node_fetcher.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) equiv-final
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-metal
 
 # The revision's own checks run on its netlist, chains and RTL
 signoff-eco: eco-tree eco-gds eco-handoff build/eco/synth/node_fetcher.v
 	$(MAKE) $(ECO_KEEP) LAYOUT=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) CHECKS_DIR=$(ECO_DIR)/checks \
 	    CHECK_RTL="$(ECO_RTL)" CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(ECO_TREE)/design.json \
-	    check-final check-scan check-reset check-rate-rtl check-simulators
+	    check-final check-scan check-reset check-rate-rtl check-simulators-rtl
 	$(PYTHON) checks/eco_rules.py --base $(LAYOUT)/final.def --revision $(ECO_LAYOUT)/final.def --reports $(ECO_LAYOUT)/reports
 	signoff run signoff/node_fetcher_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) equiv-eco_a equiv-eco_b
+
+# The metal revision's own checks, and its clock nets against the base's
+signoff-metal: metal-tree metal-gds metal-handoff build/metal/synth/node_fetcher.v
+	$(MAKE) $(METAL_KEEP) LAYOUT=$(METAL_LAYOUT) HANDOFF=$(METAL_HANDOFF) CHECKS_DIR=$(METAL_DIR)/checks \
+	    CHECK_RTL="$(METAL_RTL)" CHECK_BENCH=$(METAL_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(METAL_TREE)/design.json \
+	    check-final check-scan check-reset check-rate-rtl check-simulators-rtl
+	$(MAKE) check-clock-wiring
+	signoff run signoff/node_fetcher_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) equiv-metal
+
+.PHONY: signoff-metal check-clock-wiring
+check-clock-wiring: $(METAL_LAYOUT)/final.odb
+	$(PYTHON) checks/clock_wiring.py --base $(LAYOUT)/final.def --revision $(METAL_LAYOUT)/final.def
 
 # ----------------------------------------------------------------------------
 # ECO revision
@@ -147,14 +162,16 @@ ECO_TREE    = $(ECO_DIR)/tree
 ECO_LAYOUT  = $(ECO_DIR)/layout
 ECO_HANDOFF = $(ECO_DIR)/handoff
 ECO_PATCHES = eco/eco_a.patch eco/eco_b.patch
+METAL_TREE  = build/metal/tree
 ECO_RTL     = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
 ECO_ENV     = LAYOUT_DIR=$(abspath $(ECO_LAYOUT))
 ECO_KEEP    = -o $(abspath $(ECO_LAYOUT))/final.odb -o $(abspath $(ECO_LAYOUT))/final.def \
               -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.def
 
-.PHONY: eco-tree eco eco-gds eco-handoff eco-picture signoff-eco
+.PHONY: eco-tree metal-tree eco eco-gds eco-handoff eco-picture signoff-eco
 
 eco-tree: $(ECO_TREE)/applied
+metal-tree: $(METAL_TREE)/applied
 eco: $(ECO_LAYOUT)/final.odb
 
 # $(call ECO_APPLY,TREE,PATCHES) copies the tree and applies the patches
@@ -176,6 +193,13 @@ $(ECO_TREE)/applied: $(ECO_PATCHES) $(ECO_TREE_INPUTS)
 
 $(ECO_DIR)/tree_a/applied: eco/eco_a.patch $(ECO_TREE_INPUTS)
 	$(call ECO_APPLY,$(ECO_DIR)/tree_a,eco/eco_a.patch)
+
+# The metal revision is ECO B alone and keeps the base's fixed tie priority,
+# so its design description builds the bench with NF_FIXED_TIE_PRIORITY.
+$(METAL_TREE)/applied: eco/eco_b.patch $(ECO_TREE_INPUTS)
+	$(call ECO_APPLY,$(METAL_TREE),eco/eco_b.patch)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["defines"] = ["NF_FIXED_TIE_PRIORITY"]; \
+	    open(sys.argv[1], "w").write(json.dumps(design, indent=2) + "\n")' $(METAL_TREE)/design.json || { rm -f $@; exit 1; }
 
 # The revision's own stages, left out when its layout is made as LAYOUT
 ifneq ($(abspath $(LAYOUT)),$(abspath $(ECO_LAYOUT)))
@@ -209,6 +233,58 @@ endif
 
 eco-gds eco-handoff eco-picture: $(ECO_LAYOUT)/final.odb
 	$(MAKE) $(ECO_KEEP) LAYOUT=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) $(subst eco-,,$@)
+
+# ----------------------------------------------------------------------------
+# Metal revision
+# ----------------------------------------------------------------------------
+# ECO B alone, wired into the base's spare cells on the base's routed
+# database. Only the changed nets are routed, in a session where every other
+# net is held as special wiring, on the layers named here; their wiring is
+# then spliced into the patched layout, whose other nets keep theirs.
+METAL_DIR        = build/metal
+METAL_LAYOUT     = $(METAL_DIR)/layout
+METAL_HANDOFF    = $(METAL_DIR)/handoff
+METAL_PATCH      = $(METAL_DIR)/patch/request_cap_logic.v
+METAL_ROUTING    = M1-M4
+METAL_LAYERS     = M1,V1,M2,V2,M3,V3,M4
+METAL_ENV        = LAYOUT_DIR=$(abspath $(METAL_LAYOUT))
+METAL_KEEP       = -o $(abspath $(METAL_LAYOUT))/final.odb -o $(abspath $(METAL_LAYOUT))/final.def \
+                   -o $(METAL_LAYOUT)/final.odb -o $(METAL_LAYOUT)/final.def
+
+.PHONY: metal metal-gds metal-handoff metal-picture
+
+metal: $(METAL_LAYOUT)/final.odb
+
+ifneq ($(abspath $(LAYOUT)),$(abspath $(METAL_LAYOUT)))
+$(METAL_LAYOUT)/metal.inputs: flow/metal.tcl flow/eco.tcl $(FLOW_COMMON) $(LAYOUT)/final.odb $(METAL_PATCH) FORCE
+	$(call CONTENT_STAMP,$(PNR_EXE) -version)
+
+$(METAL_LAYOUT)/metal.def: $(METAL_LAYOUT)/metal.inputs
+	@mkdir -p $(METAL_LAYOUT)/logs $(METAL_LAYOUT)/reports
+	cp $(LAYOUT)/reports/scan_chains.rpt $(LAYOUT)/reports/scan_swap.rpt $(METAL_LAYOUT)/reports/
+	METAL_START_DB=$(LAYOUT)/final.odb METAL_PATCH_NETLIST=$(METAL_PATCH) $(METAL_ENV) \
+	    $(PNR) flow/metal.tcl > $(METAL_LAYOUT)/logs/metal.log 2>&1 || { tail -20 $(METAL_LAYOUT)/logs/metal.log; exit 1; }
+
+$(METAL_LAYOUT)/final.def: $(METAL_LAYOUT)/metal.def flow/metal_route.py flow/metal_route.tcl flow/settings.tcl
+	$(PYTHON) flow/metal_route.py hold --def $(METAL_LAYOUT)/metal.def --nets $(METAL_LAYOUT)/reports/metal_nets.txt \
+	    --out $(METAL_LAYOUT)/scratch.def
+	METAL_SCRATCH_DEF=$(abspath $(METAL_LAYOUT))/scratch.def METAL_ROUTED_DEF=$(abspath $(METAL_LAYOUT))/routed.def \
+	METAL_LAYERS=$(METAL_ROUTING) $(METAL_ENV) \
+	    $(PNR) flow/metal_route.tcl > $(METAL_LAYOUT)/logs/metal_route.log 2>&1 || { tail -20 $(METAL_LAYOUT)/logs/metal_route.log; exit 1; }
+	$(PYTHON) flow/metal_route.py splice --def $(METAL_LAYOUT)/metal.def --routed $(METAL_LAYOUT)/routed.def \
+	    --nets $(METAL_LAYOUT)/reports/metal_nets.txt --layers $(METAL_LAYERS) --out $@ \
+	    --report $(METAL_LAYOUT)/reports/metal_route.rpt
+
+$(METAL_LAYOUT)/final.odb: $(METAL_LAYOUT)/final.def flow/metal_final.tcl
+	$(METAL_ENV) $(PNR) flow/metal_final.tcl > $(METAL_LAYOUT)/logs/final.log 2>&1 \
+	    || { tail -20 $(METAL_LAYOUT)/logs/final.log; exit 1; }
+endif
+
+metal-gds metal-handoff metal-picture: $(METAL_LAYOUT)/final.odb
+	$(MAKE) $(METAL_KEEP) LAYOUT=$(METAL_LAYOUT) HANDOFF=$(METAL_HANDOFF) $(subst metal-,,$@)
+
+$(METAL_HANDOFF)/$(DESIGN_TOP).v: $(METAL_LAYOUT)/final.odb
+	$(MAKE) metal-handoff
 
 # ----------------------------------------------------------------------------
 # Own checks and models

@@ -28,6 +28,38 @@ foreach inst [[block] getInsts] {
 puts "SRAM clock pins off the tree: [llength $sram_clock_pins]"
 
 # ----------------------------------------------------------------------------
+# Spare flops off the tree
+# ----------------------------------------------------------------------------
+# The core spare flops stand behind spare gates from the scan stitch, which
+# orders them by place. A flop behind a shut gate has no clock in either mode
+# for the timer, which then leaves the scan input after it untimed, so each
+# such flop joins the built tree at the nearest leaf instead, and its gate
+# stays in the pool with its inputs tied. Twenty-two more sinks would also
+# reshape the whole tree and with it the line inputs' hold repair.
+set spare_flops_off {}
+foreach inst [[block] getInsts] {
+    if {![string match $spare_gate_pattern [$inst getName]]} continue
+    set tie_net [[$inst findITerm ENA] getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend spare_flops_off [$iterm getInst]
+            $iterm disconnect
+        }
+    }
+    $tie_net setDoNotTouch 0
+    foreach pin {CLK SE} {
+        [$inst findITerm $pin] disconnect
+        [$inst findITerm $pin] connect $tie_net
+    }
+    $tie_net setDoNotTouch 1
+    [$inst findITerm GCLK] disconnect
+    odb::dbNet_destroy $gated
+    $inst setDoNotTouch 1
+}
+puts "spare flops off the tree: [llength $spare_flops_off]"
+
+# ----------------------------------------------------------------------------
 # Clock gates among their registers
 # ----------------------------------------------------------------------------
 # Placement leaves the clock nets out, so each gate stands by its enable
@@ -36,7 +68,7 @@ puts "SRAM clock pins off the tree: [llength $sram_clock_pins]"
 # only while the gate is open, starts there.
 set moved_gates 0
 foreach inst [[block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match $spare_gate_pattern [$inst getName]]} continue
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -63,6 +95,24 @@ puts "clock gates moved among their registers: $moved_gates"
 # time or less.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
     -distance_between_buffers $cts_buffer_distance
+
+foreach flop $spare_flops_off {
+    lassign [$flop getLocation] flop_x flop_y
+    set nearest ""
+    set nearest_distance 1e12
+    foreach net [[block] getNets] {
+        if {![regexp {^clknet_leaf_\d+_clk$} [$net getName]]} continue
+        set driver [net_driver $net]
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    [$flop findITerm CLK] connect $nearest
+    puts [format "spare flop %s on %s, %.1f um away" [$flop getName] [$nearest getName] [um $nearest_distance]]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

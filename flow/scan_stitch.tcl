@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/session.tcl
-open_stage global_place
+open_stage spares
 
 proc port_net {name} {
     set bterm [[block] findBTerm $name]

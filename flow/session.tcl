@@ -361,6 +361,13 @@ proc check_endpoints {stage} {
     foreach name $names {
         set name [string trim $name]
         if {$name in $::false_path_ends} continue
+        set spare 0
+        foreach pattern $::spare_untimed_ends {
+            if {[string match $pattern $name]} {
+                set spare 1
+            }
+        }
+        if {$spare} continue
         set object [get_pins -quiet $name]
         if {$object eq ""} {
             set object [get_ports -quiet $name]

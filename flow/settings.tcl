@@ -162,6 +162,66 @@ set slew_margin            10
 set cap_margin             10
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The pool is sized from ECO B's cells mapped onto the spare types, twice
+# over, in clusters beside the registers that ECO B reads and writes, and a
+# general grid of small clusters in the bands north and south of the macros.
+# Each cluster is named with its kind, a group of registers whose mean place
+# is its anchor, and an offset from that anchor in um. Types drop the suffix
+# _ASAP7_75t_L.
+set spare_suffix           _ASAP7_75t_L
+set spare_tie_cell         TIELOx1_ASAP7_75t_L
+set spare_tie_fanout       24
+set spare_flop             SDFHx1_ASAP7_75t_L
+set spare_gate             ICGx1_ASAP7_75t_L
+set spare_gate_pattern     spare_*_gate
+set spare_column_pitch     1.08
+set spare_columns          8
+
+set spare_mix(ring)        {INVx1 11 AND2x2 8 OA222x2 8 AO21x1 4 AO22x1 2 NOR2x1 2 OR2x2 1 NAND2x1 1 BUFx2 1 HB1xp67 2}
+set spare_mix(crossing)    {INVx1 10 AND2x2 6 AO21x1 4 AO22x1 4 NOR2x1 1 OR2x2 1 NAND2x1 1 XNOR2x1 1 BUFx2 1 HB1xp67 2}
+set spare_mix(requester)   {INVx1 12 AND2x2 8 FAx1 9 AO21x1 2 NOR2x1 2 OR2x2 1 AOI22x1 1 AOI21x1 1 BUFx2 1 HB1xp67 2}
+set spare_mix(general)     {INVx1 2 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x1 1 BUFx2 1 HB1xp67 1}
+
+# Spare flops of a cluster: their clock, and how many. Ring flops take a
+# ring clock leaf. Core flops are placed and stitched behind a spare gate
+# whose enable is tied low, and are moved onto a clock leaf once the tree
+# stands (clock tree stage).
+set spare_flops(ring)      {ring_clk 7}
+set spare_flops(crossing)  {gate 7}
+
+# name kind anchor offset. The requester's clusters stand on the way from
+# the open-request count (north, by the configuration crossing) to the ready
+# flop (in the merge channel), where the adder and compare of ECO B go.
+set spare_clusters {
+    ring_0       ring       {u_ring.u_registers.*}               {-4.0  5.0}
+    ring_1       ring       {u_ring.u_registers.*}               { 6.0  5.0}
+    crossing_0   crossing   {u_ring.u_config.*}                  {-8.0  6.0}
+    crossing_1   crossing   {u_ring.u_config.*}                  { 2.0  8.0}
+    requester_0  requester  {u_fetch.u_requester.issue_ready*}   {30.0 10.0}
+    requester_1  requester  {u_fetch.u_requester.issue_ready*}   {30.0  2.0}
+}
+
+# The clusters that a change of ECO B may draw on; the general grid is kept
+# for later changes. The cells of the open-request compare, the fan-in of
+# the ready flop's next state, keep to the requester's clusters, so that the
+# adder's carry chain stands in one place.
+set spare_eco_b_clusters   {ring_* crossing_* requester_*}
+set spare_compare_clusters {requester_*}
+
+# General grid: columns across the core in the north and south bands, two
+# of them with a spare gate and four flops
+set spare_grid_columns     10
+set spare_grid_rows        {8.0 -8.0}
+set spare_grid_flops       {general_n4 4 general_s5 4}
+
+# Until the clock tree stage hangs them on leaves, the core spare flops stand
+# behind their shut spare gates with no clock, so their scan inputs are
+# untimed at the scan stitch and placement.
+set spare_untimed_ends     {spare_crossing_*_flop_*/SI spare_general_*_flop_*/SI}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Clock wires are estimated on M5, where the trunk is routed: the platform's
@@ -199,7 +259,8 @@ set sram_tap_tries         6
 # Hold repair may use the delay cells, which the fractional-drive rule bars
 # elsewhere: at the inputs, whose minimum delay of 0 counts from the mean
 # arrival, one of them stands for three or four buffers.
-set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                            HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Padding the ends that already meet hold a few ps further costs thousands of
 # cells, so only the ends that miss the margin are repaired.
 set setup_margin           10
@@ -232,7 +293,7 @@ foreach vt {L SL R} {
 # Each ECO starts from the routed database before it, and the first from the
 # base's final database. The build names the start and the patch netlist.
 foreach {variable key} {eco_start_db ECO_START_DB eco_start_chains ECO_START_CHAINS eco_patch_netlist ECO_PATCH_NETLIST
-                        eco_taps_file ECO_TAPS} {
+                        eco_taps_file ECO_TAPS metal_start_db METAL_START_DB metal_patch_netlist METAL_PATCH_NETLIST} {
     set $variable [expr {[info exists ::env($key)] ? [file normalize $::env($key)] : ""}]
 }
 set eco_place_pin_limit    12
