@@ -86,6 +86,11 @@ $(SYNTH_DIR)/checked: $(SYNTH_NETLIST) tools/equal_nets.py
 # the netlist under proof. Only names change, so a wrong pair can cost the
 # proof but never pass a wrong netlist.
 #
+# The base's spare cells drive nothing that the proof observes with scan_en
+# at 0, but eqcheck found no partner for the free-running spare flops and
+# ended without an answer. strip_spares.py takes every unused spare out of
+# the netlist under proof and ties the scan inputs that they fed low.
+#
 # A clock gate in front of mapped flops has no partner in an RTL that loads
 # them by an enable, and the check ended without an answer. With a map,
 # single.v therefore also has each such gate folded into a mux on its flops'
@@ -114,7 +119,7 @@ equiv-$(1): $(EQ_DIR)/$(1)/passed
 
 $(EQ_DIR)/$(1)/eq.inputs: $(2) $(or $(5),$(RTL_FILES)) design.json $(SYNTH_DIR)/liberty.txt tools/eqcheck/job.py \
                           tools/eqcheck/drop_ports.py tools/eqcheck/join_gate_copies.py \
-                          tools/eqcheck/name_registers.py tools/eqcheck/fold_gates.py $(7) FORCE
+                          tools/eqcheck/name_registers.py tools/eqcheck/fold_gates.py tools/eqcheck/strip_spares.py $(7) FORCE
 	$$(call CONTENT_STAMP,$(GATESYN) --version; $(EQCHECK) --version; echo $(3) $(4) $(EQ_WALL_S) $(EQ_SETTLE_TICKS))
 
 $(EQ_DIR)/$(1)/passed: $(EQ_DIR)/$(1)/eq.inputs
@@ -127,6 +132,7 @@ $(EQ_DIR)/$(1)/passed: $(EQ_DIR)/$(1)/eq.inputs
 	$(if $(4),$(PYTHON) tools/eqcheck/drop_ports.py --top $(DESIGN_TOP) $(addprefix --port ,$(4)) $(2) $(EQ_DIR)/$(1)/in/netlist.v,cp $(2) $(EQ_DIR)/$(1)/in/netlist.v)
 	$(if $(7),$(PYTHON) tools/eqcheck/name_registers.py --map $(7) --reference $(EQ_DIR)/$(1)/in/reference.v \
 	    $(EQ_DIR)/$(1)/in/netlist.v $(EQ_DIR)/$(1)/in/netlist.v)
+	$(PYTHON) tools/eqcheck/strip_spares.py --top $(DESIGN_TOP) $(EQ_DIR)/$(1)/in/netlist.v $(EQ_DIR)/$(1)/in/netlist.v
 	cp -r $(or $(6),$(SYNTH_DIR))/hints $(EQ_DIR)/$(1)/in/hints
 	$(PYTHON) tools/eqcheck/join_gate_copies.py $(EQ_DIR)/$(1)/in/netlist.v $(EQ_DIR)/$(1)/in/single.v
 	$(if $(7),$(PYTHON) tools/eqcheck/fold_gates.py --map $(7) $(EQ_DIR)/$(1)/in/single.v $(EQ_DIR)/$(1)/in/single.v)
