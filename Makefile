@@ -286,6 +286,19 @@ metal-gds metal-handoff metal-picture: $(METAL_LAYOUT)/final.odb
 $(METAL_HANDOFF)/$(DESIGN_TOP).v: $(METAL_LAYOUT)/final.odb
 	$(MAKE) metal-handoff
 
+# Pictures of the spare clusters in the placed base and of the metal
+# revision's changed nets, drawn by KLayout from the DEFs
+.PHONY: spare-pictures
+spare-pictures: $(LAYOUT)/placed.def $(METAL_LAYOUT)/final.def
+	printf '%s\n' $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	    > $(METAL_LAYOUT)/picture_lefs.txt
+	$(GDS_PYTHON) flow/spare_picture.py $(LAYOUT)/placed.def $(METAL_LAYOUT)/picture_lefs.txt $(LAYOUT)/spares.png
+	$(GDS_PYTHON) flow/spare_picture.py $(METAL_LAYOUT)/final.def $(METAL_LAYOUT)/picture_lefs.txt \
+	    $(METAL_LAYOUT)/changed_nets.png $(METAL_LAYOUT)/reports/metal_nets.txt
+
 # ----------------------------------------------------------------------------
 # Own checks and models
 # ----------------------------------------------------------------------------

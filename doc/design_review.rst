@@ -18,7 +18,9 @@ requirements and the plan, and its findings are E-1 to E-4. The ECO revision's
 own checks found E-5 to E-8. After release 1.0, the project's own checks
 found V-1 to V-3. The change to the line path that followed was reviewed in
 the same way, by a reviewer who had only the requirements, the plan and the
-change, and its findings are V-4 to V-9. Bench runs are named by their
+change, and its findings are V-4 to V-9. The plan of release 1.3, a spare
+pool in the base and ECO B as a metal-only change, was reviewed in the same
+way, and its findings are MR-1 to MR-5. Bench runs are named by their
 plusargs, and the models by the sections of Throughput and protocol models.
 
 .. list-table::
@@ -528,3 +530,65 @@ plusargs, and the models by the sections of Throughput and protocol models.
      - The rule is stated as the largest value within the starting
        utilization of the outline.
      - plan section 5.4, placement trials of the rate attempts record
+   * - MR-1 the incremental route of a metal change moves wires on held layers
+     - Routed like the placed ECOs (incremental global route, wires of the
+       touched nets destroyed, detailed route), ECO B's change would also
+       reroute untouched neighbours and clock trunks on M4 to M7, failing the
+       frozen layer comparison and shifting leaf arrivals while hold at FF has
+       about 2 ps.
+     - high
+     - Only the changed nets are routed, in a scratch session from the DEF in
+       which every other net is held as special wiring, on layers named
+       before routing (M1 to M4), and their wiring is spliced into the base's
+       DEF. The splice fails if a held net differs. The rerouted nets' old
+       wiring reaches M7, so V7 to M9 are the held layers.
+     - the metal revision's frozen check (``base_layers``, ``clock_tree``,
+       layers V7, M8, V8, M9); ``make check-clock-wiring`` (all 1,017 clock
+       nets as in the base); hold at FF of the metal revision's sign-off run
+   * - MR-2 a spare flop with its clock tied off cannot be in a scan chain
+     - The scan stitch stops on a flop with no clock, and joining its clock
+       in metal adds a sink to the frozen clock tree and changes a chain.
+     - high
+     - Every spare flop is clocked and stitched into a chain of its own
+       domain in the base: 14 ring spares in the ring's chain, 22 core spares
+       in the core chains.
+     - ``make check-scan`` on the base and on the metal revision (24 chains);
+       the metal revision's frozen ``clock_tree``
+   * - MR-3 free-running spare flops would spend the cell power room
+     - About 125 free-running spare flops at 1.2 uW each would take most of
+       the room under the 13.392 mW goal.
+     - high
+     - The spare flops are capped by need at 36. The core spares were first
+       kept behind spare gates with the enable tied low, but behind a shut
+       gate a flop has no clock for the timer in either mode, which left the
+       scan input after it untimed (sign-off's ``constrained`` check failed
+       in both modes) and sign-off's equivalence undecided on four of them.
+       They are therefore hung on the nearest clock leaf after the tree is
+       built, and their gates stay in the pool with tied inputs; the 36
+       flops cost about 0.03 mW.
+     - cell power of the base, the ECO revision and the metal revision at
+       their sign-off runs (goal of 13.392 mW)
+   * - MR-4 ECO B's open-count compare may miss setup on unsized spares
+     - The open-request sum and compare read about -47 ps at SS in the placed
+       ECO before sizing, and spares can be neither sized nor placed at the
+       mean of their pins.
+     - medium
+     - The pool's types follow ECO B's repaired cells mapped onto the spare
+       types, the requester's clusters stand on the way from the open count
+       to the ready flop, and the compare's cells keep to them. In the first
+       trials, with the compare spread over clusters 70 um apart, the cap
+       path read -866 and -393 ps; with the compare kept together it reads
+       about +240 ps routed.
+     - the cap path at SS before and after routing in the metal revision's
+       report (``metal_cap_path_placed.rpt``, ``metal_cap_path_routed.rpt``)
+   * - MR-5 a 2% pool overruns the placed cell goal
+     - About 950 spares and their ties exceed the room under the 48,241-cell
+       goal in both configurations.
+     - medium
+     - The goal stays at 48,241; the pool holds 506 cells. The first trial
+       with the pool read 48,572 cells in the base, since the pool's four
+       gates in the tree reshaped it and the line inputs took 700 more hold
+       cells. The spare flops now join the built tree, and the hold repair
+       takes RVT delay cells too, which brought the base to about 47,200.
+     - the placed cell goal of the base, the ECO revision and the metal
+       revision in their sign-off runs

@@ -1255,3 +1255,97 @@ attempts are recorded in the run records. The clean build of release 1.2 (run R1
 reads 13.129 mW of cell power, 2,462 hold delay cells and 47,332 placed
 cells (649 of them SLVT, 1.37%), with setup +110.0 ps at SS and hold
 +2.2 ps at FF at sign-off, so the hold cell target is the one not met.
+
+15 Spare cells and the metal revision (release 1.3)
+====================================================
+
+ECO B waits for the approval of the L1's owners, which may come after the
+base layers of the base stepping are made. The base therefore holds a pool
+of spare cells, and a third revision, ``node_fetcher_metal``, carries ECO B
+alone as a change of metal and via layers on the base's routed database. The
+ECO revision (ECO A and ECO B with placed cells) stays for the next stepping.
+
+15.1 Pool
+---------
+
+The mix follows need. ECO B's cells as the ECO revision's repair left them
+(31 INVx1, 9 FAx1, 8 OA222x2, 8 AO21x1, 7 AND2x2, 6 OAI22x1, 4 AND4x1 and 16
+more of eleven other types, all LVT but six) were mapped onto a small set of
+LVT types by synthesizing ECO B's logic with every other cell barred. The
+same mapping of ECO A's tie logic gives 31 AO21x1, 30 OA21x2, 23 INVx1, 21
+AO22x1, 12 AND2x2, 11 OR2x2 and 1 NOR2x1 (129 cells, no flop). AO22x1 with an
+inverter stands for a multiplexer, which the kit lacks. The pool holds ECO
+B's set about twice over in six clusters beside the registers that ECO B
+reads and writes, and a general grid of small clusters. It has 506 cells,
+as the following table shows.
+
+================ ====== ============================================================= ==========
+Clusters         Count  Cells of each                                                 Place
+================ ====== ============================================================= ==========
+ring             2      11 INVx1, 8 AND2x2, 8 OA222x2, 4 AO21x1, 2 AO22x1, 2 NOR2x1,  5 um north
+                        OR2x2, NAND2x1, BUFx2, 2 HB1xp67, 7 flops on ``ring_clk``,   of the ring
+                        5 ties                                                        registers
+crossing         2      10 INVx1, 6 AND2x2, 4 AO21x1, 4 AO22x1, NOR2x1, OR2x2,       6 to 8 um
+                        NAND2x1, XNOR2x1, BUFx2, 2 HB1xp67, 7 flops on ``clk``,      north of the
+                        a spare gate, 3 ties                                          crossing
+requester        2      12 INVx1, 8 AND2x2, 9 FAx1, 2 AO21x1, 2 NOR2x1, OR2x2,       30 um east
+                        AOI22x1, AOI21x1, BUFx2, 2 HB1xp67, 4 ties                   of the ready
+                                                                                      flop
+general          20     2 INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1, XOR2x1,  10 columns,
+                        BUFx2, HB1xp67, a tie; two of them also a spare gate and 4   8 um inside
+                        flops on ``clk``                                             north, south
+================ ====== ============================================================= ==========
+
+The requester's clusters stand on the way from the open-request count, north
+by the crossing, to the ready flop in the merge channel, where the adder and
+compare of ECO B go. They sit off the most congested part of the middle band:
+on the routed base of release 1.2 the channel between banks 3 and 4 uses up
+to 25% of the M3 and M4 tracks at x = 162 to 205 um, against 7 to 20% where
+the clusters stand, and the row just north of the macros up to 73% of M4.
+The general grid keeps to the bands north and south of the macro row. The
+placed clusters are shown in the run record of the spare pool.
+
+Logic spares are created after global placement and before the scan stitch,
+with every input on a tie cell (at most 24 inputs a tie) and no output net,
+and are dont_touch with their ties. Every spare flop is clocked and stitched
+into a chain of its own domain: the ring spares into the ring's chain, the
+core spares into the core chains. The core spares are placed and stitched
+behind spare gates whose enable is tied low, and the clock tree stage hangs
+each of them on the nearest leaf of the built tree and ties its gate's
+inputs, for two reasons. Behind a shut gate a flop has no clock for the
+timer in either mode, so the scan input after it is untimed, which sign-off's
+``constrained`` check fails in both modes, and sign-off's equivalence left
+four such flops undecided. And as sinks of the tree builder they reshape the
+whole tree, which cost 700 hold cells at the line inputs in the first trial.
+The 22 free-running core spares and 14 ring spares cost about 0.03 mW of
+cell power. Spare flops are not dont_touch, so that the tree stage can move
+their clocks.
+
+With the pool, the goal of 48,241 placed cells holds in every
+configuration, and the hold repair takes RVT delay cells besides LVT ones,
+which give more delay a cell at the line inputs (section 8.6).
+
+15.2 Metal revision
+-------------------
+
+The revision's RTL is the base with ECO B alone; the fixed tie priority of
+the base stays. The ECO script ``flow/metal.tcl`` starts from the base's
+routed final database of the same build and
+
+1. synthesizes ECO B's logic into the spare types of the ECO B clusters,
+2. takes the cap register's bits in the flops of the ring cluster nearest
+   the ring registers, and the core copy's in the flops of the crossing
+   cluster nearest the crossing,
+3. gives each cell a free spare of its type by distance to the pins that it
+   connects, and keeps the cells of the open-request compare in the
+   requester's clusters (a NAND2 that they lack becomes an AND2 and an
+   inverter there),
+4. rewires only the changed nets and writes them out with a report.
+
+The changed nets are routed on M1 to M4 in a scratch session from the DEF,
+in which every other net is held as special wiring, and their wiring is
+spliced into the base's DEF. Every untouched net keeps its wiring, the clock
+nets included. The rerouted nets lose their old wiring, which on the base
+reaches up to M7, so the layers held by the frozen check are V7, M8, V8 and M9.
+The frozen check also holds the base's cells, places and fill
+(``base_layers``), its clock tree, ports, pins, pin order and outline.

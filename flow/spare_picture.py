@@ -9,9 +9,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-if len(sys.argv) != 4:
-    sys.exit("usage: spare_picture.py PLACED.def LEF_LIST OUT.png")
-def_path, lef_list, out_path = sys.argv[1:]
+if len(sys.argv) not in (4, 5):
+    sys.exit("usage: spare_picture.py LAYOUT.def LEF_LIST OUT.png [CHANGED_NETS.txt]")
+def_path, lef_list, out_path = sys.argv[1:4]
+changed = set(open(sys.argv[4]).read().split()) if len(sys.argv) == 5 else set()
 
 # Cell sizes from the LEFs
 sizes = {}
@@ -34,7 +35,7 @@ components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 layout = db.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell("spares")
-kinds = ["die", "macro", "logic", "general", "ring", "crossing", "requester"]
+kinds = ["die", "macro", "logic", "general", "ring", "crossing", "requester", "wire"]
 layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(kinds)}
 top.shapes(layers["die"]).insert(db.Box(*die))
 
@@ -52,13 +53,31 @@ for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\
     top.shapes(layers[kind]).insert(box)
     counts[kind] += 1
 
+# Wiring of the changed nets, as a line a segment
+if changed:
+    nets = text[text.index("\nNETS "):text.index("END NETS")]
+    for entry in re.split(r"\n(?=\s*- )", nets):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-" or words[1] not in changed:
+            continue
+        for route in re.finditer(r"(?:ROUTED|NEW)\s+\S+\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)", entry):
+            last = None
+            for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", route.group(1)):
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                if last is not None and (x, y) != last:
+                    path = db.Path([db.Point(*last), db.Point(x, y)], 250)
+                    top.shapes(layers["wire"]).insert(path)
+                    counts["wire"] += 1
+                last = (x, y)
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.clear_layers()
 colors = {"die": 0x000000, "macro": 0x9a9a9a, "logic": 0xd8d8d8, "general": 0x1f5fbf,
-          "ring": 0xd02020, "crossing": 0xe08000, "requester": 0x20a040}
+          "ring": 0xd02020, "crossing": 0xe08000, "requester": 0x20a040, "wire": 0x8000c0}
 for kind in kinds:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{kinds.index(kind) + 1}/0"
