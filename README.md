@@ -14,12 +14,15 @@ the traversal scheduler (north) and the node L1 (south). An 8-bit control
 ring on its own 100 MHz clock carries the enables, run length and event
 counters.
 
-Two revisions are delivered. The base is built from the frozen RTL. The ECO
-revision adds a rotating tie priority to the merge unit (ECO A) and a
-ring-programmable cap on open node requests (ECO B), each as a script on the
-base's routed database with its RTL and model as a patch in `eco/`. The
-testbench and the documents of both ECOs come with the second patch, since
-the bench's runs cover both.
+Three revisions are delivered. The base is built from the frozen RTL and
+holds a pool of 506 spare cells. The ECO revision adds a rotating tie
+priority to the merge unit (ECO A) and a ring-programmable cap on open node
+requests (ECO B), each as a script on the base's routed database with its RTL
+and model as a patch in `eco/`. The metal revision, `node_fetcher_metal`,
+carries ECO B alone as a change of metal and via layers on the base's routed
+database, wired into the spare cells (specification, section 15). The
+testbench and the documents of ECO B come with its patch, which applies to
+the base and, after ECO A, to the ECO revision.
 
 ![Final layout](doc/final.png)
 
@@ -79,6 +82,20 @@ of release 1.2 is `runs/power_baseline.rst` and its attempts are
 `runs/power_recovery.rst`.
 
 ## Status
+
+Release 1.3 (spare pool and metal revision) is in progress. Its flow is
+commit 8d86269 and later; the figures of its trials are in
+`runs/spare_pool.rst` (trials S1 to S11) and `runs/metal_revision.rst`
+(trials M1 to M6). On trial S11 the base reads 47,206 placed cells with the
+pool (1,689 hold delay cells), setup +89.1 ps at SS and hold +2.4 ps at FF in
+the flow's report, and the sign-off command's equivalence and `constrained`
+checks pass. On trial M6 the metal revision's frozen check passes against the
+base with `base_layers` and `clock_tree`, the cap path reads +239.0 ps at SS
+after routing, all 1,017 clock nets keep their wiring, and its netlist is
+proved equal to its RTL by the sign-off command and by `make equiv-metal`.
+The clean rebuild of all three revisions with `make signoff` had not ended
+when this was written; until it has, the figures of release 1.2 below stand
+for the base and the ECO revision.
 
 Closed: the specification and models, the RTL at full size, the testbench,
 the constraints of both modes, the flow from synthesis to GDS, the hand-off
@@ -140,9 +157,10 @@ and the run records:
 ## Build and test
 
 The test command is `bash .ci/run`. It runs the sign-off command's lock,
-design, bench, coverage and mutant checks, applies the ECO patches and runs
-the revision's design and bench checks, the rate scan of 400 workload seeds
-on both revisions and the comparison of the two simulators, then synthesis,
+design, bench, coverage and mutant checks, applies the ECO patches and the
+metal revision's patch and runs each revision's design and bench checks, the
+rate scan of 400 workload seeds on all three revisions and the comparison of
+the two simulators on the base and the metal tree, then synthesis,
 the layout flow through detailed placement, the floorplan check, equivalence of the placed
 netlist with the RTL, and the early sign-off run on the placed layout.
 
@@ -152,6 +170,9 @@ netlist with the RTL, and the early sign-off run on the placed layout.
 | `make place`, `make route`, `make gds` | layout stages in `build/layout`, each with its database |
 | `make handoff` | abstract, netlist, Liberty and SPEF of both corners, and the SDC of both modes in `build/handoff` |
 | `make eco`, `make eco-gds`, `make eco-handoff` | the ECO revision in `build/eco/layout` and `build/eco/handoff` |
+| `make metal`, `make metal-gds`, `make metal-handoff` | the metal revision in `build/metal/layout` and `build/metal/handoff` |
+| `make check-clock-wiring` | the metal revision's clock nets against the base's |
+| `make spare-pictures` | pictures of the spare clusters and of the metal revision's changed nets |
 | `make picture` | pictures of the placed and the final layout |
 | `make check-floorplan`, `make check-final` | floorplan and scan targets of the placed or final layout |
 | `make check-scan`, `make check-reset` | scan shift through every chain, four-state reset check |
@@ -159,8 +180,8 @@ netlist with the RTL, and the early sign-off run on the placed layout.
 | `make check-rate-listed` | the listed rate misses (fails today) |
 | `make check-hold-cells` | hold delay cells of the final layout against the target of release 1.2 (fails today) |
 | `make check-simulators` | every bench run in the simulator and in Verilator, compared |
-| `make equiv-synth`, `make equiv-placed`, `make equiv-final`, `make equiv-eco_a`, `make equiv-eco_b` | equivalence with the RTL |
-| `make signoff` | both revisions from synthesis, their own checks and the sign-off command |
+| `make equiv-synth`, `make equiv-placed`, `make equiv-final`, `make equiv-eco_a`, `make equiv-eco_b`, `make equiv-metal` | equivalence with the RTL |
+| `make signoff` | all three revisions from synthesis, their own checks and the sign-off command |
 | `make model` | throughput model, its rate scan, the Murphi models and the collect buffer proofs (outside CI; needs Debian's rumur and SymbiYosys) |
 | `make model-collect-end` | proof that the collect buffer's last entry never stays open, and its counterexample when the run length is widened |
 
@@ -182,3 +203,4 @@ link to a cache folder.
 | `doc/integration.rst` | notes for chip integration |
 | `runs/runs.rst` | table of layout runs and their records |
 | `eco/` | the two ECO patches and the cells between each ECO's taps |
+| `runs/spare_pool.rst`, `runs/metal_revision.rst` | the spare pool's trials and the metal revision's |
