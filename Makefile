@@ -69,6 +69,8 @@ $(LAYOUT)/final.odb: $(LAYOUT)/final.inputs
 	$(PNR) flow/fill.tcl > $(LAYOUT)/logs/fill.log 2>&1 || { tail -20 $(LAYOUT)/logs/fill.log; exit 1; }
 
 $(LAYOUT)/placed.def: $(LAYOUT)/placed.odb
+$(LAYOUT)/cts.def: $(LAYOUT)/cts.odb flow/write_def.tcl
+	STAGE_DB=$< STAGE_DEF=$@ $(PNR) flow/write_def.tcl > $(LAYOUT)/logs/cts_def.log 2>&1 || { tail -20 $(LAYOUT)/logs/cts_def.log; exit 1; }
 $(LAYOUT)/final.def:  $(LAYOUT)/final.odb
 
 $(LAYOUT)/%.png: $(LAYOUT)/%_picture.inputs

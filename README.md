@@ -162,7 +162,10 @@ metal revision's patch and runs each revision's design and bench checks, the
 rate scan of 400 workload seeds on all three revisions and the comparison of
 the two simulators on the base and the metal tree, then synthesis,
 the layout flow through detailed placement, the floorplan check, equivalence of the placed
-netlist with the RTL, and the early sign-off run on the placed layout.
+netlist with the RTL, the clock tree stage, and the early sign-off run on the
+clock tree's database. The early run judges that stage rather than the
+placed one, since until the tree stands the core spare flops sit behind their
+shut spare gates, which leaves the scan inputs after them untimed.
 
 | Command | Result |
 |---|---|
