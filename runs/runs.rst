@@ -29,7 +29,9 @@ tree and hold repair for release 1.2 on R12's placement, in scratch build
 folders, with their cell power in the record of the attempts; n/m marks a
 figure whose report was overwritten by the next trial before it was read. R13
 is the clean build of release 1.2 in a fresh clone, and E13 the ECO revision
-made from it. At sign-off R13 read setup +110.0 ps at SS and hold +9.2 ps at
+made from it. Runs S1 to S11 are the spare pool trials of release 1.3 and M6
+the metal revision made from S11, in one build folder, with the flow of the
+working tree on top of the commit named. At sign-off R13 read setup +110.0 ps at SS and hold +9.2 ps at
 SS and +2.2 ps at FF. R12 is the clean build of RTL freeze 2 in
 a fresh clone, and E12 the ECO revision made from it. The sign-off figures of
 the whole runs on R12 and E12 are in ``signoff.csv``, which the sign-off
@@ -76,6 +78,18 @@ C7  7e8d359 + tree trial    final          +85.4    0.0      +10.3 / +2.8 0     
 C8  7e8d359 + tree trial    final          +60.2    0.0      +2.7 / +2.2  0        0   47,110       47.86%
 R13 b18000a                 final          +85.4    0.0      +10.3 / +2.8 0        0   47,332       47.89%
 E13 b18000a, ECO A and B    final          +50.2    0.0      +11.7 / +2.8 0        0   47,541       47.95%
+S1  bcd54ef + spare pool    final          +101.0   0.0      +17.1 / +2.0 0        0   48,572       n/m
+S2  bcd54ef + spare pool    final          +107.9   0.0      +8.1 / +3.0  0        0   48,237       n/m
+S3  bcd54ef + spare pool    final          +75.0    0.0      +20.1 / +3.0 0        0   48,632       n/m
+S4  bcd54ef + spare pool    final          +97.3    0.0      +6.3 / +2.4  0        0   48,517       n/m
+S5  bcd54ef + spare pool    final          +101.9   0.0      +5.3 / +3.3  0        0   48,352       n/m
+S6  bcd54ef + spare pool    final          +106.6   0.0      +5.1 / +3.0  0        0   47,214       n/m
+S7  bcd54ef + spare pool    final          +108.0   0.0      +18.9 / +3.2 0        0   47,832       n/m
+S8  bcd54ef + spare pool    final          +51.4    0.0      +5.8 / +4.0  0        0   49,008       n/m
+S9  bcd54ef + spare pool    final          +3.8     0.0      +10.7 / +2.2 0        0   49,041       n/m
+S10 bcd54ef + spare pool    final          +92.2    0.0      +4.3 / +2.6  0        0   47,197       n/m
+S11 bcd54ef + spare pool    final          +89.1    0.0      +5.3 / +2.4  0        0   47,206       47.91%
+M6  bcd54ef + metal change  final          +89.0    0.0      +5.3 / +2.4  0        0   47,206       47.91%
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 
 Records of the runs that decided something are listed below.
@@ -94,3 +108,5 @@ Records of the runs that decided something are listed below.
 * Power and hold cell baseline of run R12.
 * Power and hold cell attempts (runs C1 to C8, H1 to H6).
 * Sign-off of release 1.2 (runs R13 and E13).
+* Spare pool trials (runs S1 to S11).
+* Metal revision on the base (runs M1 to M6).
