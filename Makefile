@@ -149,8 +149,6 @@ signoff-metal: metal-tree metal-gds metal-handoff build/metal/synth/node_fetcher
 	$(MAKE) equiv-metal
 
 .PHONY: signoff-metal check-clock-wiring
-check-clock-wiring: $(METAL_LAYOUT)/final.odb
-	$(PYTHON) checks/clock_wiring.py --base $(LAYOUT)/final.def --revision $(METAL_LAYOUT)/final.def
 
 # ----------------------------------------------------------------------------
 # ECO revision
@@ -287,6 +285,9 @@ metal-gds metal-handoff metal-picture: $(METAL_LAYOUT)/final.odb
 
 $(METAL_HANDOFF)/$(DESIGN_TOP).v: $(METAL_LAYOUT)/final.odb
 	$(MAKE) metal-handoff
+
+check-clock-wiring: $(METAL_LAYOUT)/final.odb
+	$(PYTHON) checks/clock_wiring.py --base $(LAYOUT)/final.def --revision $(METAL_LAYOUT)/final.def
 
 # Pictures of the spare clusters in the placed base and of the metal
 # revision's changed nets, drawn by KLayout from the DEFs
