@@ -31,7 +31,10 @@ figure whose report was overwritten by the next trial before it was read. R13
 is the clean build of release 1.2 in a fresh clone, and E13 the ECO revision
 made from it. Runs S1 to S11 are the spare pool trials of release 1.3 and M6
 the metal revision made from S11, in one build folder, with the flow of the
-working tree on top of the commit named. At sign-off R13 read setup +110.0 ps at SS and hold +9.2 ps at
+working tree on top of the commit named. R14 is the clean build of release
+1.3 in a fresh clone, and E14 and M14 the ECO and metal revisions made from
+it; at sign-off R14 read setup +103.1 ps at SS and hold +5.4 ps at SS and
++1.91 ps at FF. At sign-off R13 read setup +110.0 ps at SS and hold +9.2 ps at
 SS and +2.2 ps at FF. R12 is the clean build of RTL freeze 2 in
 a fresh clone, and E12 the ECO revision made from it. The sign-off figures of
 the whole runs on R12 and E12 are in ``signoff.csv``, which the sign-off
@@ -90,6 +93,9 @@ S9  bcd54ef + spare pool    final          +3.8     0.0      +10.7 / +2.2 0     
 S10 bcd54ef + spare pool    final          +92.2    0.0      +4.3 / +2.6  0        0   47,197       n/m
 S11 bcd54ef + spare pool    final          +89.1    0.0      +5.3 / +2.4  0        0   47,206       47.91%
 M6  bcd54ef + metal change  final          +89.0    0.0      +5.3 / +2.4  0        0   47,206       47.91%
+R14 8d86269                 final          +89.1    0.0      +5.3 / +2.4  0        0   47,206       47.92%
+E14 8d86269, ECO A and B    final          +52.8    0.0      +5.3 / +2.4  0        0   47,415       47.98%
+M14 36f1185, metal ECO B    final          +89.0    0.0      +5.3 / +2.4  0        0   47,206       47.92%
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 
 Records of the runs that decided something are listed below.
@@ -110,3 +116,4 @@ Records of the runs that decided something are listed below.
 * Sign-off of release 1.2 (runs R13 and E13).
 * Spare pool trials (runs S1 to S11).
 * Metal revision on the base (runs M1 to M6).
+* Sign-off of release 1.3 (runs R14, E14 and M14).

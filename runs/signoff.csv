@@ -10,20 +10,20 @@ node_fetcher,bench_rays_per_line,4.075
 node_fetcher,bench_run_length,19
 node_fetcher,bench_short_burst_rate,0.707062
 node_fetcher,bench_single_ray_rate,0.868825
-node_fetcher,cell_area_um2,9684.91
-node_fetcher,cell_power_mw,13.1292
+node_fetcher,cell_area_um2,9698.91
+node_fetcher,cell_power_mw,13.1112
 node_fetcher,core_area_um2,45727.5
 node_fetcher,die_area_um2,46886.9
 node_fetcher,excepted_endpoints,498
 node_fetcher,exceptions,11
-node_fetcher,hold_slack_ns,0.002172
+node_fetcher,hold_slack_ns,0.00191
 node_fetcher,max_delays_ns,1.111
 node_fetcher,period_ns,1.111
-node_fetcher,power_mw,86.8911
-node_fetcher,setup_slack_ns,0.109983
+node_fetcher,power_mw,86.872
+node_fetcher,setup_slack_ns,0.103127
 node_fetcher,synth_cells,41030
-node_fetcher,timed_endpoints,77779
-node_fetcher,wire_length_um,674963
+node_fetcher,timed_endpoints,77851
+node_fetcher,wire_length_um,676214
 node_fetcher_eco,bench_ascending_rate,1
 node_fetcher_eco,bench_cycles,74164
 node_fetcher_eco,bench_descending_rate,0.999525
@@ -36,17 +36,42 @@ node_fetcher_eco,bench_rays_per_line,4.075
 node_fetcher_eco,bench_run_length,19
 node_fetcher_eco,bench_short_burst_rate,0.707062
 node_fetcher_eco,bench_single_ray_rate,0.870235
-node_fetcher_eco,cell_area_um2,9709.93
-node_fetcher_eco,cell_power_mw,13.2199
+node_fetcher_eco,cell_area_um2,9724.03
+node_fetcher_eco,cell_power_mw,13.2015
 node_fetcher_eco,core_area_um2,45727.5
 node_fetcher_eco,die_area_um2,46886.9
 node_fetcher_eco,excepted_endpoints,526
 node_fetcher_eco,exceptions,11
-node_fetcher_eco,hold_slack_ns,0.002172
+node_fetcher_eco,hold_slack_ns,0.00191
 node_fetcher_eco,max_delays_ns,1.111
 node_fetcher_eco,period_ns,1.111
-node_fetcher_eco,power_mw,86.9952
-node_fetcher_eco,setup_slack_ns,0.066204
+node_fetcher_eco,power_mw,86.9753
+node_fetcher_eco,setup_slack_ns,0.071346
 node_fetcher_eco,synth_cells,41215
-node_fetcher_eco,timed_endpoints,77847
-node_fetcher_eco,wire_length_um,678153
+node_fetcher_eco,timed_endpoints,77919
+node_fetcher_eco,wire_length_um,679367
+node_fetcher_metal,bench_ascending_rate,1
+node_fetcher_metal,bench_cycles,74164
+node_fetcher_metal,bench_descending_rate,0.999525
+node_fetcher_metal,bench_least_rays_per_line,4
+node_fetcher_metal,bench_miss_burst_rate,0.999525
+node_fetcher_metal,bench_pair_rate,1
+node_fetcher_metal,bench_random_rate,0.999525
+node_fetcher_metal,bench_rays_per_line,4.075
+node_fetcher_metal,bench_run_length,19
+node_fetcher_metal,bench_short_burst_rate,0.707062
+node_fetcher_metal,bench_single_ray_rate,0.870235
+node_fetcher_metal,cell_area_um2,9698.91
+node_fetcher_metal,cell_power_mw,13.1206
+node_fetcher_metal,core_area_um2,45727.5
+node_fetcher_metal,die_area_um2,46886.9
+node_fetcher_metal,excepted_endpoints,526
+node_fetcher_metal,exceptions,11
+node_fetcher_metal,hold_slack_ns,0.00191
+node_fetcher_metal,max_delays_ns,1.111
+node_fetcher_metal,period_ns,1.111
+node_fetcher_metal,power_mw,86.8815
+node_fetcher_metal,setup_slack_ns,0.10088
+node_fetcher_metal,synth_cells,41142
+node_fetcher_metal,timed_endpoints,77879
+node_fetcher_metal,wire_length_um,679796

@@ -28,80 +28,59 @@ the base and, after ECO A, to the ECO revision.
 
 *Final layout of run R13 (commit b18000a, release 1.2): line buffers at both
 ends, the eight pending banks and the match queue in one row across the
-middle, the merge unit between banks 3 and 4.*
+middle, the merge unit between banks 3 and 4. The spare clusters of release
+1.3 are shown in `doc/spares.png`, and the metal revision's changed nets in
+`doc/metal_nets.png`.*
 
 ## Targets and results
 
-Both revisions of release 1.2 were built from an empty build folder in a
-fresh clone of commit b18000a with `make signoff SIGNOFF_FLAGS=--record`
-(layout run R13 and ECO run E13 of `runs/runs.rst`), and their sign-off
-figures are recorded in `runs/signoff.csv`. The base ended with SIGNOFF PASS
-on `node_fetcher` (27 checks passed, 7 not applicable), and the project's
+The three revisions of release 1.3 were built from an empty build folder in a
+fresh clone of commit 8d86269 with `make signoff SIGNOFF_FLAGS=--record`
+(runs R14, E14 and M14 of `runs/runs.rst`). That run stopped after the metal
+revision's own checks at a make fault in the clock wiring target (fixed in
+commit 36f1185); `make signoff-metal SIGNOFF_FLAGS=--record` then ran the rest
+in the same clone and build folder (`runs/release_1_3.rst`). The base ended
+with SIGNOFF PASS on `node_fetcher` (27 checks passed) and the ECO revision
+with SIGNOFF PASS on `node_fetcher_eco` (28 passed), each with its own
 floorplan, scan shift, four-state reset, rate, simulator and equivalence
-checks passed. The ECO revision ended with SIGNOFF PASS on
-`node_fetcher_eco` (28 checks passed, 6 not applicable, the frozen check
-against the base among them), and its own floorplan, scan shift, reset, ECO
-rule, rate, simulator and equivalence checks passed. `make signoff` ended
-with exit 0 after 64 minutes, and `signoff run --release` then passed on
-both (`runs/release_1_2.rst`). The lock check is not applicable in a clone
-outside the project's folder, and `signoff lock` passes in it. Commits after
-b18000a change documents, run records, the layout picture and the formal
-proof's reading of the clock gate model, and no RTL, testbench, constraint,
-flow or tool file. SRAM timing, power and IR figures rest on the macros'
-typical-only views and are estimates. Every figure below is from the
-sign-off runs of R13 and E13 unless the row names another run; R12 is the
-clean build of release 1.1 (commit cbaa808).
+checks passing. The metal revision ended with SIGNOFF PASS on `node_fetcher_metal` (28 checks passed), its frozen check against the base of the same build passing with `base_layers` and `clock_tree` and its goals of 0 cells added and 0 moved, and its own floorplan, scan shift, reset, clock wiring, rate, simulator and equivalence checks passing. `signoff run --release` was not run on release
+1.3. SRAM timing, power and IR figures rest on the macros' typical-only views
+and are estimates. Every figure below is from the sign-off runs of R14, E14
+and M14 unless the row names another run.
 
-| Target | Requirement | Base (R13) | ECO revision (E13) | Status |
-|---|---|---|---|---|
-| Cell power (release 1.2) | `power_mw - macro_power_mw` on the workload at least 10% below R12's 14.880 mW, so 13.392 mW or less | 13.129 mW, 11.8% below (clock 2.886, sequential 6.116, combinational 4.128) | 13.220 mW | met (sign-off goal) |
-| Hold delay cells (release 1.2) | at most 728, a quarter of R12's 2,912 | 2,462 (1,814 on `line_data`); best attempt 1,875 (trial C5) | not counted | missed, listed |
-| Placed cells (release 1.2) | fewer than R12's 48,242 | 47,332 | 47,541 | met (sign-off goal) |
-| Core clock, setup | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty; +25 ps kept for ECOs | WNS +110.0 ps, TNS 0 | WNS +66.2 ps, TNS 0 | met |
-| Hold | SS and FF, 8 ps uncertainty; FF no lower than R12's +1.9 ps | +9.2 ps SS, +2.2 ps FF | +9.6 ps SS, +2.2 ps FF | met |
-| Modes | functional, and scan shift at 100 MHz | shift: setup +855.9 ps SS, hold +2.2 ps FF | shift: setup +857.6 ps SS, hold +2.2 ps FF | met |
-| Ring clock | 100 MHz, asynchronous to the core | crossings check passes | crossings check passes | met |
-| Port budgets | 445, 500, 555 ps and 4 ns from the mean clock arrival | in the slack above; port registers within 49.0 ps of the mean (bar 55 ps) | port registers within 48.9 ps of the mean | met |
-| Pair rate | 1 pair per cycle on a workload of four or more rays per line | 1.000 at workload seeds 1 to 400; 5 pairs lost at 4 of the seeds 1 to 22,000 and 9 in three directed burst cases | the same | 400 seeds met; bursts open (listed miss) |
-| Cells | about 48,000 placed | 41,030 synthesis, 47,332 final at `RUN_LENGTH` 19 | 47,541 final | met |
-| Outline | 4:1, long edges north and south; die area locked | die 429.84 x 109.08 um, 46,887 um2, 3.94:1 | unchanged | met |
-| Utilization | 46% at the start | 46.3% after the scan swap, 47.9% final | 47.9% final | met |
-| Vt mix | SLVT at most 25% of cells | 649 of 47,332, 1.37% | not counted | met |
-| Pins | sides per interface | floorplan check passes | pins, order and outline frozen to the base | met |
-| Layers | M1 to M7 signals, M8 and M9 power | routing and floorplan checks pass | the same | met |
-| Static IR drop | at most 3% per rail | 2.54% at 86.9 mW | 2.54% at 87.0 mW | met |
-| Scan and clock gating | full scan, clock gating throughout | 24 chains, longest 775; shift simulation passes | chains 13, 17 and 23 at 777, 782 and 158; shift simulation passes | met |
-| DRC, LVS | clean | 0 DRC violations, LVS passes (traced; the kit has no LVS deck) | 0 DRC violations, LVS passes (traced) | met |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | met |
-| Equivalence | each netlist proved equal to its RTL | final netlist proved equal to the RTL (`make equiv-final`) | netlists after ECO A and after ECO B proved equal to their patched RTL (`make equiv-eco_a`, `make equiv-eco_b`) | met |
-| ECO change rules | 150 cells and 500 moved instances per ECO; macros, pins, grid and clock tree unchanged | n/a | ECO A 105 cells, ECO B 104, 0 moved; ECO rule check passes | met |
+| Target | Requirement | Base (R14) | ECO revision (E14) | Metal revision (M14) | Status |
+|---|---|---|---|---|---|
+| Cell power | `power_mw - macro_power_mw` at most 13.392 mW (release 1.2) | 13.111 mW (clock 2.932, sequential 6.146, combinational 4.034) | 13.202 mW | 13.121 mW | met (sign-off goal) |
+| Placed cells | at most 48,241 in every configuration, with the spare pool | 47,206, 506 of them spares | 47,415 | 47,206 (the base's cells) | met (sign-off goal) |
+| Hold delay cells (release 1.2) | at most 728 | 1,689 (1,537 on `line_data`) | not counted | not counted | missed, listed |
+| Metal-only ECO B | no cell added, moved or resized; base layers, clock tree, ports, pins, outline, macros and M8/M9 grid as the base's | n/a | n/a | 0 added, removed, resized or moved; 196 nets rerouted; `base_layers`, `clock_tree`, ports, pins, pin order, outline and layers V7, M8, V8, M9 as the base's; 1,017 clock nets with the base's wiring | met (sign-off frozen check and goals) |
+| Core clock, setup | 1.111 ns at SS, 5% OCV, 33 ps uncertainty; +25 ps kept | WNS +103.1 ps, TNS 0 | WNS +71.3 ps, TNS 0 | WNS +100.9 ps, TNS 0; cap path +239.0 ps routed (flow) | met |
+| Hold | SS and FF; FF no lower than +1.9 ps | +5.4 ps SS, +1.91 ps FF | +5.4 ps SS, +1.91 ps FF | +5.4 ps SS, +1.91 ps FF | met |
+| Modes | functional, and scan shift at 100 MHz | shift: setup +859.7 ps SS | shift: setup +859.4 ps SS | shift: setup +755.2 ps SS | met |
+| Ring clock | 100 MHz, asynchronous to the core | crossings check passes | crossings check passes | crossings check passes | met |
+| Port budgets | 445, 500, 555 ps and 4 ns from the mean clock arrival | port registers within 43.2 ps of the mean (bar 55 ps) | 43.0 ps | 43.1 ps | met |
+| Pair rate | 1 pair per cycle on a workload of four or more rays per line | 1.000 at workload seeds 1 to 400; 5 pairs lost at 4 of the seeds 1 to 22,000 and 9 in three directed burst cases | the same | the same | 400 seeds met; bursts open (listed miss) |
+| Outline, pins, layers | 4:1, locked die; sides per interface; M1 to M7 signals, M8 and M9 power | floorplan check passes | frozen to the base | frozen to the base | met |
+| Static IR drop | at most 3% per rail | 2.54% | 2.54% | 2.54% | met |
+| Scan | full scan | 24 chains, ring chain 165 with 14 spares; shift simulation passes | ring chain 172 | the base's chains; shift simulation passes | met |
+| DRC, LVS | clean | 0 DRC violations, LVS passes (traced) | the same | 0 DRC violations, LVS passes (traced) | met |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | the same | the same | met |
+| Equivalence | each netlist proved equal to its RTL | `make equiv-final` | `make equiv-eco_a`, `make equiv-eco_b` | `make equiv-metal` | met |
 
-Hold at FF ends just above the flow's 2 ps margin, since the routed hold
-repair pads only the ends under it (`runs/clock_tree_hold.rst`). The baseline
-of release 1.2 is `runs/power_baseline.rst` and its attempts are
-`runs/power_recovery.rst`.
+The figures of release 1.2 (runs R13 and E13, commit b18000a) are in
+`runs/release_1_2.rst`; release 1.2 had no spare pool. The spare pool's
+trials are `runs/spare_pool.rst` and the metal revision's
+`runs/metal_revision.rst`.
 
 ## Status
 
-Release 1.3 (spare pool and metal revision) is in progress. Its flow is
-commit 8d86269 and later; the figures of its trials are in
-`runs/spare_pool.rst` (trials S1 to S11) and `runs/metal_revision.rst`
-(trials M1 to M6). On trial S11 the base reads 47,206 placed cells with the
-pool (1,689 hold delay cells), setup +89.1 ps at SS and hold +2.4 ps at FF in
-the flow's report, and the sign-off command's equivalence and `constrained`
-checks pass. On trial M6 the metal revision's frozen check passes against the
-base with `base_layers` and `clock_tree`, the cap path reads +239.0 ps at SS
-after routing, all 1,017 clock nets keep their wiring, and its netlist is
-proved equal to its RTL by the sign-off command and by `make equiv-metal`.
-The clean rebuild of all three revisions with `make signoff` had not ended
-when this was written; until it has, the figures of release 1.2 below stand
-for the base and the ECO revision.
-
 Closed: the specification and models, the RTL at full size, the testbench,
 the constraints of both modes, the flow from synthesis to GDS, the hand-off
-views of both revisions, the sign-off of both revisions from one clean
-rebuild, the cell power and cell count targets of release 1.2, and the
-project's own checks but the listed rate misses and hold cell count. Each ECO is within 150 added cells and
+views of the three revisions, the sign-off of the base and the ECO revision
+from one clean rebuild, the spare pool in the base, the metal revision of
+ECO B signed off as a metal-only change, the cell power and cell count targets of release 1.2 in
+every configuration, and the project's own checks but the listed rate misses
+and hold cell count. Each ECO is within 150 added cells and
 500 moved instances, with the clock tree, grid, pins and macros unchanged.
 The RTL was first frozen as of commit 4ffa454 (`RUN_LENGTH` 22, five staging
 registers per line quarter). It was frozen again as of commit a9a0399, whose
@@ -140,13 +119,32 @@ Releases:
   passed on the base (28 checks passed) and on the ECO revision (29 checks
   passed) on the clean build of that commit. The hold cell target of this
   release is missed and listed.
+- Release 1.3 is commit 8d86269 with the make fix of commit 36f1185 (runs
+  R14, E14 and M14): a pool of 506 spare cells in the base, hold repair with
+  RVT delay cells (1,689 hold cells against 2,462), and ECO B as a metal-only
+  change in the metal revision. All three ended with SIGNOFF PASS. `signoff run --release` was not
+  run on it.
 
 Known weaknesses, listed in `doc/verification.rst`, `doc/design_review.rst`
 and the run records:
 
-- Hold at FF has about 2 ps of margin at sign-off in both revisions.
-- The port registers stand up to 49 ps from the mean clock arrival, against
+- Hold at FF is +1.91 ps at sign-off, 0.01 ps above the +1.9 ps kept from
+  release 1.1.
+- The port registers stand up to 43 ps from the mean clock arrival, against
   the 55 ps bar, since the line capture gates hang 40 ps early on the tree.
+- The hold cell count of the base moves by hundreds of cells with small
+  changes of placement, since the line capture gates' place on the tree
+  decides one, two or three delay cells a line input (`runs/spare_pool.rst`).
+- The core spare flops run free on clock leaves rather than behind shut
+  spare gates, as design review MR-3 planned: behind a shut gate a flop has
+  no clock for the timer, which left the scan inputs after it untimed in
+  sign-off's `constrained` check, and sign-off's equivalence undecided on
+  four of them. They cost about 0.03 mW of cell power.
+- The metal change reroutes each changed net whole, so their old wiring on
+  M4 to M7 goes and the frozen check holds only V7 to M9; keeping the old
+  wiring of taps that only gain loads would hold M5 to M7 too.
+- The metal script repeats ECO B's tap finding from the ECO revision's
+  script rather than sharing it.
 - Three mutants survive: bit 29 of the pair counter, which a by-hand test
   with a deposit catches but the sign-off bench cannot run; the ring node's
   target flag reset value, which changes no port in simulation; and the
