@@ -23,7 +23,8 @@ PYTHON      = python3
 
 DESIGN_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES  := $(wildcard constraints/*.sdc)
+SDC_DIR    ?= constraints
+SDC_FILES  := $(wildcard $(SDC_DIR)/*.sdc)
 
 # Rewrites a stamp of its inputs' checksums only when one of them changed, so
 # that targets behind it are rebuilt by content, not by date.
@@ -199,6 +200,16 @@ $(METAL_SYNTH)/node_fetcher.v: build/metal/tree/applied tools/synth.tcl $(SDC_FI
 	$(GATESYN) tools/synth.tcl $(METAL_SYNTH) -files $(METAL_SYNTH)/files.txt > $(METAL_SYNTH)/synth.log 2>&1 \
 	    || { tail -20 $(METAL_SYNTH)/synth.log; rm -f $@; exit 1; }
 
+# The 1 GHz grade's RTL, synthesized with the 900 MHz constraints, so that
+# the netlist keeps the area that the fixed outline was drawn for
+GRADE_SYNTH = build/ghz/synth
+
+$(GRADE_SYNTH)/node_fetcher.v: build/ghz/tree/applied tools/synth.tcl constraints/node_fetcher_func.sdc constraints/node_fetcher_clocks.sdc
+	mkdir -p $(GRADE_SYNTH)
+	printf '%s\n' $(addprefix build/ghz/tree/,$(RTL_FILES)) > $(GRADE_SYNTH)/files.txt
+	$(GATESYN) tools/synth.tcl $(GRADE_SYNTH) -files $(GRADE_SYNTH)/files.txt > $(GRADE_SYNTH)/synth.log 2>&1 \
+	    || { tail -20 $(GRADE_SYNTH)/synth.log; rm -f $@; exit 1; }
+
 build/eco/patch/%.v: eco/%.sv eco/%.sdc $(SYNTH_DIR)/liberty.txt
 	mkdir -p build/eco/patch
 	$(GATESYN) --top $* $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/liberty.txt)) --sdc eco/$*.sdc \
@@ -234,6 +245,12 @@ build/metal/patch/%.v: eco/%.sv eco/%.sdc flow/settings.tcl tools/spare_dont_use
 	$(GATESYN) --top $* $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/liberty.txt)) --sdc eco/$*.sdc \
 	    --threads 4 $$(cat build/metal/patch/dont_use.txt) --same-polarity -o $@ eco/$*.sv \
 	    > build/metal/patch/$*.log 2>&1 || { tail -20 build/metal/patch/$*.log; rm -f $@; exit 1; }
+
+# The grade's final netlist against its own patched RTL, with its synthesis's hints
+GRADE_EQ_RTL = $(addprefix build/ghz/tree/,$(RTL_FILES))
+$(eval $(call EQUIV_NETLIST,1ghz,build/ghz/handoff/$(DESIGN_TOP).v,scan_en=0,scan_out,$(GRADE_EQ_RTL),$(GRADE_SYNTH)))
+$(GRADE_EQ_RTL): build/ghz/tree/applied ;
+$(EQ_DIR)/1ghz/eq.inputs: $(GRADE_SYNTH)/node_fetcher.v
 
 .DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
 
