@@ -9,7 +9,7 @@ SDC      ?= constraints/node_fetcher_func.sdc
 LAYOUT   ?= build/layout
 OPENROAD ?= openroad
 
-export NETLIST SDC
+export NETLIST SDC FLOW_GRADE
 export LAYOUT_DIR = $(abspath $(LAYOUT))
 
 HANDOFF ?= build/handoff
@@ -23,7 +23,7 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # ----------------------------------------------------------------------------
 # A stage runs again only when the content of one of its inputs or the tool
 # changes: its .inputs stamp is rewritten only then.
-FLOW_COMMON = flow/settings.tcl flow/session.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
+FLOW_COMMON = flow/settings.tcl flow/session.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc) $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
 
 floorplan: $(LAYOUT)/pdn.odb
 place:     $(LAYOUT)/placed.odb
@@ -102,7 +102,7 @@ $(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_%.spef &: $(HANDOFF)/han
 	VIEW=$* HANDOFF_DIR=$(abspath $(HANDOFF)) $(PNR) flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/$*.log; exit 1; }
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
+$(HANDOFF)/%.sdc: $(SDC_DIR)/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -129,6 +129,7 @@ signoff: $(LAYOUT)/final.gds handoff
 	$(MAKE) equiv-final
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-metal
+	$(MAKE) signoff-1ghz
 
 # The revision's own checks run on its netlist, chains and RTL
 signoff-eco: eco-tree eco-gds eco-handoff build/eco/synth/node_fetcher.v
@@ -301,6 +302,48 @@ spare-pictures: $(LAYOUT)/placed.def $(METAL_LAYOUT)/final.def
 	$(GDS_PYTHON) flow/spare_picture.py $(LAYOUT)/placed.def $(METAL_LAYOUT)/picture_lefs.txt $(LAYOUT)/spares.png
 	$(GDS_PYTHON) flow/spare_picture.py $(METAL_LAYOUT)/final.def $(METAL_LAYOUT)/picture_lefs.txt \
 	    $(METAL_LAYOUT)/changed_nets.png $(METAL_LAYOUT)/reports/metal_nets.txt
+
+# ----------------------------------------------------------------------------
+# 1 GHz grade
+# ----------------------------------------------------------------------------
+# The next stepping's RTL, with both ECOs and the grade's own patch, built
+# from synthesis as a layout of its own in the base's outline, pins, macros
+# and grid, with the grade's constraints and settings.
+GRADE_DIR     = build/ghz
+GRADE_TREE    = $(GRADE_DIR)/tree
+GRADE_LAYOUT  = $(GRADE_DIR)/layout
+GRADE_HANDOFF = $(GRADE_DIR)/handoff
+GRADE_SDC_DIR = constraints/grade_1ghz
+GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_RTL     = $(addprefix $(GRADE_TREE)/,$(RTL_FILES))
+GRADE_MAKE    = $(MAKE) LAYOUT=$(GRADE_LAYOUT) HANDOFF=$(GRADE_HANDOFF) NETLIST=$(GRADE_SYNTH)/$(DESIGN_TOP).v \
+                SDC=$(GRADE_SDC_DIR)/node_fetcher_func.sdc SDC_DIR=$(GRADE_SDC_DIR) FLOW_GRADE=1ghz
+
+.PHONY: check-grade-floorplan grade-tree grade-final grade-place grade-cts grade-route grade-final grade-gds grade-handoff grade-picture signoff-1ghz
+
+grade-tree: $(GRADE_TREE)/applied
+
+$(GRADE_TREE)/applied: $(GRADE_PATCHES) $(ECO_TREE_INPUTS)
+	$(call ECO_APPLY,$(GRADE_TREE),$(GRADE_PATCHES))
+
+grade-place grade-cts grade-route grade-gds grade-handoff grade-picture: $(GRADE_SYNTH)/$(DESIGN_TOP).v
+	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+grade-final: $(GRADE_SYNTH)/$(DESIGN_TOP).v
+	$(GRADE_MAKE) $(GRADE_LAYOUT)/final.odb
+
+# The grade's own checks run on its netlist, chains and RTL
+signoff-1ghz: grade-tree grade-gds grade-handoff
+	$(GRADE_MAKE) CHECKS_DIR=$(GRADE_DIR)/checks \
+	    CHECK_RTL="$(GRADE_RTL)" CHECK_BENCH=$(GRADE_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(GRADE_TREE)/design.json \
+	    check-final check-scan check-reset check-rate-rtl check-simulators-rtl
+	$(MAKE) check-grade-floorplan
+	signoff run signoff/node_fetcher_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) equiv-1ghz
+
+# Macro places, the supply grid and the pins' shapes against the base's
+check-grade-floorplan: $(LAYOUT)/final.def $(GRADE_LAYOUT)/final.def
+	$(PYTHON) checks/eco_rules.py --base $(LAYOUT)/final.def --revision $(GRADE_LAYOUT)/final.def --floorplan-only
 
 # ----------------------------------------------------------------------------
 # Own checks and models

@@ -13,10 +13,12 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--base", required=True, help="final DEF of the base")
 parser.add_argument("--revision", required=True, help="final DEF of the ECO revision")
-parser.add_argument("--reports", required=True, help="report folder of the revision's layout")
+parser.add_argument("--reports", help="report folder of the revision's layout")
 parser.add_argument("--ecos", nargs="+", default=["eco_a", "eco_b"])
 parser.add_argument("--most-added", type=int, default=150)
 parser.add_argument("--most-moved", type=int, default=500)
+parser.add_argument("--floorplan-only", action="store_true",
+                    help="judge only macros, grid and pins, for a layout of its own in the base's slot")
 args = parser.parse_args()
 
 failures = 0
@@ -70,8 +72,16 @@ moved_macros = [name for name in macros if revision["components"].get(name) != b
 judge("macros", len(macros) > 0 and not moved_macros, f"{len(macros)} macros, {len(moved_macros)} moved or changed")
 judge("supply_grid", base["grid"] == revision["grid"], "special nets equal to the base" if base["grid"] == revision["grid"]
       else "special nets differ from the base")
+# A layout of its own names its nets afresh, so only the pins' shapes count
+if args.floorplan_only:
+    for layout in (base, revision):
+        layout["pins"] = re.sub(r" \+ NET \S+", "", layout["pins"])
 judge("pins", base["pins"] == revision["pins"], "pins equal to the base" if base["pins"] == revision["pins"]
       else "pins differ from the base")
+
+if args.floorplan_only:
+    print(f"floorplan rules: {'all passed' if failures == 0 else f'{failures} failed'}")
+    sys.exit(1 if failures else 0)
 
 # ----------------------------------------------------------------------------
 # Clock tree cells

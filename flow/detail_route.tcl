@@ -21,6 +21,138 @@ if {$setup_slack < $route_setup_gate || $hold_slack < $route_hold_gate} {
 }
 
 # ----------------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------------
+# Decap goes in before detailed routing, so that the router sees it. In each
+# row it takes at most decap_row_share of the free sites, and keeps
+# decap_keep_sites free beside every cell, so that the routed repair finds a
+# legal site next to the cells that it buffers or upsizes. The cells are
+# fixed; fillers take the rest of the row after the repair.
+proc place_decap {} {
+    set masters {}
+    foreach name $::decap_cells {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "decap: no cell $name"
+        }
+        lappend masters [list [expr {[$master getWidth] / [dbu $::site_width]}] $master]
+    }
+    set masters [lsort -integer -decreasing -index 0 $masters]
+    set site [dbu $::site_width]
+    set keep $::decap_keep_sites
+
+    # Occupied ranges of each row line, from every instance's box. A row
+    # line may hold several rows where macros cut it.
+    set rows [[block] getRows]
+    set row_base [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+    set row_pitch [dbu $::row_height]
+    set line_count 0
+    foreach row $rows {
+        set offset [expr {[[$row getBBox] yMin] - $row_base}]
+        if {$offset % $row_pitch} {
+            error "decap: row [$row getName] is not on the row pitch"
+        }
+        set line_count [expr {max($line_count, $offset / $row_pitch + 1)}]
+    }
+    set occupied [dict create]
+    foreach inst [[block] getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set first_line [expr {max(0, ([$box yMin] - $row_base) / $row_pitch)}]
+        set last_line [expr {min($line_count - 1, ([$box yMax] - 1 - $row_base) / $row_pitch)}]
+        for {set line $first_line} {$line <= $last_line} {incr line} {
+            dict lappend occupied $line [list [$box xMin] [$box xMax]]
+        }
+    }
+    # Placement blockages and macro halos stay empty too
+    set keep_out {}
+    foreach blockage [[block] getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach inst [[block] getInsts] {
+        set halo [$inst getHalo]
+        if {$halo ne "NULL" && [$inst isPlaced]} {
+            set box [$inst getBBox]
+            lappend keep_out [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                                   [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+        }
+    }
+    foreach area $keep_out {
+        lassign $area x0 y0 x1 y1
+        set first_line [expr {max(0, ($y0 - $row_base) / $row_pitch)}]
+        set last_line [expr {min($line_count - 1, ($y1 - 1 - $row_base) / $row_pitch)}]
+        for {set line $first_line} {$line <= $last_line} {incr line} {
+            dict lappend occupied $line [list $x0 $x1]
+        }
+    }
+
+    set placed 0
+    set area 0.0
+    set free_total 0
+    set index 0
+    foreach row $rows {
+        incr index
+        set box [$row getBBox]
+        set x0 [$box xMin]
+        set line [expr {([$box yMin] - $row_base) / $row_pitch}]
+        set spans {}
+        if {[dict exists $occupied $line]} {
+            foreach span [lsort -integer -index 0 [dict get $occupied $line]] {
+                lassign $span start end
+                if {$end > $x0 && $start < [$box xMax]} {
+                    lappend spans [list [expr {max($start, $x0)}] [expr {min($end, [$box xMax])}]]
+                }
+            }
+        }
+        lappend spans [list [$box xMax] [$box xMax]]
+        # Free gaps in sites, between the cells of the row
+        set gaps {}
+        set free 0
+        set cursor $x0
+        foreach span $spans {
+            lassign $span start end
+            if {$start > $cursor} {
+                lappend gaps [list [expr {($cursor - $x0 + $site - 1) / $site}] [expr {($start - $x0) / $site}]]
+                incr free [expr {($start - $cursor) / $site}]
+            }
+            set cursor [expr {max($cursor, $end)}]
+        }
+        incr free_total $free
+        set budget [expr {int($free * $::decap_row_share)}]
+        foreach gap $gaps {
+            lassign $gap first last
+            set first [expr {$first + $keep}]
+            set last [expr {$last - $keep}]
+            foreach entry $masters {
+                lassign $entry width master
+                while {$last - $first >= $width && $budget >= $width} {
+                    set inst [odb::dbInst_create [block] $master decap_${index}_$first]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation [expr {$x0 + $first * $site}] [$box yMin]
+                    $inst setPlacementStatus FIRM
+                    incr first $width
+                    incr budget -$width
+                    incr placed
+                    set area [expr {$area + [master_area $master]}]
+                }
+            }
+        }
+    }
+    global_connect
+    return [list $placed $area $free_total]
+}
+
+set decap_figures {0 0.0 0}
+if {[llength $decap_cells] > 0} {
+    set decap_figures [place_decap]
+    puts [format "decap: %d cells, %.1f um2" {*}[lrange $decap_figures 0 1]]
+    check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 file mkdir $report_dir
@@ -56,13 +188,16 @@ set routed_limits [limit_violations $report_dir/detail_route_limits_before.rpt]
 # up to 2,000 from run to run.
 set routed_setup [tcl::mathfunc::min [lindex $routed_slack 0] [lindex $routed_slack 2]]
 set routed_hold [tcl::mathfunc::min [lindex $routed_slack 1] [lindex $routed_slack 3]]
+set repair_cells 0
 if {$routed_setup < 0 || $routed_hold < $hold_margin || $routed_limits > 0} {
+    set cells_before [llength [[block] getInsts]]
     unset_dont_use [get_lib_cells $hold_cells]
     free_test_inputs
     repair_routed_timing -hold_margin $hold_margin -hold_args {-hold_missed_only} \
         -extract_args [list -ext_model_file $rcx_rules]
     hold_test_inputs
     set_dont_use [get_lib_cells $hold_cells]
+    set repair_cells [expr {[llength [[block] getInsts]] - $cells_before}]
     detailed_route -output_drc $report_dir/detail_route_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
     while {$violations > 0 && $round < $drc_repair_rounds} {
@@ -105,7 +240,9 @@ write_stage_report detail_route "extracted wires" [list \
     "before repair" [format "setup WNS %.1f SS, %.1f FF, hold WNS %.1f SS, %.1f FF ps, %d limit violations" \
                          {*}[lmap index {0 2 1 3} {lindex $routed_slack $index}] $routed_limits] \
     "DRC markers" "$violations_routed after routing, $violations after $round clean-up rounds" \
-    "antennas" $antennas "wiring faults" $wiring_faults "limit violations" $limit_faults]
+    "antennas" $antennas "wiring faults" $wiring_faults "limit violations" $limit_faults \
+    "decap" [format "%d cells, %.1f um2" {*}[lrange $decap_figures 0 1]] \
+    "routed repair" "$repair_cells cells added"]
 
 if {$violations > 0 || $antennas > 0 || $wiring_faults > 0} {
     error "detailed route: $violations DRC markers, $antennas antenna violations, $wiring_faults wiring faults"

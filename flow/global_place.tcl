@@ -19,10 +19,12 @@ set merge_x0 [expr {[um [$west_bank xMax]] + $macro_halo}]
 set merge_x1 [expr {[um [$east_bank xMin]] - $macro_halo}]
 set merge_y0 [um [$west_bank yMin]]
 set merge_y1 [um [$west_bank yMax]]
-create_blockage -region [list $merge_x0 $merge_y0 $merge_x1 $merge_y1] -max_density $eco_density
-create_blockage -region [list $merge_x0 [um [$core yMin]] $merge_x1 [expr {$merge_y0 - $macro_halo}]] \
-    -max_density $eco_density
-puts [format "ECO room: x %.2f to %.2f um at %d%% density" $merge_x0 $merge_x1 $eco_density]
+if {$eco_room} {
+    create_blockage -region [list $merge_x0 $merge_y0 $merge_x1 $merge_y1] -max_density $eco_density
+    create_blockage -region [list $merge_x0 [um [$core yMin]] $merge_x1 [expr {$merge_y0 - $macro_halo}]] \
+        -max_density $eco_density
+    puts [format "ECO room: x %.2f to %.2f um at %d%% density" $merge_x0 $merge_x1 $eco_density]
+}
 
 # ----------------------------------------------------------------------------
 # Placement

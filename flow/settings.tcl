@@ -297,3 +297,26 @@ foreach {variable key} {eco_start_db ECO_START_DB eco_start_chains ECO_START_CHA
     set $variable [expr {[info exists ::env($key)] ? [file normalize $::env($key)] : ""}]
 }
 set eco_place_pin_limit    12
+
+# ----------------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------------
+# Decap cells placed ahead of detailed routing, at most this share of each
+# row's free sites, so that every row keeps room for the routed repair's
+# buffers, delay cells and upsizing. None in the 900 MHz grade.
+set decap_cells            {}
+set decap_row_share        0.0
+set decap_keep_sites       0
+
+# The merge region is kept at a lower density for the ECO cells
+set eco_room               1
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A speed grade's build names its own settings, which follow these and change
+# only what the grade needs.
+set grade                  [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+if {$grade ne ""} {
+    source $flow_dir/grade_$grade.tcl
+}

@@ -1,0 +1,17 @@
+# ============================================================================
+# grade_1ghz.tcl : layout settings of the 1 GHz grade
+# ============================================================================
+# Sourced after settings.tcl when the build names the grade. The outline,
+# pins, macros and power grid are the 900 MHz grade's; only what the faster
+# clock needs changes here.
+
+# ECO A and ECO B are in the grade's RTL, so the merge region keeps no room
+# for them, and the merge loop packs between the banks.
+set eco_room               [expr {[info exists ::env(GRADE_ECO_ROOM)] ? $::env(GRADE_ECO_ROOM) : 0}]
+
+# Decap of the kit ahead of detailed routing, in at most half of each row's
+# free sites, and never closer than four sites to a cell, so that the routed
+# repair finds a legal site in every row. Fillers take the rest.
+set decap_cells            {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+set decap_row_share        0.5
+set decap_keep_sites       4
