@@ -31,6 +31,14 @@ endef
 BENCH_DEFINES = $(shell $(PYTHON) -c 'import json, sys; \
     print(" ".join("+define+" + name for name in json.load(open(sys.argv[1]))["bench"].get("defines") or []))' $(CHECK_DESIGN))
 
+# The core clock's period from CHECK_DESIGN, its first clock
+CHECK_PERIOD = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(CHECK_DESIGN))
+
+# Refuses a run without a period, which the bench would take as 1.111 ns
+define PERIOD_KNOWN
+	@test -n "$(CHECK_PERIOD)" || { echo "no clock period in $(CHECK_DESIGN)"; exit 1; }
+endef
+
 # $(call SIM_CHECK,DIR,TOP,PASS_WORD,INCLUDE_DIRS,OPTIONS) runs DIR/files.f and
 # passes only on the bench's pass line
 define SIM_CHECK
@@ -80,18 +88,20 @@ check-reset-netlist:
 # ----------------------------------------------------------------------------
 # The testbench's rate_scan run repeats the workload after a core reset at
 # every seed of its range and passes only when no seed loses a pair in the
-# steady state. check-rate-rtl scans CHECK_RTL with CHECK_BENCH, and
-# check-rate scans the base, the ECO revision and the metal revision.
+# steady state. check-rate-rtl scans CHECK_RTL with CHECK_BENCH at the
+# period of CHECK_DESIGN, and check-rate scans the base, the ECO revision,
+# the metal revision and the 1 GHz grade.
 RATE_DIR     = $(CHECKS_DIR)/rate
 CHECK_BENCH ?= tb/node_fetcher_tb.sv
-RATE_ARGS    = +test=rate_scan +seed_first=1 +seed_last=400 +period_ns=1.111
+RATE_ARGS    = +test=rate_scan +seed_first=1 +seed_last=400 +period_ns=$(CHECK_PERIOD)
 RATE_SUMMARY = RATE SCAN seeds 1 to 400: run=400 with_loss=0 lost_pairs=0
 
-.PHONY: check-rate check-rate-rtl check-rate-eco check-rate-metal
+.PHONY: check-rate check-rate-rtl check-rate-eco check-rate-metal check-rate-1ghz
 
-check-rate: check-rate-rtl check-rate-eco check-rate-metal
+check-rate: check-rate-rtl check-rate-eco check-rate-metal check-rate-1ghz
 
 check-rate-rtl:
+	$(PERIOD_KNOWN)
 	@mkdir -p $(RATE_DIR)
 	printf '%s\n' $(BENCH_DEFINES) $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(RATE_DIR)/files.f
 	$(call SIM_CHECK,$(RATE_DIR),node_fetcher_tb,BENCH PASS,,$(RATE_ARGS))
@@ -112,6 +122,13 @@ METAL_CHECK_TREE = CHECKS_DIR=$(METAL_DIR)/checks CHECK_RTL="$(addprefix $(METAL
 check-rate-metal: $(METAL_TREE)/applied
 	$(MAKE) --no-print-directory $(METAL_CHECK_TREE) check-rate-rtl
 
+# The grade's tree, at the 1.0 ns period of its design description
+GRADE_CHECK_TREE = CHECKS_DIR=$(GRADE_DIR)/checks CHECK_RTL="$(GRADE_RTL)" \
+                   CHECK_BENCH=$(GRADE_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(GRADE_TREE)/design.json
+
+check-rate-1ghz: $(GRADE_TREE)/applied
+	$(MAKE) --no-print-directory $(GRADE_CHECK_TREE) check-rate-rtl
+
 # ----------------------------------------------------------------------------
 # Listed rate misses
 # ----------------------------------------------------------------------------
@@ -123,22 +140,24 @@ check-rate-metal: $(METAL_TREE)/applied
 RATE_LISTED_DIR   = $(CHECKS_DIR)/rate_listed
 RATE_LISTED_TESTS = rate_miss rate_burst
 
-.PHONY: check-rate-listed check-rate-listed-rtl check-rate-listed-eco check-rate-listed-metal
+.PHONY: check-rate-listed check-rate-listed-rtl check-rate-listed-eco check-rate-listed-metal check-rate-listed-1ghz
 
 check-rate-listed:
 	@status=0; \
 	$(MAKE) --no-print-directory check-rate-listed-rtl || status=1; \
 	$(MAKE) --no-print-directory check-rate-listed-eco || status=1; \
 	$(MAKE) --no-print-directory check-rate-listed-metal || status=1; \
+	$(MAKE) --no-print-directory check-rate-listed-1ghz || status=1; \
 	exit $$status
 
 check-rate-listed-rtl:
+	$(PERIOD_KNOWN)
 	@mkdir -p $(RATE_LISTED_DIR)
 	printf '%s\n' $(BENCH_DEFINES) $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) > $(RATE_LISTED_DIR)/files.f
 	@status=0; \
 	for test in $(RATE_LISTED_TESTS); do \
 	    log=$(RATE_LISTED_DIR)/$$test.log; \
-	    $(call SIM_RUN,$(RATE_LISTED_DIR)/files.f,node_fetcher_tb,) +test=$$test +period_ns=1.111 > $$log 2>&1; \
+	    $(call SIM_RUN,$(RATE_LISTED_DIR)/files.f,node_fetcher_tb,) +test=$$test +period_ns=$(CHECK_PERIOD) > $$log 2>&1; \
 	    grep -E '^RATE (LOSS|MISS|BURST)|^BURST case=[0-9]+ late_line|^ERROR|^BENCH' $$log; \
 	    if ! grep -q '^BENCH PASS' $$log || ! grep -qE '^RATE (MISS|BURST) .* lost_pairs=0$$' $$log; then \
 	        echo "$$test fails in $$log"; status=1; \
@@ -152,6 +171,9 @@ check-rate-listed-eco: $(ECO_TREE)/applied
 
 check-rate-listed-metal: $(METAL_TREE)/applied
 	$(MAKE) --no-print-directory $(METAL_CHECK_TREE) check-rate-listed-rtl
+
+check-rate-listed-1ghz: $(GRADE_TREE)/applied
+	$(MAKE) --no-print-directory $(GRADE_CHECK_TREE) check-rate-listed-rtl
 
 # ----------------------------------------------------------------------------
 # Hold delay cells of the final layout
@@ -169,12 +191,13 @@ check-hold-cells: $(LAYOUT)/final.odb
 # Every run of design.json and the three rate runs must print the same
 # SUMMARY line and verdict in the four-state simulator as in Verilator, which
 # the sign-off bench check uses. check-simulators-rtl compares the runs of
-# CHECK_DESIGN, and check-simulators those of the base and the metal revision.
+# CHECK_DESIGN, and check-simulators those of the base, the metal revision and
+# the 1 GHz grade.
 SIMULATORS_DIR = $(CHECKS_DIR)/simulators
 BENCH_TOP     := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
-.PHONY: check-simulators check-simulators-rtl check-simulators-metal
-check-simulators: check-simulators-rtl check-simulators-metal
+.PHONY: check-simulators check-simulators-rtl check-simulators-metal check-simulators-1ghz
+check-simulators: check-simulators-rtl check-simulators-metal check-simulators-1ghz
 
 check-simulators-rtl:
 	rm -rf $(SIMULATORS_DIR)
@@ -189,3 +212,44 @@ check-simulators-rtl:
 
 check-simulators-metal: $(METAL_TREE)/applied
 	$(MAKE) --no-print-directory $(METAL_CHECK_TREE) check-simulators-rtl
+
+check-simulators-1ghz: $(GRADE_TREE)/applied
+	$(MAKE) --no-print-directory $(GRADE_CHECK_TREE) check-simulators-rtl
+
+# ----------------------------------------------------------------------------
+# Ring clock phases of the crossing tests
+# ----------------------------------------------------------------------------
+# The probe, bound into the bench, notes for every ring_clk rising edge the
+# time to the next rising edge of clk. The runs are the tests that cross
+# between the domains and reset the ring. Each must reach at least 100
+# distinct phases, the fewest that can span the core period in 10 ps steps,
+# and together they must leave no gap over 10 ps, so that any window as wide
+# as the grade's 33 ps setup uncertainty holds three reached phases.
+# check-ring-phase runs them on the grade's tree.
+RING_PHASE_DIR   = $(CHECKS_DIR)/ring_phase
+RING_PHASE_PROBE = checks/ring_phase/ring_phase_probe.sv
+RING_PHASE_TESTS = ring ring_reset core_reset cap random
+RING_PHASE_LEAST = 100
+RING_PHASE_STEP  = 10
+
+.PHONY: check-ring-phase check-ring-phase-rtl
+
+check-ring-phase: $(GRADE_TREE)/applied
+	$(MAKE) --no-print-directory $(GRADE_CHECK_TREE) check-ring-phase-rtl
+
+check-ring-phase-rtl:
+	$(PERIOD_KNOWN)
+	rm -rf $(RING_PHASE_DIR)
+	mkdir -p $(RING_PHASE_DIR)
+	printf '%s\n' $(BENCH_DEFINES) $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(CHECK_BENCH) $(RING_PHASE_PROBE) \
+	    > $(RING_PHASE_DIR)/files.f
+	@status=0; \
+	for test in $(RING_PHASE_TESTS); do \
+	    log=$(RING_PHASE_DIR)/$$test.log; \
+	    $(call SIM_RUN,$(RING_PHASE_DIR)/files.f,node_fetcher_tb,) +test=$$test +period_ns=$(CHECK_PERIOD) > $$log 2>&1 \
+	        || { echo "$$test stops with an error in $$log"; status=1; }; \
+	done; \
+	$(PYTHON) checks/ring_phase/ring_phase.py --period-ns $(CHECK_PERIOD) --least $(RING_PHASE_LEAST) --step-ps $(RING_PHASE_STEP) \
+	    $(foreach test,$(RING_PHASE_TESTS),$(RING_PHASE_DIR)/$(test).log) > $(RING_PHASE_DIR)/phases.txt 2>&1 || status=1; \
+	cat $(RING_PHASE_DIR)/phases.txt; \
+	exit $$status
