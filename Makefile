@@ -115,6 +115,19 @@ check-floorplan: $(LAYOUT)/placed.odb
 check-final: $(LAYOUT)/final.def
 	CHECK_STAGE=final $(PNR) checks/floorplan_check.tcl
 
+# Worst setup path of each class at placement, after the tree, on global
+# routes and on extracted wires
+PATH_CLASS_STAGES = placed:placement cts:tree global_route:global final:extracted
+
+.PHONY: report-path-classes
+report-path-classes: $(LAYOUT)/final.odb
+	for stage in $(PATH_CLASS_STAGES); do \
+	    STAGE_DB=$(LAYOUT)/$${stage%%:*}.odb WIRES=$${stage##*:} REPORT=$(LAYOUT)/reports/path_classes_$${stage%%:*}.rpt \
+	        $(PNR) checks/path_classes.tcl > $(LAYOUT)/logs/path_classes_$${stage%%:*}.log 2>&1 \
+	        || { tail -20 $(LAYOUT)/logs/path_classes_$${stage%%:*}.log; exit 1; }; \
+	done
+	head -50 $(LAYOUT)/reports/path_classes_*.rpt
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -319,25 +332,31 @@ GRADE_RTL     = $(addprefix $(GRADE_TREE)/,$(RTL_FILES))
 GRADE_MAKE    = $(MAKE) LAYOUT=$(GRADE_LAYOUT) HANDOFF=$(GRADE_HANDOFF) NETLIST=$(GRADE_SYNTH)/$(DESIGN_TOP).v \
                 SDC=$(GRADE_SDC_DIR)/node_fetcher_func.sdc SDC_DIR=$(GRADE_SDC_DIR) FLOW_GRADE=1ghz
 
-.PHONY: check-grade-floorplan grade-tree grade-final grade-place grade-cts grade-route grade-final grade-gds grade-handoff grade-picture signoff-1ghz
+.PHONY: grade-check-floorplan grade-cts-def grade-report-path-classes check-grade-floorplan grade-tree grade-final grade-place grade-cts grade-route grade-final grade-gds grade-handoff grade-picture signoff-1ghz
 
 grade-tree: $(GRADE_TREE)/applied
 
 $(GRADE_TREE)/applied: $(GRADE_PATCHES) $(ECO_TREE_INPUTS)
 	$(call ECO_APPLY,$(GRADE_TREE),$(GRADE_PATCHES))
 
-grade-place grade-cts grade-route grade-gds grade-handoff grade-picture: $(GRADE_SYNTH)/$(DESIGN_TOP).v
+grade-place grade-cts grade-route grade-gds grade-handoff grade-picture grade-report-path-classes: $(GRADE_SYNTH)/$(DESIGN_TOP).v
 	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
 grade-final: $(GRADE_SYNTH)/$(DESIGN_TOP).v
 	$(GRADE_MAKE) $(GRADE_LAYOUT)/final.odb
+
+grade-check-floorplan: $(GRADE_SYNTH)/$(DESIGN_TOP).v
+	$(GRADE_MAKE) check-floorplan
+
+grade-cts-def: $(GRADE_SYNTH)/$(DESIGN_TOP).v
+	$(GRADE_MAKE) $(GRADE_LAYOUT)/cts.def
 
 # The grade's own checks run on its netlist, chains and RTL
 signoff-1ghz: grade-tree grade-gds grade-handoff
 	$(GRADE_MAKE) CHECKS_DIR=$(GRADE_DIR)/checks \
 	    CHECK_RTL="$(GRADE_RTL)" CHECK_BENCH=$(GRADE_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(GRADE_TREE)/design.json \
 	    check-final check-scan check-reset check-rate-rtl check-simulators-rtl
-	$(MAKE) check-grade-floorplan
+	$(MAKE) check-grade-floorplan check-ring-phase
 	signoff run signoff/node_fetcher_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) equiv-1ghz
 

@@ -20,7 +20,8 @@ found V-1 to V-3. The change to the line path that followed was reviewed in
 the same way, by a reviewer who had only the requirements, the plan and the
 change, and its findings are V-4 to V-9. The plan of release 1.3, a spare
 pool in the base and ECO B as a metal-only change, was reviewed in the same
-way, and its findings are MR-1 to MR-5. Bench runs are named by their
+way, and its findings are MR-1 to MR-5. The plan of the 1 GHz grade was
+reviewed in the same way, and its findings are GR-1 to GR-5. Bench runs are named by their
 plusargs, and the models by the sections of Throughput and protocol models.
 
 .. list-table::
@@ -592,3 +593,55 @@ plusargs, and the models by the sections of Throughput and protocol models.
        takes RVT delay cells too, which brought the base to about 47,200.
      - the placed cell goal of the base, the ECO revision and the metal
        revision in their sign-off runs
+   * - GR-1 faster synthesis breaks the 46% starting utilization
+     - The patched RTL starts near 46.35% of the fixed core, and the
+       floorplan check holds the start to 46 +- 0.5%. Synthesis timed at
+       1.0 ns, or a look-ahead compare in the merge loop (about 190 um2),
+       would leave the band.
+     - high
+     - The grade's RTL is synthesized with the 900 MHz constraints, and the
+       speed comes from placement, sizing, Vt and the repairs. No RTL patch
+       was needed, so ``RUN_LENGTH`` stays at 19.
+     - the floorplan check of the grade (46.34% after the scan swap)
+   * - GR-2 scaled port budgets would relax the stated outside delays
+     - Cutting the pair output's outside delay with the period would let the
+       block sign off with less outside time than the chip's path takes.
+     - medium
+     - The grade's constraints keep the outside delays of 445, 500, 445 and
+       555 ps and 4 ns absolute, against the mean clock arrival, and the
+       inside budgets become 522, 467 and 412 ps (specification of the
+       grade, section 16.1). The port classes close without a registered
+       ``pair_ready``.
+     - sign-off port budgets of the grade; the worst path of each port
+       class in the grade's record
+   * - GR-3 the merge loop's gap sized from sign-off, not the flow
+     - The flow reads worse than sign-off, and placement worse again, so an
+       RTL decision taken after a stopped route comes late.
+     - medium
+     - A placed trial of the grade's synthesis came first (G1). The flow read
+       the merge loop at +106.1 ps at placement with ideal clocks, which
+       decided on placement, sizing and Vt alone, before any tree or route.
+     - the placed trial's path classes in the grade's record
+   * - GR-4 decap in every free site leaves the routed repair no room
+     - With decap in every free site the routed repair's cells find no legal
+       site, and the stage fails or hold ends below +1.9 ps.
+     - medium
+     - Decap takes at most half of each row's free sites and keeps four
+       sites free beside every cell. Trial G2 showed that this alone is not
+       enough, since the repair's legalizer could not close a one-site gap
+       beside a fixed decap cell and undid its round, which left hold at FF
+       at -3.2 ps. The decap is therefore lifted for the routed repair and
+       put back wherever its sites are still free, so every decap cell
+       stands where the router saw it.
+     - the routed repair's cell count, the decap given up and the hold at
+       FF of trial G2 and of the grade's sign-off run; its DRC and LVS with
+       decap in
+   * - GR-5 the ring crossing tests run at a single phase at 1.0 ns
+     - At a 10 ns ring and a 1.0 ns core clock every ring edge lands 199.6 ps
+       before a core edge, so the crossing and ring reset tests cover one
+       phase.
+     - medium
+     - The grade's bench runs the ring at 10.001 ns, so the phase walks by
+       1 ps each ring cycle. The locked 900 MHz bench is unchanged.
+     - ``make check-ring-phase`` (all 1,000 phases reached, no gap over
+       1 ps; one phase at 10.0 ns, where the check fails)

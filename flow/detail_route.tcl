@@ -23,6 +23,50 @@ if {$setup_slack < $route_setup_gate || $hold_slack < $route_hold_gate} {
 # ----------------------------------------------------------------------------
 # Decap
 # ----------------------------------------------------------------------------
+# Occupied ranges of each row line, from every placed instance but those
+# named by skip, and from hard blockages and macro halos. A row line may hold
+# several rows where macros cut it.
+proc row_occupancy {{skip {}}} {
+    set rows [[block] getRows]
+    set row_base [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+    set row_pitch [dbu $::row_height]
+    set line_count 0
+    foreach row $rows {
+        set offset [expr {[[$row getBBox] yMin] - $row_base}]
+        if {$offset % $row_pitch} {
+            error "decap: row [$row getName] is not on the row pitch"
+        }
+        set line_count [expr {max($line_count, $offset / $row_pitch + 1)}]
+    }
+    set areas {}
+    foreach inst [[block] getInsts] {
+        if {![$inst isPlaced] || [string match $skip [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set halo [$inst getHalo]
+        if {$halo ne "NULL"} {
+            lappend areas [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+        }
+    }
+    foreach blockage [[block] getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set occupied [dict create]
+    foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        set first_line [expr {max(0, ($y0 - $row_base) / $row_pitch)}]
+        set last_line [expr {min($line_count - 1, ($y1 - 1 - $row_base) / $row_pitch)}]
+        for {set line $first_line} {$line <= $last_line} {incr line} {
+            dict lappend occupied $line [list $x0 $x1]
+        }
+    }
+    return [list $rows $row_base $row_pitch $occupied]
+}
+
 # Decap goes in before detailed routing, so that the router sees it. In each
 # row it takes at most decap_row_share of the free sites, and keeps
 # decap_keep_sites free beside every cell, so that the routed repair finds a
@@ -41,53 +85,7 @@ proc place_decap {} {
     set site [dbu $::site_width]
     set keep $::decap_keep_sites
 
-    # Occupied ranges of each row line, from every instance's box. A row
-    # line may hold several rows where macros cut it.
-    set rows [[block] getRows]
-    set row_base [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
-    set row_pitch [dbu $::row_height]
-    set line_count 0
-    foreach row $rows {
-        set offset [expr {[[$row getBBox] yMin] - $row_base}]
-        if {$offset % $row_pitch} {
-            error "decap: row [$row getName] is not on the row pitch"
-        }
-        set line_count [expr {max($line_count, $offset / $row_pitch + 1)}]
-    }
-    set occupied [dict create]
-    foreach inst [[block] getInsts] {
-        if {![$inst isPlaced]} continue
-        set box [$inst getBBox]
-        set first_line [expr {max(0, ([$box yMin] - $row_base) / $row_pitch)}]
-        set last_line [expr {min($line_count - 1, ([$box yMax] - 1 - $row_base) / $row_pitch)}]
-        for {set line $first_line} {$line <= $last_line} {incr line} {
-            dict lappend occupied $line [list [$box xMin] [$box xMax]]
-        }
-    }
-    # Placement blockages and macro halos stay empty too
-    set keep_out {}
-    foreach blockage [[block] getBlockages] {
-        if {![$blockage isSoft]} {
-            set box [$blockage getBBox]
-            lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    foreach inst [[block] getInsts] {
-        set halo [$inst getHalo]
-        if {$halo ne "NULL" && [$inst isPlaced]} {
-            set box [$inst getBBox]
-            lappend keep_out [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-                                   [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-        }
-    }
-    foreach area $keep_out {
-        lassign $area x0 y0 x1 y1
-        set first_line [expr {max(0, ($y0 - $row_base) / $row_pitch)}]
-        set last_line [expr {min($line_count - 1, ($y1 - 1 - $row_base) / $row_pitch)}]
-        for {set line $first_line} {$line <= $last_line} {incr line} {
-            dict lappend occupied $line [list $x0 $x1]
-        }
-    }
+    lassign [row_occupancy] rows row_base row_pitch occupied
 
     set placed 0
     set area 0.0
@@ -145,6 +143,53 @@ proc place_decap {} {
     return [list $placed $area $free_total]
 }
 
+# The fixed decap would leave the repair's legalizer no way to close up
+# one-site gaps beside its new cells (DPL-0002 undid the repair's round on
+# trial G2), so it is lifted for the repair and put back where its sites are
+# still free. Every decap put back stands where the router saw it.
+proc lift_decap {} {
+    set lifted {}
+    foreach inst [[block] getInsts] {
+        if {![string match decap_* [$inst getName]]} continue
+        lappend lifted [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+    }
+    return $lifted
+}
+
+proc restore_decap {lifted} {
+    if {[llength $lifted] == 0} {
+        return 0
+    }
+    lassign [row_occupancy decap_*] rows row_base row_pitch occupied
+    set dropped 0
+    foreach entry $lifted {
+        lassign $entry name master_name x y orient
+        set master [[ord::get_db] findMaster $master_name]
+        set line [expr {($y - $row_base) / $row_pitch}]
+        set x1 [expr {$x + [$master getWidth]}]
+        set free 1
+        if {[dict exists $occupied $line]} {
+            foreach span [dict get $occupied $line] {
+                if {[lindex $span 0] < $x1 && [lindex $span 1] > $x} {
+                    set free 0
+                    break
+                }
+            }
+        }
+        if {!$free} {
+            incr dropped
+            continue
+        }
+        set inst [odb::dbInst_create [block] $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+    global_connect
+    return $dropped
+}
+
 set decap_figures {0 0.0 0}
 if {[llength $decap_cells] > 0} {
     set decap_figures [place_decap]
@@ -189,7 +234,9 @@ set routed_limits [limit_violations $report_dir/detail_route_limits_before.rpt]
 set routed_setup [tcl::mathfunc::min [lindex $routed_slack 0] [lindex $routed_slack 2]]
 set routed_hold [tcl::mathfunc::min [lindex $routed_slack 1] [lindex $routed_slack 3]]
 set repair_cells 0
+set decap_dropped 0
 if {$routed_setup < 0 || $routed_hold < $hold_margin || $routed_limits > 0} {
+    set decap_removed [lift_decap]
     set cells_before [llength [[block] getInsts]]
     unset_dont_use [get_lib_cells $hold_cells]
     free_test_inputs
@@ -198,6 +245,7 @@ if {$routed_setup < 0 || $routed_hold < $hold_margin || $routed_limits > 0} {
     hold_test_inputs
     set_dont_use [get_lib_cells $hold_cells]
     set repair_cells [expr {[llength [[block] getInsts]] - $cells_before}]
+    set decap_dropped [restore_decap $decap_removed]
     detailed_route -output_drc $report_dir/detail_route_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
     while {$violations > 0 && $round < $drc_repair_rounds} {
@@ -242,7 +290,7 @@ write_stage_report detail_route "extracted wires" [list \
     "DRC markers" "$violations_routed after routing, $violations after $round clean-up rounds" \
     "antennas" $antennas "wiring faults" $wiring_faults "limit violations" $limit_faults \
     "decap" [format "%d cells, %.1f um2" {*}[lrange $decap_figures 0 1]] \
-    "routed repair" "$repair_cells cells added"]
+    "routed repair" "$repair_cells cells added, $decap_dropped decap cells given up"]
 
 if {$violations > 0 || $antennas > 0 || $wiring_faults > 0} {
     error "detailed route: $violations DRC markers, $antennas antenna violations, $wiring_faults wiring faults"
