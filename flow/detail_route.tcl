@@ -235,12 +235,12 @@ set routed_setup [tcl::mathfunc::min [lindex $routed_slack 0] [lindex $routed_sl
 set routed_hold [tcl::mathfunc::min [lindex $routed_slack 1] [lindex $routed_slack 3]]
 set repair_cells 0
 set decap_dropped 0
-if {$routed_setup < 0 || $routed_hold < $hold_margin || $routed_limits > 0} {
+if {$routed_setup < 0 || $routed_hold < $routed_hold_margin || $routed_limits > 0} {
     set decap_removed [lift_decap]
     set cells_before [llength [[block] getInsts]]
     unset_dont_use [get_lib_cells $hold_cells]
     free_test_inputs
-    repair_routed_timing -hold_margin $hold_margin -hold_args {-hold_missed_only} \
+    repair_routed_timing -hold_margin $routed_hold_margin -hold_args {-hold_missed_only} \
         -extract_args [list -ext_model_file $rcx_rules]
     hold_test_inputs
     set_dont_use [get_lib_cells $hold_cells]

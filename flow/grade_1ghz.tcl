@@ -15,3 +15,8 @@ set eco_room               [expr {[info exists ::env(GRADE_ECO_ROOM)] ? $::env(G
 set decap_cells            {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 set decap_row_share        0.5
 set decap_keep_sites       4
+
+# Sign-off read hold at FF 1.9 ps below the flow on the line buffers' write
+# data (+0.9 against +2.8 ps, trial G1), so the routed repair pads every end
+# under 4 ps at FF.
+set routed_hold_margin     4

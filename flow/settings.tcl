@@ -265,6 +265,7 @@ set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP
 # cells, so only the ends that miss the margin are repaired.
 set setup_margin           10
 set hold_margin            2
+set routed_hold_margin     $hold_margin
 # Hold delay cells of all stages together in the final layout: a quarter of
 # the 2,912 of run R12
 set hold_cell_limit        728
