@@ -15,7 +15,7 @@ read_db $layout_dir/final.odb
 # ----------------------------------------------------------------------------
 if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
-    set physical_cells [concat $fill_cells $tap_master]
+    set physical_cells [concat $fill_cells $tap_master $decap_cells]
     write_verilog -remove_cells $physical_cells $handoff_dir/$design.v
     exit
 }
