@@ -201,6 +201,26 @@ and 19 of 20 of the control draw. The survivors are the three of section 6.
 The rate scan, the listed rate runs and the simulator comparison of section
 5 also run on the metal tree.
 
+3.2 1 GHz grade
+---------------
+
+The grade's tree is the base with both ECO patches and the grade's patch
+applied (``make grade-tree``). Its testbench is the ECO revision's, run at the
+1.0 ns period of the tree's design description, with the ring clock at
+10.001 ns so that the ring's phase walks by 1 ps against the core clock each
+ring cycle. Every run of the ECO revision's design description runs on it,
+and the sign-off command's coverage and mutant checks, the rate scan of
+400 seeds, the listed rate runs and the simulator comparison of section 5 run
+on the grade's tree as on the ECO revision.
+
+``make check-ring-phase`` binds a probe into the testbench, which notes for
+every ring clock edge the time to the next core clock edge, and runs the
+ring, ring reset, core reset, cap and random tests. Each must reach at least
+100 distinct phases, and together they must leave no gap over 10 ps. On the
+grade's tree all five together reach all 1,000 phases of the 1.0 ns period.
+With the ring at exactly 10 ns every edge lands at one phase and the check
+fails.
+
 4 Running
 =========
 
@@ -337,7 +357,8 @@ fail once on a spoiled input.
      - an RTL copy without the reset of ``ray_ready``, and the netlist
        before the power-up reset order (design review, L-2)
    * - ``make check-rate``
-     - RTL of the base, the ECO revision and the metal revision, CI
+     - RTL of the base, the ECO revision, the metal revision and the 1 GHz
+       grade, CI
      - the workload at seeds 1 to 400, each after a core reset, reads a pair
        rate of 1.000 in the steady state of interface section 5, in one
        simulator run of 6 to 10 s for each revision
@@ -359,6 +380,19 @@ fail once on a spoiled input.
        instances from its stage report
      - a revision DEF with one line buffer SRAM moved by 0.108 um, and the
        limit of added cells set to 100
+   * - ``checks/eco_rules.py --floorplan-only``
+     - final layouts of the base and the 1 GHz grade, sign-off
+       (``make check-grade-floorplan``)
+     - macros and special nets equal to the base, and pins equal in shape
+       and place with net names set aside
+     - a grade DEF with one bank SRAM moved by 0.054 um, one with one pin
+       moved, and one with a strap on another layer
+   * - ``make check-ring-phase``
+     - RTL and testbench of the 1 GHz grade, CI
+     - at least 100 distinct ring phases in each of five tests, and no gap
+       over 10 ps among all of them
+     - a copy of the grade's tree with the ring at 10.0 ns (one phase in
+       every test), a missing log, a missing probe line and a wrong period
    * - ``make check-simulators``
      - RTL and testbench of the base and the metal revision, CI
      - every run of ``design.json``, ``+test=rate_miss``,

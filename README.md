@@ -24,6 +24,11 @@ database, wired into the spare cells (specification, section 15). The
 testbench and the documents of ECO B come with its patch, which applies to
 the base and, after ECO A, to the ECO revision.
 
+A fourth configuration, `node_fetcher_1ghz`, is the 1 GHz grade of the next
+stepping: the RTL with both ECOs, built from synthesis as a layout of its own
+in the base's outline, pins, macros and grid, with the core clock at 1.0 ns
+(specification of the grade, section 16, in the grade's patch in `grade/`).
+
 ![Final layout](doc/final.png)
 
 *Final layout of run R13 (commit b18000a, release 1.2): line buffers at both
@@ -99,11 +104,12 @@ Open, and listed in `signoff/pending`:
   `make check-rate-listed` fails on it.
 
 - `hold_cells`: release 1.2 asks for at most 728 hold delay cells, a quarter
-  of R12's 2,912. Release 1.2 (run R13) has 2,462, 1,814 of them between
-  `line_data` and the line capture registers, whose
-  0 ps minimum input delay from the mean clock arrival asks 38 to 60 ps at FF
-  at registers up to 400 um from the clock pin. Six attempts reached 1,875 at
-  best (`runs/power_recovery.rst`). `make check-hold-cells` fails on it.
+  of R12's 2,912. The base of release 1.3 (run R14) has 1,689, since the hold
+  repair also takes RVT delay cells, and 1,537 of them stand between
+  `line_data` and the line capture registers, whose 0 ps minimum input delay
+  from the mean clock arrival asks 38 to 60 ps at FF at registers up to
+  400 um from the clock pin. Earlier attempts reached 1,875 at best
+  (`runs/power_recovery.rst`). `make check-hold-cells` fails on it.
 
 Releases:
 
