@@ -392,7 +392,7 @@ fail once on a spoiled input.
      - at least 100 distinct ring phases in each of five tests, and no gap
        over 10 ps among all of them
      - a copy of the grade's tree with the ring at 10.0 ns (one phase in
-       every test), a missing log, a missing probe line and a wrong period
+       every test)
    * - ``make check-simulators``
      - RTL and testbench of the base and the metal revision, CI
      - every run of ``design.json``, ``+test=rate_miss``,
