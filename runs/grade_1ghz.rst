@@ -99,6 +99,20 @@ sites are still free, so every decap cell stands where the router saw it.
 G2 then repaired with 2 cells, gave up 1 decap cell and ended at +2.8 ps at
 FF with 0 DRC markers. G3 repairs with 5 cells and gives up 1 decap cell.
 
+Hold at sign-off
+================
+
+The clean build's run G4, whose layout equals G3, signed off with hold at FF
+at +1.34 ps, where the flow reads +4.6 ps. The worst end moved to line
+buffer 1's write data from its capture registers (``capture[166]`` to
+``wd_in``), with the SRAM's 50 ps of library hold. Sign-off's hold check
+passes, but the +1.9 ps kept from the 900 MHz revisions is missed by 0.56 ps
+and listed as ``grade_hold_margin``. The two attempts were the routed hold
+margins of 2 ps (G1, +0.86 ps) and 4 ps (G4, +1.34 ps). Sign-off reads these
+SRAM write ends 2 to 3.3 ps below the flow, so a margin for them alone, or
+a smaller clock lead for the line buffers' SRAMs in the grade, is the next
+attempt. Neither was tried.
+
 What was not done
 =================
 

@@ -33,7 +33,8 @@ made from it. Runs S1 to S11 are the spare pool trials of release 1.3 and M6
 the metal revision made from S11, in one build folder, with the flow of the
 working tree on top of the commit named. Runs G1 to G3 are the 1 GHz grade at a 1.0 ns
 core clock, with its own constraints, so their slacks are against 1,000 ps;
-G2 is a trial in a scratch folder. R14 is the clean build of release
+G2 is a trial in a scratch folder. R15, E15, M15 and G4 are the clean build
+of release 1.4 in a fresh clone. R14 is the clean build of release
 1.3 in a fresh clone, and E14 and M14 the ECO and metal revisions made from
 it; at sign-off R14 read setup +103.1 ps at SS and hold +5.4 ps at SS and
 +1.91 ps at FF. At sign-off R13 read setup +110.0 ps at SS and hold +9.2 ps at
@@ -98,9 +99,13 @@ M6  bcd54ef + metal change  final          +89.0    0.0      +5.3 / +2.4  0     
 R14 8d86269                 final          +89.1    0.0      +5.3 / +2.4  0        0   47,206       47.92%
 E14 8d86269, ECO A and B    final          +52.8    0.0      +5.3 / +2.4  0        0   47,415       47.98%
 M14 36f1185, metal ECO B    final          +89.0    0.0      +5.3 / +2.4  0        0   47,206       47.92%
-G1  4c7f6d3, 1 GHz grade     final          +57.4    0.0      +18.4 / +2.8 0        0   47,264       47.96%
+G1  4c7f6d3, 1 GHz grade    final          +57.4    0.0      +18.4 / +2.8 0        0   47,264       47.96%
 G2  e71edd3 + ECO room      final          +46.4    0.0      +5.4 / +2.8  0        0   47,377       47.99%
-G3  3389400, 1 GHz grade     final          +57.4    0.0      +18.4 / +4.6 0        0   47,269       47.97%
+G3  3389400, 1 GHz grade    final          +57.4    0.0      +18.4 / +4.6 0        0   47,269       47.97%
+R15 fb1fa15                 final          +89.1    0.0      +5.3 / +2.4  0        0   47,206       47.92%
+E15 fb1fa15, ECO A and B    final          +52.8    0.0      +5.3 / +2.4  0        0   47,415       47.98%
+M15 fb1fa15, metal ECO B    final          +89.0    0.0      +5.3 / +2.4  0        0   47,206       47.92%
+G4  fb1fa15, 1 GHz grade    final          +57.4    0.0      +18.4 / +4.6 0        0   47,269       47.97%
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 
 Records of the runs that decided something are listed below.
@@ -124,3 +129,4 @@ Records of the runs that decided something are listed below.
 * Sign-off of release 1.3 (runs R14, E14 and M14).
 * 1 GHz grade (runs G1 to G3).
 * Ring phase spread of the grade's bench.
+* Sign-off of release 1.4 (runs R15, E15, M15 and G4).

@@ -31,61 +31,75 @@ in the base's outline, pins, macros and grid, with the core clock at 1.0 ns
 
 ![Final layout](doc/final.png)
 
-*Final layout of run R13 (commit b18000a, release 1.2): line buffers at both
-ends, the eight pending banks and the match queue in one row across the
-middle, the merge unit between banks 3 and 4. The spare clusters of release
-1.3 are shown in `doc/spares.png`, and the metal revision's changed nets in
+*Final layout of the base, run R15 (commit fb1fa15, release 1.4), which is
+the layout of release 1.3's run R14 again: line buffers at both ends, the
+eight pending banks and the match queue in one row across the middle, the
+merge unit between banks 3 and 4. The spare clusters are shown in
+`doc/spares.png`, and the metal revision's changed nets in
 `doc/metal_nets.png`.*
 
 ## Targets and results
 
-The three revisions of release 1.3 were built from an empty build folder in a
-fresh clone of commit 8d86269 with `make signoff SIGNOFF_FLAGS=--record`
-(runs R14, E14 and M14 of `runs/runs.rst`). That run stopped after the metal
-revision's own checks at a make fault in the clock wiring target (fixed in
-commit 36f1185); `make signoff-metal SIGNOFF_FLAGS=--record` then ran the rest
-in the same clone and build folder (`runs/release_1_3.rst`). The base ended
-with SIGNOFF PASS on `node_fetcher` (27 checks passed) and the ECO revision
-with SIGNOFF PASS on `node_fetcher_eco` (28 passed), each with its own
+Release 1.4 was built from an empty build folder in a fresh clone of commit
+fb1fa15, with an empty HOME, by one `make signoff SIGNOFF_FLAGS=--record`
+(runs R15, E15, M15 and G4 of `runs/runs.rst`, record
+`runs/release_1_4.rst`), which ended with exit 0 after 228 minutes.
+It built all four configurations from synthesis, ran each one's own
 floorplan, scan shift, four-state reset, rate, simulator and equivalence
-checks passing. The metal revision ended with SIGNOFF PASS on `node_fetcher_metal` (28 checks passed), its frozen check against the base of the same build passing with `base_layers` and `clock_tree` and its goals of 0 cells added and 0 moved, and its own floorplan, scan shift, reset, clock wiring, rate, simulator and equivalence checks passing. `signoff run --release` was not run on release
-1.3. SRAM timing, power and IR figures rest on the macros' typical-only views
-and are estimates. Every figure below is from the sign-off runs of R14, E14
-and M14 unless the row names another run.
+checks, and the sign-off command on each: SIGNOFF PASS on `node_fetcher`
+(27 checks passed), `node_fetcher_eco` (28), `node_fetcher_metal` (28)
+and `node_fetcher_1ghz` (28). The three 900 MHz revisions read the
+figures of release 1.3's runs R14, E14 and M14 again, to the last digit
+reported or within its rounding. `signoff run --release`
+was not run on release 1.4, nor on release 1.3: the four whole runs of the
+clean build took about three hours, and no time was left for four more. SRAM
+timing, power and IR figures rest on the macros' typical-only views and are
+estimates. Every figure below is from the sign-off runs of R15, E15, M15 and
+G4 unless the row names another run.
 
-| Target | Requirement | Base (R14) | ECO revision (E14) | Metal revision (M14) | Status |
-|---|---|---|---|---|---|
-| Cell power | `power_mw - macro_power_mw` at most 13.392 mW (release 1.2) | 13.111 mW (clock 2.932, sequential 6.146, combinational 4.034) | 13.202 mW | 13.121 mW | met (sign-off goal) |
-| Placed cells | at most 48,241 in every configuration, with the spare pool | 47,206, 506 of them spares | 47,415 | 47,206 (the base's cells) | met (sign-off goal) |
-| Hold delay cells (release 1.2) | at most 728 | 1,689 (1,537 on `line_data`) | not counted | not counted | missed, listed |
-| Metal-only ECO B | no cell added, moved or resized; base layers, clock tree, ports, pins, outline, macros and M8/M9 grid as the base's | n/a | n/a | 0 added, removed, resized or moved; 196 nets rerouted; `base_layers`, `clock_tree`, ports, pins, pin order, outline and layers V7, M8, V8, M9 as the base's; 1,017 clock nets with the base's wiring | met (sign-off frozen check and goals) |
-| Core clock, setup | 1.111 ns at SS, 5% OCV, 33 ps uncertainty; +25 ps kept | WNS +103.1 ps, TNS 0 | WNS +71.3 ps, TNS 0 | WNS +100.9 ps, TNS 0; cap path +239.0 ps routed (flow) | met |
-| Hold | SS and FF; FF no lower than +1.9 ps | +5.4 ps SS, +1.91 ps FF | +5.4 ps SS, +1.91 ps FF | +5.4 ps SS, +1.91 ps FF | met |
-| Modes | functional, and scan shift at 100 MHz | shift: setup +859.7 ps SS | shift: setup +859.4 ps SS | shift: setup +755.2 ps SS | met |
-| Ring clock | 100 MHz, asynchronous to the core | crossings check passes | crossings check passes | crossings check passes | met |
-| Port budgets | 445, 500, 555 ps and 4 ns from the mean clock arrival | port registers within 43.2 ps of the mean (bar 55 ps) | 43.0 ps | 43.1 ps | met |
-| Pair rate | 1 pair per cycle on a workload of four or more rays per line | 1.000 at workload seeds 1 to 400; 5 pairs lost at 4 of the seeds 1 to 22,000 and 9 in three directed burst cases | the same | the same | 400 seeds met; bursts open (listed miss) |
-| Outline, pins, layers | 4:1, locked die; sides per interface; M1 to M7 signals, M8 and M9 power | floorplan check passes | frozen to the base | frozen to the base | met |
-| Static IR drop | at most 3% per rail | 2.54% | 2.54% | 2.54% | met |
-| Scan | full scan | 24 chains, ring chain 165 with 14 spares; shift simulation passes | ring chain 172 | the base's chains; shift simulation passes | met |
-| DRC, LVS | clean | 0 DRC violations, LVS passes (traced) | the same | 0 DRC violations, LVS passes (traced) | met |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | the same | the same | met |
-| Equivalence | each netlist proved equal to its RTL | `make equiv-final` | `make equiv-eco_a`, `make equiv-eco_b` | `make equiv-metal` | met |
+| Target | Requirement | Base (R15) | ECO revision (E15) | Metal revision (M15) | 1 GHz grade (G4) | Status |
+|---|---|---|---|---|---|---|
+| Cell power | `power_mw - macro_power_mw` at most 13.392 mW (release 1.2); the grade at most 15.40 mW | 13.111 mW (clock 2.932, sequential 6.146, combinational 4.034) | 13.201 mW | 13.121 mW | 14.215 mW (clock 3.045, sequential 6.776, combinational 4.394) | met (sign-off goals) |
+| Placed cells | at most 48,241 at 900 MHz, 49,786 in the grade, with the spare pool | 47,206, 506 of them spares | 47,415 | 47,206 (the base's cells) | 47,269, 506 spares, and 36,860 decap cells (9,964 um2) besides | met (sign-off goals) |
+| Hold delay cells (release 1.2) | at most 728 in the base | 1,689 (1,537 on `line_data`) | not counted | not counted | no target | missed, listed |
+| Metal-only ECO B | no cell added, moved or resized; base layers, clock tree, ports, pins, outline, macros and M8/M9 grid as the base's | n/a | n/a | 0 added, removed, resized or moved; 196 nets rerouted; 1,017 clock nets with the base's wiring | n/a | met (sign-off frozen check and goals) |
+| Core clock, setup | 1.111 ns (grade 1.0 ns) at SS, 5% OCV, 33 ps uncertainty; +25 ps kept | WNS +103.1 ps, TNS 0 | WNS +71.3 ps, TNS 0 | WNS +100.9 ps, TNS 0 | WNS +71.1 ps, TNS 0 | met |
+| Hold | SS and FF; FF no lower than +1.9 ps | +5.4 ps SS, +1.91 ps FF | +5.4 ps SS, +1.91 ps FF | +5.4 ps SS, +1.91 ps FF | +17.0 ps SS, +1.34 ps FF | met at 900 MHz; the grade +1.34 ps at FF, under the +1.9 ps kept (listed) |
+| Modes | functional, and scan shift at 100 MHz | shift: setup +859.7 ps SS | shift: setup +859.4 ps SS | shift: setup +755.2 ps SS | shift: setup +743.2 ps SS | met |
+| Ring clock | 100 MHz, asynchronous to the core | crossings check passes | crossings check passes | crossings check passes | crossings check passes; bench ring at 10.001 ns reaches all 1,000 phases (`make check-ring-phase`) | met |
+| Port budgets | outside 445, 500, 555 ps and 4 ns from the mean clock arrival; port registers within 55 ps (grade 50 ps) of the mean | 43.2 ps | 43.0 ps | 43.1 ps | 42.3 ps | met |
+| Pair rate | 1 pair per cycle on a workload of four or more rays per line | 1.000 at workload seeds 1 to 400; 5 pairs lost at 4 of the seeds 1 to 22,000 and 9 in three directed burst cases | the same | the same | the same at 1.0 ns | 400 seeds met; bursts open (listed miss) |
+| Outline, pins, layers | 4:1, locked die; sides per interface; M1 to M7 signals, M8 and M9 power | floorplan check passes | frozen to the base | frozen to the base | frozen to the base (ports, pins, pin order, outline); macros and grid as the base's (`make check-grade-floorplan`) | met |
+| Starting utilization, SLVT | 46 +- 0.5% after the scan swap; SLVT at most 25% | 46.29%; SLVT 1.38% | 46.29% (the base's); SLVT 1.38% | the base's | 46.34%; SLVT 1.78% | met |
+| Static IR drop | at most 3% per rail (grade: SRAM power scaled to 1 GHz) | 2.54% | 2.54% | 2.54% | 2.89% | met |
+| Scan | full scan | 24 chains, ring chain 165 with 14 spares; shift simulation passes | ring chain 172 | the base's chains; shift simulation passes | 24 chains, ring chain 172; shift simulation passes | met |
+| DRC, LVS | clean | 0 DRC violations, LVS passes (traced) | the same | the same | the same, with the decap in | met |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 | the same | the same | 100% lines and branches; 28 of 30 and 19 of 20 | met |
+| Equivalence | each netlist proved equal to its RTL | `make equiv-final` | `make equiv-eco_a`, `make equiv-eco_b` | `make equiv-metal` | `make equiv-1ghz` | met |
 
-The figures of release 1.2 (runs R13 and E13, commit b18000a) are in
-`runs/release_1_2.rst`; release 1.2 had no spare pool. The spare pool's
-trials are `runs/spare_pool.rst` and the metal revision's
+The grade closes without an RTL patch: a placed trial read its merge loop at
++106.1 ps at placement, where the ECO revision's layout timed at 1.0 ns
+reads -58.2 ps (`runs/grade_1ghz.rst`). The figures of release 1.3 are in
+`runs/release_1_3.rst` and of release 1.2 in `runs/release_1_2.rst`. The
+spare pool's trials are `runs/spare_pool.rst` and the metal revision's
 `runs/metal_revision.rst`.
+
+![Final layout of the 1 GHz grade](doc/final_1ghz.png)
+
+*Final layout of the 1 GHz grade, run G4 (commit fb1fa15, release 1.4): the
+base's outline, pins and macros, with the merge unit packed between banks 3
+and 4 and decap in the free sites.*
 
 ## Status
 
 Closed: the specification and models, the RTL at full size, the testbench,
 the constraints of both modes, the flow from synthesis to GDS, the hand-off
-views of the three revisions, the sign-off of the base and the ECO revision
-from one clean rebuild, the spare pool in the base, the metal revision of
-ECO B signed off as a metal-only change, the cell power and cell count targets of release 1.2 in
-every configuration, and the project's own checks but the listed rate misses
-and hold cell count. Each ECO is within 150 added cells and
+views of the four configurations, the sign-off of all four from one clean
+rebuild, the spare pool in the base and the grade, the metal revision of
+ECO B signed off as a metal-only change, the 1 GHz grade signed off at
+1.0 ns from its own synthesis with decap placed before routing, the cell
+power and cell count targets of every configuration, and the project's own
+checks but the listed rate misses and hold cell count. Each ECO is within 150 added cells and
 500 moved instances, with the clock tree, grid, pins and macros unchanged.
 The RTL was first frozen as of commit 4ffa454 (`RUN_LENGTH` 22, five staging
 registers per line quarter). It was frozen again as of commit a9a0399, whose
@@ -94,6 +108,12 @@ with `RUN_LENGTH` lowered to 19 to keep the locked outline's starting
 utilization (`runs/line_path_rate.rst`, design review V-1).
 
 Open, and listed in `signoff/pending`:
+
+- `grade_hold_margin`: the 1 GHz grade signs off with hold at FF at +1.34 ps
+  (run G4), 0.56 ps under the +1.9 ps kept from the 900 MHz revisions, on
+  line buffer 1's write data. Routed hold margins of 2 ps and 4 ps in the
+  flow gave +0.86 ps and +1.34 ps at sign-off. Sign-off's own hold check
+  passes.
 
 - `rate_bursts`: six staging registers read 1.000 at every workload seed
   from 1 to 400, but a burst of returned lines behind a late line still holds
@@ -129,10 +149,22 @@ Releases:
   R14, E14 and M14): a pool of 506 spare cells in the base, hold repair with
   RVT delay cells (1,689 hold cells against 2,462), and ECO B as a metal-only
   change in the metal revision. All three ended with SIGNOFF PASS. `signoff run --release` was not
-  run on it.
+  run on it, and its clean build was not kept, so release 1.3 has no
+  release run.
+- Release 1.4 is commit fb1fa15 (runs R15, E15, M15 and G4): the 1 GHz grade
+  `node_fetcher_1ghz` as a fourth configuration, with the three 900 MHz
+  revisions as in release 1.3. All four ended with SIGNOFF PASS from one
+  clean `make signoff`. `signoff run --release` was not run on it.
 
 Known weaknesses, listed in `doc/verification.rst`, `doc/design_review.rst`
 and the run records:
+
+- No `signoff run --release` was run on release 1.3 or release 1.4.
+- The grade's hold at FF rests on a routed hold margin of 4 ps in the flow,
+  since sign-off reads the line buffers' write data 2 to 3.3 ps below the
+  flow (`runs/grade_1ghz.rst`).
+- The grade's decap is lifted for the routed repair and put back where its
+  sites stay free; the share of half the free sites was not varied.
 
 - Hold at FF is +1.91 ps at sign-off, 0.01 ps above the +1.9 ps kept from
   release 1.1.
@@ -163,13 +195,17 @@ and the run records:
 The test command is `bash .ci/run`. It runs the sign-off command's lock,
 design, bench, coverage and mutant checks, applies the ECO patches and the
 metal revision's patch and runs each revision's design and bench checks, the
-rate scan of 400 workload seeds on all three revisions and the comparison of
-the two simulators on the base and the metal tree, then synthesis,
+rate scan of 400 workload seeds on all three revisions and the grade, the
+grade's ring phase check and the comparison of the two simulators on the
+base, the metal tree and the grade, then synthesis,
 the layout flow through detailed placement, the floorplan check, equivalence of the placed
 netlist with the RTL, the clock tree stage, and the early sign-off run on the
 clock tree's database. The early run judges that stage rather than the
 placed one, since until the tree stands the core spare flops sit behind their
-shut spare gates, which leaves the scan inputs after them untimed.
+shut spare gates, which leaves the scan inputs after them untimed. The
+same steps then place the 1 GHz grade, check its floorplan, build its clock
+tree and run the early sign-off of `node_fetcher_1ghz` on it. A local run in
+a fresh clone with an empty HOME passed 21 of 21 steps in about 32 minutes.
 
 | Command | Result |
 |---|---|
@@ -183,12 +219,16 @@ shut spare gates, which leaves the scan inputs after them untimed.
 | `make picture` | pictures of the placed and the final layout |
 | `make check-floorplan`, `make check-final` | floorplan and scan targets of the placed or final layout |
 | `make check-scan`, `make check-reset` | scan shift through every chain, four-state reset check |
-| `make check-rate` | the workload at seeds 1 to 400 on both revisions |
+| `make check-rate` | the workload at seeds 1 to 400 on every revision and the grade |
 | `make check-rate-listed` | the listed rate misses (fails today) |
 | `make check-hold-cells` | hold delay cells of the final layout against the target of release 1.2 (fails today) |
 | `make check-simulators` | every bench run in the simulator and in Verilator, compared |
 | `make equiv-synth`, `make equiv-placed`, `make equiv-final`, `make equiv-eco_a`, `make equiv-eco_b`, `make equiv-metal` | equivalence with the RTL |
-| `make signoff` | all three revisions from synthesis, their own checks and the sign-off command |
+| `make grade-tree`, `make grade-place`, `make grade-final`, `make grade-gds`, `make grade-handoff`, `make grade-picture` | the 1 GHz grade's tree and layout in `build/ghz` |
+| `make grade-report-path-classes` | the grade's worst setup path of each class at placement, after the tree, on global routes and routed |
+| `make check-grade-floorplan`, `make check-ring-phase` | the grade's macros, grid and pins against the base's; the ring phases its bench reaches |
+| `make equiv-1ghz` | equivalence of the grade's netlist with its RTL |
+| `make signoff` | all four configurations from synthesis, their own checks and the sign-off command |
 | `make model` | throughput model, its rate scan, the Murphi models and the collect buffer proofs (outside CI; needs Debian's rumur and SymbiYosys) |
 | `make model-collect-end` | proof that the collect buffer's last entry never stays open, and its counterexample when the run length is widened |
 
@@ -211,3 +251,5 @@ link to a cache folder.
 | `runs/runs.rst` | table of layout runs and their records |
 | `eco/` | the two ECO patches and the cells between each ECO's taps |
 | `runs/spare_pool.rst`, `runs/metal_revision.rst` | the spare pool's trials and the metal revision's |
+| `runs/grade_1ghz.rst`, `runs/ring_phase.rst` | the 1 GHz grade's runs and its bench's ring phases |
+| `grade/` | the 1 GHz grade's patch: clock period, bench ring period and the grade's section of the specification |
