@@ -143,6 +143,39 @@ proc place_decap {} {
     return [list $placed $area $free_total]
 }
 
+# Ends captured at the named macros are padded further in the routed repair:
+# their clock pins take a hold uncertainty of their own, the constraints'
+# hold uncertainty there plus the extra. The constraints' value is read from
+# the timer as the rise of the macros' worst hold slack with the pins' own
+# uncertainty at 0. Returns the pins, whose own uncertainty is removed after
+# the repair.
+proc raise_macro_hold_margin {extras} {
+    set raised {}
+    dict for {master extra} $extras {
+        set macros [get_cells -quiet -hierarchical -filter "ref_name == $master"]
+        if {[llength $macros] == 0} {
+            error "routed hold margin: no instance of $master"
+        }
+        set clock_pins [get_pins -of_objects $macros -filter "direction == input && is_clock"]
+        set before [macro_hold_slack $macros]
+        set_clock_uncertainty -hold 0 $clock_pins
+        set uncertainty [expr {[macro_hold_slack $macros] - $before}]
+        set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $clock_pins
+        puts [format "routed hold margin: %d clock pins of %s at %.1f ps of hold uncertainty, the constraints' %.1f plus %.1f" \
+                  [llength $clock_pins] $master [expr {$uncertainty + $extra}] $uncertainty $extra]
+        lappend raised {*}$clock_pins
+    }
+    return $raised
+}
+
+proc macro_hold_slack {macros} {
+    set path [lindex [find_timing_paths -path_delay min -to $macros] 0]
+    if {$path eq ""} {
+        error "routed hold margin: no hold check at [get_full_name [lindex $macros 0]]"
+    }
+    return [sta::time_sta_ui [$path slack]]
+}
+
 # The fixed decap would leave the repair's legalizer no way to close up
 # one-site gaps beside its new cells (DPL-0002 undid the repair's round on
 # trial G2), so it is lifted for the repair and put back where its sites are
@@ -223,6 +256,7 @@ while {$violations > 0 && $round < $drc_repair_rounds} {
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
+set raised_pins [raise_macro_hold_margin $routed_hold_extra]
 set routed_slack [list [corner_slack SS max] [corner_slack SS min] [corner_slack FF max] [corner_slack FF min]]
 set routed_limits [limit_violations $report_dir/detail_route_limits_before.rpt]
 
@@ -253,6 +287,9 @@ if {$routed_setup < 0 || $routed_hold < $routed_hold_margin || $routed_limits > 
         set violations [finish_route]
         puts "DRC clean-up round $round: $violations markers left"
     }
+}
+if {[llength $raised_pins] > 0} {
+    unset_clock_uncertainty -hold $raised_pins
 }
 set_thread_count $thread_count
 
@@ -290,7 +327,9 @@ write_stage_report detail_route "extracted wires" [list \
     "DRC markers" "$violations_routed after routing, $violations after $round clean-up rounds" \
     "antennas" $antennas "wiring faults" $wiring_faults "limit violations" $limit_faults \
     "decap" [format "%d cells, %.1f um2" {*}[lrange $decap_figures 0 1]] \
-    "routed repair" "$repair_cells cells added, $decap_dropped decap cells given up"]
+    "routed repair" "$repair_cells cells added, $decap_dropped decap cells given up" \
+    "hold margin" [join [concat [list "$routed_hold_margin ps"] \
+                           [lmap {master extra} $routed_hold_extra {string cat "$extra ps more at $master"}]] ", "]]
 
 if {$violations > 0 || $antennas > 0 || $wiring_faults > 0} {
     error "detailed route: $violations DRC markers, $antennas antenna violations, $wiring_faults wiring faults"

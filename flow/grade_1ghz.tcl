@@ -20,3 +20,11 @@ set decap_keep_sites       4
 # data (+0.9 against +2.8 ps, trial G1), so the routed repair pads every end
 # under 4 ps at FF.
 set routed_hold_margin     4
+
+# Sign-off's extraction reads less hold than the flow's at the line buffers'
+# write data than elsewhere: over the 279 ends under 30 ps of run G4, 1.9 ps
+# less at the median and up to 6.2 ps less, against 0.4 to 1.0 ps at the
+# median on register and scan ends, whose worst is 3.8 ps at sign-off. The
+# routed repair pads the ends at the line buffers' SRAMs 5 ps further, 9 ps
+# in all, which keeps them over 1.9 ps at sign-off at the largest gap seen.
+set routed_hold_extra      [dict create fakeram7_64x256 5]

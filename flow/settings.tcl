@@ -266,6 +266,9 @@ set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP
 set setup_margin           10
 set hold_margin            2
 set routed_hold_margin     $hold_margin
+# Ends captured at these macros get this much more hold margin in the routed
+# repair, in ps, for each macro name. None in the 900 MHz grade.
+set routed_hold_extra      [dict create]
 # Hold delay cells of all stages together in the final layout: a quarter of
 # the 2,912 of run R12
 set hold_cell_limit        728
