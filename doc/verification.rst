@@ -463,3 +463,8 @@ the design, and are not closed.
        gives each run's sign-off figure). The worst ends are scan shift
        paths between registers behind different clock gates. A chip clock
        that arrives later than the block's own tree assumes takes it away.
+       In the 1 GHz grade the flow's extraction reads the line buffers'
+       SRAM write data up to 6.2 ps above sign-off's, so the routed repair
+       pads those ends 5 ps further; the margin rests on the gaps measured
+       on one layout (run G4), not on an extraction that matches
+       sign-off's.

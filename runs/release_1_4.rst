@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release_1_4.rst : sign-off of release 1.4, runs R15, E15, M15 and G4
+.. release_1_4.rst : sign-off and release runs of release 1.4, runs R15, E15, M15 and G4
 .. ============================================================================
 
 ==============================
@@ -108,10 +108,36 @@ base's wiring, and the grade's macros, grid and pins equal the base's
 phases (``make check-ring-phase``). The grade started at 46.34% utilization
 after the scan swap, with 841 SLVT cells of 47,269 (1.78%).
 
-Not run
-=======
+Release runs
+============
 
-``signoff run --release`` was not run on release 1.4: the four whole runs
-of the clean build took about three hours, and no time was left in the
-session for four more. Release 1.3 had no release run either.
-``make check-hold-cells`` fails on the base, as listed.
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` then ran on the same
+clean build, with an empty ``HOME``, after the clone was moved to commit
+d1255fb, which adds only records and documents to fb1fa15 (the committed
+``runs/signoff.csv`` equals the one the record run wrote). The revisions'
+trees copy the documents, which the checkout made newer, so make applied the
+patches to fresh copies and synthesized the trees again; the netlists
+came out equal, and no layout stage ran. The sign-off inputs that the runs
+list (synthesized netlists, final DEF and GDS) have the content hashes of
+the record run. Make ran every own check and equivalence run again, and the
+sign-off command on each configuration with the release bars, one whole run
+at a time. It ended with exit 0 after 207 minutes. The
+runs ended with the following lines; the record check compares each run's
+figures with ``runs/signoff.csv``.
+
+::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS node_fetcher: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS node_fetcher_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS node_fetcher_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS node_fetcher_1ghz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Release 1.3 had no release run: its clean build was not kept. Release 1.4's
+release runs cover its three revisions in its place; they ran on release
+1.4's build, whose 900 MHz figures are those of R14, E14 and M14 again, not
+on a build of release 1.3's commit. ``make check-hold-cells`` fails on the
+base, as listed.

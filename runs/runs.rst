@@ -34,7 +34,9 @@ the metal revision made from S11, in one build folder, with the flow of the
 working tree on top of the commit named. Runs G1 to G3 are the 1 GHz grade at a 1.0 ns
 core clock, with its own constraints, so their slacks are against 1,000 ps;
 G2 is a trial in a scratch folder. R15, E15, M15 and G4 are the clean build
-of release 1.4 in a fresh clone. R14 is the clean build of release
+of release 1.4 in a fresh clone. G5 is the grade with the line buffers'
+routed hold margin in the working build folder, and G6 the same grade built
+in a fresh clone of that commit, with the base it is checked against. R14 is the clean build of release
 1.3 in a fresh clone, and E14 and M14 the ECO and metal revisions made from
 it; at sign-off R14 read setup +103.1 ps at SS and hold +5.4 ps at SS and
 +1.91 ps at FF. At sign-off R13 read setup +110.0 ps at SS and hold +9.2 ps at
@@ -106,6 +108,8 @@ R15 fb1fa15                 final          +89.1    0.0      +5.3 / +2.4  0     
 E15 fb1fa15, ECO A and B    final          +52.8    0.0      +5.3 / +2.4  0        0   47,415       47.98%
 M15 fb1fa15, metal ECO B    final          +89.0    0.0      +5.3 / +2.4  0        0   47,206       47.92%
 G4  fb1fa15, 1 GHz grade    final          +57.4    0.0      +18.4 / +4.6 0        0   47,269       47.97%
+G5  d8fcd56, 1 GHz grade    final          +57.4    0.0      +18.4 / +4.6 0        0   47,307       47.97%
+G6  d8fcd56, 1 GHz grade    final          +57.4    0.0      +18.4 / +4.6 0        0   47,307       47.97%
 === ======================= ============== ======== ======== ============ ======== === ============ ======
 
 Records of the runs that decided something are listed below.
@@ -127,6 +131,6 @@ Records of the runs that decided something are listed below.
 * Spare pool trials (runs S1 to S11).
 * Metal revision on the base (runs M1 to M6).
 * Sign-off of release 1.3 (runs R14, E14 and M14).
-* 1 GHz grade (runs G1 to G3).
+* 1 GHz grade (runs G1 to G3, G5 and G6).
 * Ring phase spread of the grade's bench.
 * Sign-off of release 1.4 (runs R15, E15, M15 and G4).

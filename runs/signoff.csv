@@ -36,20 +36,20 @@ node_fetcher_1ghz,bench_rays_per_line,4.075
 node_fetcher_1ghz,bench_run_length,19
 node_fetcher_1ghz,bench_short_burst_rate,0.708769
 node_fetcher_1ghz,bench_single_ray_rate,0.869529
-node_fetcher_1ghz,cell_area_um2,9717.41
-node_fetcher_1ghz,cell_power_mw,14.2147
+node_fetcher_1ghz,cell_area_um2,9719.63
+node_fetcher_1ghz,cell_power_mw,14.2197
 node_fetcher_1ghz,core_area_um2,45727.5
 node_fetcher_1ghz,die_area_um2,46886.9
 node_fetcher_1ghz,excepted_endpoints,528
 node_fetcher_1ghz,exceptions,11
-node_fetcher_1ghz,hold_slack_ns,0.001335
+node_fetcher_1ghz,hold_slack_ns,0.003843
 node_fetcher_1ghz,max_delays_ns,1
 node_fetcher_1ghz,period_ns,1
-node_fetcher_1ghz,power_mw,96.0024
+node_fetcher_1ghz,power_mw,96.0074
 node_fetcher_1ghz,setup_slack_ns,0.071099
 node_fetcher_1ghz,synth_cells,41215
 node_fetcher_1ghz,timed_endpoints,77920
-node_fetcher_1ghz,wire_length_um,638043
+node_fetcher_1ghz,wire_length_um,638690
 node_fetcher_eco,bench_ascending_rate,1
 node_fetcher_eco,bench_cycles,74164
 node_fetcher_eco,bench_descending_rate,0.999525

@@ -50,21 +50,34 @@ checks, and the sign-off command on each: SIGNOFF PASS on `node_fetcher`
 (27 checks passed), `node_fetcher_eco` (28), `node_fetcher_metal` (28)
 and `node_fetcher_1ghz` (28). The three 900 MHz revisions read the
 figures of release 1.3's runs R14, E14 and M14 again, to the last digit
-reported or within its rounding. `signoff run --release`
-was not run on release 1.4, nor on release 1.3: the four whole runs of the
-clean build took about three hours, and no time was left for four more. SRAM
-timing, power and IR figures rest on the macros' typical-only views and are
-estimates. Every figure below is from the sign-off runs of R15, E15, M15 and
-G4 unless the row names another run.
+reported or within its rounding. Then `make signoff
+SIGNOFF_FLAGS=--release` ran on the same build, with the clone moved to
+commit d1255fb, which adds only records and documents: SIGNOFF PASS with
+the release bars on all four (28, 29, 29 and 29 checks passed, the record
+check among them), every own check and equivalence run passing again, exit
+0 after 207 minutes.
 
-| Target | Requirement | Base (R15) | ECO revision (E15) | Metal revision (M15) | 1 GHz grade (G4) | Status |
+After release 1.4, commit d8fcd56 made the third attempt at the grade's
+hold margin at FF: the routed repair pads the line buffers' SRAM write data
+5 ps further, where sign-off's extraction reads up to 6.2 ps less hold than
+the flow's (runs G5 and G6, `runs/grade_1ghz.rst`). A fresh clone of
+d8fcd56 rebuilt all four layouts; the base's, the ECO revision's and the
+metal revision's final DEF and GDS equal release 1.4's. The grade's own
+checks and `make equiv-1ghz` passed on that build, and `signoff run
+--record` on the grade ended with SIGNOFF PASS (28 checks passed,
+run G6). The grade of d8fcd56 had no release run. SRAM timing, power and IR
+figures rest on the macros' typical-only views and are estimates. Every
+figure below is from the sign-off runs of R15, E15, M15 and G6 unless the
+row names another run; G4's figures are in `runs/release_1_4.rst`.
+
+| Target | Requirement | Base (R15) | ECO revision (E15) | Metal revision (M15) | 1 GHz grade (G6) | Status |
 |---|---|---|---|---|---|---|
-| Cell power | `power_mw - macro_power_mw` at most 13.392 mW (release 1.2); the grade at most 15.40 mW | 13.111 mW (clock 2.932, sequential 6.146, combinational 4.034) | 13.201 mW | 13.121 mW | 14.215 mW (clock 3.045, sequential 6.776, combinational 4.394) | met (sign-off goals) |
-| Placed cells | at most 48,241 at 900 MHz, 49,786 in the grade, with the spare pool | 47,206, 506 of them spares | 47,415 | 47,206 (the base's cells) | 47,269, 506 spares, and 36,860 decap cells (9,964 um2) besides | met (sign-off goals) |
+| Cell power | `power_mw - macro_power_mw` at most 13.392 mW (release 1.2); the grade at most 15.40 mW | 13.111 mW (clock 2.932, sequential 6.146, combinational 4.034) | 13.201 mW | 13.121 mW | 14.220 mW (clock 3.045, sequential 6.776, combinational 4.399) | met (sign-off goals) |
+| Placed cells | at most 48,241 at 900 MHz, 49,786 in the grade, with the spare pool | 47,206, 506 of them spares | 47,415 | 47,206 (the base's cells) | 47,307, 506 spares, and 36,860 decap cells (9,964 um2) placed before routing besides, 4 of them given up in the routed repair | met (sign-off goals) |
 | Hold delay cells (release 1.2) | at most 728 in the base | 1,689 (1,537 on `line_data`) | not counted | not counted | no target | missed, listed |
 | Metal-only ECO B | no cell added, moved or resized; base layers, clock tree, ports, pins, outline, macros and M8/M9 grid as the base's | n/a | n/a | 0 added, removed, resized or moved; 196 nets rerouted; 1,017 clock nets with the base's wiring | n/a | met (sign-off frozen check and goals) |
 | Core clock, setup | 1.111 ns (grade 1.0 ns) at SS, 5% OCV, 33 ps uncertainty; +25 ps kept | WNS +103.1 ps, TNS 0 | WNS +71.3 ps, TNS 0 | WNS +100.9 ps, TNS 0 | WNS +71.1 ps, TNS 0 | met |
-| Hold | SS and FF; FF no lower than +1.9 ps | +5.4 ps SS, +1.91 ps FF | +5.4 ps SS, +1.91 ps FF | +5.4 ps SS, +1.91 ps FF | +17.0 ps SS, +1.34 ps FF | met at 900 MHz; the grade +1.34 ps at FF, under the +1.9 ps kept (listed) |
+| Hold | SS and FF; FF no lower than +1.9 ps | +5.4 ps SS, +1.91 ps FF | +5.4 ps SS, +1.91 ps FF | +5.4 ps SS, +1.91 ps FF | +17.0 ps SS, +3.84 ps FF (G4 of release 1.4: +1.34 ps FF) | met (release 1.4's grade +1.34 ps at FF, under the +1.9 ps kept) |
 | Modes | functional, and scan shift at 100 MHz | shift: setup +859.7 ps SS | shift: setup +859.4 ps SS | shift: setup +755.2 ps SS | shift: setup +743.2 ps SS | met |
 | Ring clock | 100 MHz, asynchronous to the core | crossings check passes | crossings check passes | crossings check passes | crossings check passes; bench ring at 10.001 ns reaches all 1,000 phases (`make check-ring-phase`) | met |
 | Port budgets | outside 445, 500, 555 ps and 4 ns from the mean clock arrival; port registers within 55 ps (grade 50 ps) of the mean | 43.2 ps | 43.0 ps | 43.1 ps | 42.3 ps | met |
@@ -86,7 +99,7 @@ spare pool's trials are `runs/spare_pool.rst` and the metal revision's
 
 ![Final layout of the 1 GHz grade](doc/final_1ghz.png)
 
-*Final layout of the 1 GHz grade, run G4 (commit fb1fa15, release 1.4): the
+*Final layout of the 1 GHz grade, run G6 (commit d8fcd56, after release 1.4): the
 base's outline, pins and macros, with the merge unit packed between banks 3
 and 4 and decap in the free sites.*
 
@@ -95,9 +108,10 @@ and 4 and decap in the free sites.*
 Closed: the specification and models, the RTL at full size, the testbench,
 the constraints of both modes, the flow from synthesis to GDS, the hand-off
 views of the four configurations, the sign-off of all four from one clean
-rebuild, the spare pool in the base and the grade, the metal revision of
+rebuild and their release runs (release 1.4), the spare pool in the base and the grade, the metal revision of
 ECO B signed off as a metal-only change, the 1 GHz grade signed off at
-1.0 ns from its own synthesis with decap placed before routing, the cell
+1.0 ns from its own synthesis with decap placed before routing and its
+hold at FF above +1.9 ps at sign-off since commit d8fcd56, the cell
 power and cell count targets of every configuration, and the project's own
 checks but the listed rate misses and hold cell count. Each ECO is within 150 added cells and
 500 moved instances, with the clock tree, grid, pins and macros unchanged.
@@ -108,12 +122,6 @@ with `RUN_LENGTH` lowered to 19 to keep the locked outline's starting
 utilization (`runs/line_path_rate.rst`, design review V-1).
 
 Open, and listed in `signoff/pending`:
-
-- `grade_hold_margin`: the 1 GHz grade signs off with hold at FF at +1.34 ps
-  (run G4), 0.56 ps under the +1.9 ps kept from the 900 MHz revisions, on
-  line buffer 1's write data. Routed hold margins of 2 ps and 4 ps in the
-  flow gave +0.86 ps and +1.34 ps at sign-off. Sign-off's own hold check
-  passes.
 
 - `rate_bursts`: six staging registers read 1.000 at every workload seed
   from 1 to 400, but a burst of returned lines behind a late line still holds
@@ -154,15 +162,26 @@ Releases:
 - Release 1.4 is commit fb1fa15 (runs R15, E15, M15 and G4): the 1 GHz grade
   `node_fetcher_1ghz` as a fourth configuration, with the three 900 MHz
   revisions as in release 1.3. All four ended with SIGNOFF PASS from one
-  clean `make signoff`. `signoff run --release` was not run on it.
+  clean `make signoff`, and `signoff run --release` passed on all four on
+  that build (`runs/release_1_4.rst`). Its grade (G4) missed the +1.9 ps
+  hold margin at FF with +1.34 ps.
+- After release 1.4, commit d8fcd56 closes the grade's hold margin (run G6,
+  +3.84 ps at FF, SIGNOFF PASS from a fresh clone with `--record`); the
+  900 MHz revisions build to release 1.4's layouts there. The grade of
+  d8fcd56 had no release run; the next release takes it.
 
 Known weaknesses, listed in `doc/verification.rst`, `doc/design_review.rst`
 and the run records:
 
-- No `signoff run --release` was run on release 1.3 or release 1.4.
-- The grade's hold at FF rests on a routed hold margin of 4 ps in the flow,
-  since sign-off reads the line buffers' write data 2 to 3.3 ps below the
-  flow (`runs/grade_1ghz.rst`).
+- Release 1.3 had no release run of its own build; release 1.4's release
+  runs cover its revisions. The grade of commit d8fcd56 (G6) had no release
+  run.
+- The grade's hold at FF rests on margins in the flow's routed repair: 4 ps
+  everywhere and 5 ps more at the line buffers' SRAM write data, where
+  sign-off's extraction read up to 6.2 ps less hold than the flow's on run
+  G4. The flow's extraction was not brought closer to sign-off's, so a
+  layout whose gaps are larger elsewhere could miss again
+  (`runs/grade_1ghz.rst`).
 - The grade's decap is lifted for the routed repair and put back where its
   sites stay free; the share of half the free sites was not varied.
 
