@@ -192,7 +192,17 @@ G6 reads hold +3.84 ps at FF in both modes and +17.0 ps at SS, setup
 14.215 mW), 47,307 placed cells, port registers within 42.3 ps of the mean
 and 2.89% static IR drop. The worst hold end at sign-off is now a scan input
 of the run former (``g_entry[9].stored[50]``), and the line buffers' write
-data no longer lead. The grade of d8fcd56 had no release run.
+data no longer lead.
+
+``signoff run signoff/node_fetcher_1ghz.toml -j 14 --release`` then ran on
+the same build, with the clone moved to commit 38f4348, which adds only
+records and documents (the committed ``runs/signoff.csv`` holds G6's rows).
+It ended after 47 minutes with the following lines.
+
+::
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS node_fetcher_1ghz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 What was not done
 =================

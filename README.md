@@ -65,7 +65,9 @@ d8fcd56 rebuilt all four layouts; the base's, the ECO revision's and the
 metal revision's final DEF and GDS equal release 1.4's. The grade's own
 checks and `make equiv-1ghz` passed on that build, and `signoff run
 --record` on the grade ended with SIGNOFF PASS (28 checks passed,
-run G6). The grade of d8fcd56 had no release run. SRAM timing, power and IR
+run G6). Then `signoff run --release` on the grade of the same build, with
+the clone at commit 38f4348, which adds only records and documents, ended
+with SIGNOFF PASS (29 checks passed, the record check among them). SRAM timing, power and IR
 figures rest on the macros' typical-only views and are estimates. Every
 figure below is from the sign-off runs of R15, E15, M15 and G6 unless the
 row names another run; G4's figures are in `runs/release_1_4.rst`.
@@ -168,14 +170,15 @@ Releases:
 - After release 1.4, commit d8fcd56 closes the grade's hold margin (run G6,
   +3.84 ps at FF, SIGNOFF PASS from a fresh clone with `--record`); the
   900 MHz revisions build to release 1.4's layouts there. The grade of
-  d8fcd56 had no release run; the next release takes it.
+  that build passed `signoff run --release` too (29 checks passed).
 
 Known weaknesses, listed in `doc/verification.rst`, `doc/design_review.rst`
 and the run records:
 
 - Release 1.3 had no release run of its own build; release 1.4's release
-  runs cover its revisions. The grade of commit d8fcd56 (G6) had no release
-  run.
+  runs cover its revisions. At commit d8fcd56 only the grade had a whole
+  sign-off run and a release run; the 900 MHz revisions rest on release
+  1.4's runs, since their final DEF and GDS there equal release 1.4's.
 - The grade's hold at FF rests on margins in the flow's routed repair: 4 ps
   everywhere and 5 ps more at the line buffers' SRAM write data, where
   sign-off's extraction read up to 6.2 ps less hold than the flow's on run
