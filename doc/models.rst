@@ -505,3 +505,161 @@ written in cycle 2, and the write of line 1 in cycle 3 blocks the read of line
 returns the lines of two single-ray requests in consecutive cycles with
 ``pair_ready`` high and checks at most 5 cycles from each ``line_valid`` to
 the first pair of that line.
+
+6 Two-port line buffer model
+----------------------------
+
+6.1 Coverage
+~~~~~~~~~~~~
+
+``formal/pairing_two_port.m`` is the pairing pipeline model of section 5.2
+changed for the ``node_fetcher_2p`` derivative, whose line buffer is built
+from two-port register files with a separate read port and write port. It
+keeps the inputs, the node requester, the credits, the match queue, the pair
+register and the forget of that model. The line path follows these rules:
+
+* A returned line is written into its slot through the write port in the
+  cycle after its ``line_valid`` cycle, whatever else happens in that cycle.
+* A staging fill from the line buffer uses the read port, which takes one read
+  every cycle and is never blocked by a write.
+* A slot is readable from the cycle after its write. A line staged in its
+  write cycle comes from the capture register through the bypass.
+* The bypass and the read data share the staging input, so no line bypasses in
+  a cycle in which read data lands in staging. Such a line is read in the
+  cycle after its write.
+* A slot receives a credit only when it is free, and it is freed only when the
+  pairing unit moves past its line, which is after the line's last read.
+* The staging registers form a ring in line order. A fill goes to the tail and
+  the pair register takes the head.
+
+The checks are those of section 5.2 with three additions. The read data is the
+content of the slot and the pair register takes the staging register at the
+head, so a line that is read too early, overwritten or staged out of order
+reaches the pair register as another ray's line. Invariants check that a slot
+holds only a line of its own index, that a captured line has its credit, and
+that a line in the read data, in staging or held by the pairing unit still
+owns its slot. The invariant ``read meets write in one slot`` fails when a read
+and a write address one slot in one cycle, for which the register file returns
+unknown data.
+
+6.2 Sizes
+~~~~~~~~~
+
+The model runs at the derivative's depth of three staging registers, with no
+bypass from the capture register, as the throughput model chose (section
+17 of the specification). The bypass remains a constant of the model, so the
+rule that a staging fill in the write cycle comes from the capture register
+is still modelled. The table gives each size.
+
+==========  ===========  =====  ===============================================
+Constant    Expression   Value  Reason
+==========  ===========  =====  ===============================================
+STAGING     chosen       3      depth of the derivative
+BYPASS      chosen       0      the derivative stages every line by a read
+SLOTS       STAGING + 2  5      the fewest at which a read and a write meet in
+                                one cycle
+QUEUE       STAGING + 1  4      the fewest at which a read and a write meet in
+                                one cycle
+LINES       2 x SLOTS    10     a multiple of SLOTS above the span of live lines
+SEQS        QUEUE + 2    6      above the number of rays in flight
+CAP         chosen       2      as in section 5.2
+FORGET      chosen       1      as in section 5.2
+STALL       chosen       3      the tight bound without the bypass, 2 fails
+==========  ===========  =====  ===============================================
+
+A line meets a read of its own slot only when staging is full in its write
+cycle or read data for an earlier line lands then. That needs the slot of the
+pairing unit's current line, the slots of STAGING staged lines and the slot of
+the waiting line, so SLOTS must be at least STAGING + 2 and the match queue
+must hold STAGING + 1 new lines. The limits were found with reachability
+invariants added by hand: an invariant that forbids a read and a write in one
+cycle fails at these sizes and holds at one slot or one queue entry fewer, at
+depths 2, 3 and 4. Line n takes slot n mod SLOTS and LINES is a multiple of
+SLOTS, so the slots are used as a ring, as the 64 slots of the design are.
+
+6.3 Decisions
+~~~~~~~~~~~~~
+
+The write cycle is a slot state of its own (``WRITTEN``), which becomes
+``HELD`` at the start of the next cycle. The read port reads only a ``HELD``
+slot unless ``READ_AFTER_WRITE`` is 0. Both port accesses of a cycle are
+visible in the state after that cycle, so the collision is checked as an
+invariant on states rather than as an error inside the rule.
+
+The read is decided on the control state, namely that the line has arrived
+and is not in its write cycle, as the RTL decides on its arrival counter. It
+is not decided on the slot's content, which would hide an overwritten slot.
+
+With the bypass, it has priority. It applies only to the line in the capture
+register, and the read only to a line written in an earlier cycle, so at most
+one of them takes place in a cycle.
+
+Without the bypass, a line the pairing unit waits for is written, read,
+staged and loaded, and ``pair_valid`` rises exactly five cycles after
+``line_valid``, because no write blocks the read. The five-cycle check holds
+at that value. With the latency bound lowered to four cycles by hand, the
+model reports the latency error, so the check is reached. A ray whose line is
+already in the fetcher waits at most three cycles for it to be staged, which
+sets the stall bound.
+
+Unused fields (empty slots, staging registers, queue entries, the capture
+register, the read data and the pair register) are undefined, and the age of a
+wait is cleared when the wait ends.
+
+6.4 Results
+~~~~~~~~~~~
+
+``make model-formal`` runs the model at the derivative's sizes with four
+variants. Other depths, with and without the bypass, and a larger size with
+one more slot and two more queue entries, were run by hand with the same
+flags. The table lists the runs, all of which found no error.
+
+=======  ======  =====  =====  =========  ======  ============
+STAGING  BYPASS  SLOTS  QUEUE  States     Time    Run
+=======  ======  =====  =====  =========  ======  ============
+3        0       5      4      336,262    n/m     make
+2        1       4      3      14,416     1 s     by hand
+3        1       5      4      185,956    5 s     by hand
+4        1       6      5      229,168    6 s     by hand
+2        1       5      5      199,516    5 s     by hand
+3        1       6      6      664,816    18 s    by hand
+4        1       7      7      4,127,776  108 s   by hand
+=======  ======  =====  =====  =========  ======  ============
+
+``make model-formal`` runs all eleven checks of this section and section 5 in
+under a minute. The time of the first row was not taken from its log.
+
+6.5 Omissions
+~~~~~~~~~~~~~
+
+The model leaves out all that the model of section 5.2 leaves out. In
+addition, the RTL decides a read one cycle ahead of the line buffer access,
+while the model decides it in the cycle of the access, as the model of
+section 5.2 does. The unknown data of a colliding read is not modelled,
+because the invariant stops the run in that state. One line quarter stands
+for all four. The small match queue limits a burst of returns to STAGING + 1
+lines ahead of the current one, which the larger runs of section 6.4 extend
+by two. Depths above 4 were not run.
+
+6.6 Variants and counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table lists the results of ``make model-formal`` for the model and its
+variants, each of which changes one constant.
+
+==================  ===============================  =====================================================
+Model               Variant                          Result
+==================  ===============================  =====================================================
+two-port pairing    as designed                      no error, 336,262 states
+two-port pairing    read in the write cycle          invariant ``read meets write in one slot`` failed
+two-port pairing    stall bound of 2 cycles          pairing stalls with its ray and line in the fetcher
+two-port pairing    no valid bit at the requester    ray without a new-line flag while no line is held
+two-port pairing    forget keeps the valid bit       ray without a new-line flag while no line is held
+==================  ===============================  =====================================================
+
+The two requester variants fail as described in section 5.3. In the variant
+that reads in the write cycle, a line that the pairing unit already waits for
+returns while staging has room, and the read of its slot is issued in the
+cycle of its write. The stall variant shows that a ray with its line in the
+fetcher waits three cycles without the bypass: the line is written, read and
+staged before the pair register can take it.

@@ -16,7 +16,12 @@ MODEL_CHECKS := \
 	pairing_pipeline:base:pass \
 	pairing_pipeline:PREV_VALID=0:ray_without_a_new-line_flag \
 	pairing_pipeline:FORGET_CLEARS=0:ray_without_a_new-line_flag \
-	pairing_pipeline:BYPASS=0:line_to_pair_over_five_cycles
+	pairing_pipeline:BYPASS=0:line_to_pair_over_five_cycles \
+	pairing_two_port:base:pass \
+	pairing_two_port:READ_AFTER_WRITE=0:read_meets_write \
+	pairing_two_port:STALL=2:pairing_stalls_with_its_ray \
+	pairing_two_port:PREV_VALID=0:ray_without_a_new-line_flag \
+	pairing_two_port:FORGET_CLEARS=0:ray_without_a_new-line_flag
 
 # Each check is "task expectation": pass, or the assertion that the task must
 # fail. The wide task lets the run length reach RUN_LENGTH + 1.
@@ -27,9 +32,9 @@ COLLECT_END_CHECKS := \
 	former_cover:pass \
 	former_wide:last_entry_closed
 
-.PHONY: model model-throughput model-rate model-formal model-collect-end
+.PHONY: model model-throughput model-rate model-two-port model-formal model-collect-end
 
-model: model-throughput model-rate model-formal model-collect-end
+model: model-throughput model-rate model-two-port model-formal model-collect-end
 
 # ----------------------------------------------------------------------------
 # Throughput
@@ -46,6 +51,13 @@ model-rate:
 	mkdir -p $(MODEL_DIR)
 	python3 model/nf_throughput.py --rate-scan --jobs 4 > $(MODEL_DIR)/rate_scan.txt
 	cat $(MODEL_DIR)/rate_scan.txt
+
+# Staging depth of the two-port derivative at seeds 1 to 22,000 and the
+# ring's smallest and largest run length, about 35 minutes on ten jobs
+model-two-port:
+	mkdir -p $(MODEL_DIR)
+	python3 model/nf_throughput.py --two-port --seeds 22000 --jobs 10 --run-lengths 16,48 \
+	    > $(MODEL_DIR)/two_port.txt; status=$$?; cat $(MODEL_DIR)/two_port.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Murphi models

@@ -44,6 +44,7 @@ class Config:
     line_slots:       int = 64
     staging:          int = 6
     bypass:           str = "next"   # none, awaited, next, or ahead (any free register, no write)
+    two_port:         bool = False   # line buffer with a read port beside its write port
     hit_latency:      int = 24     # request transfer to line_valid
     hit_latency_max:  int = 0      # above hit_latency, each request draws from hit_latency..this
     credit_wait_min:  int = 0      # above 0, each line leaves this..credit_to_line after its data and credit
@@ -282,7 +283,10 @@ def simulate(config, workload, cycle_limit=None):
         # line buffer port, writes win. A line that waits behind one in the
         # line buffer goes ahead into staging only in the ahead mode, which
         # then skips its write, so that a read can take the port.
-        port_free = capture is None
+        # With two ports a read takes only lines whose write cycle has passed,
+        # so that no read meets the write of its own slot.
+        port_free = capture is None or config.two_port
+        lines_before = lines_written
         read_before = port_read
         port_read = False
         if capture is not None:
@@ -306,7 +310,7 @@ def simulate(config, workload, cycle_limit=None):
         if next_stage in ahead:
             ahead.discard(next_stage)
             next_stage += 1
-        elif port_free and next_stage < lines_written and staging_count < config.staging:
+        elif port_free and next_stage < lines_before and staging_count < config.staging:
             staging[next_stage] = cycle + 2
             next_stage += 1
             port_read = True
@@ -603,6 +607,35 @@ def return_bursts(count, seed, gap):
     return Workload("return bursts", rays, offer)
 
 
+def burst_case(run_length, case, generations=30):
+    """The testbench's directed burst cases: ascending addresses, four rays a
+    line, and in the middle generation one-ray lines, then a line answered
+    late, so that the lines behind it return as a burst."""
+    ones, late, heavy = ((10, 49, 0), (10, 49, 8), (8, 51, 8))[case]
+    group = BANKS * run_length
+    heavy_lines = heavy if heavy else 2 * run_length - ones
+    heavy_rays = group - ones
+    addresses = []
+    address = 0x010000
+    late_line = None
+    for generation in range(generations):
+        if generation != generations // 2:
+            for index in range(group):
+                addresses.append(address + index // 4)
+            address += group // 4
+            continue
+        addresses.extend(range(address, address + ones))
+        address += ones
+        late_line = address - 0x010000
+        for index in range(heavy_lines):
+            addresses.extend([address] * (heavy_rays // heavy_lines + (1 if index < heavy_rays % heavy_lines else 0)))
+            address += 1
+    rays = [(address, number) for number, address in enumerate(addresses)]
+    workload = Workload(f"burst case {case + 1}", rays, [0] * len(rays))
+    workload.miss = {64: 48, late_line: late}
+    return workload
+
+
 def build(spec):
     kind = spec["kind"]
     if kind == "sustained":
@@ -616,6 +649,8 @@ def build(spec):
                               spec["lines"], spec["latency"])
     if kind == "return":
         return return_bursts(spec["count"], spec["seed"], spec["gap"])
+    if kind == "burst case":
+        return burst_case(spec["run_length"], spec["case"])
     if kind == "bursts":
         return short_bursts(spec["count"], spec["seed"], spec["burst"], spec["gap"])
     raise ValueError(kind)
@@ -868,6 +903,93 @@ def rate_scan(jobs_allowed, seeds):
 
 
 # ----------------------------------------------------------------------------
+# Two-port line buffer
+# ----------------------------------------------------------------------------
+# Staging depth and bypass of the two-port derivative, at the smallest and
+# largest run length that the ring can program and at the chosen default.
+# Each attempt runs the workload at every seed, the three burst cases and the
+# sustained order runs, and must lose no pair and keep line return to first
+# pair within five cycles.
+# Attempts that lose pairs within the first 1,000 seeds stop there.
+TWO_PORT_ATTEMPTS = (
+    ("2 registers, bypass of the next line", 1000, dict(staging=2, bypass="next")),
+    ("2 registers, no bypass", 1000, dict(staging=2, bypass="none")),
+    ("3 registers, bypass of the next line", None, dict(staging=3, bypass="next")),
+    ("chosen: 3 registers, no bypass", None, dict(staging=3, bypass="none")),
+)
+TWO_PORT_LATENCY = 5
+
+
+def burst_config(run_length, **changes):
+    return chosen(run_length=run_length, hit_latency=16, hit_latency_max=0, credit_wait_min=1,
+                  credit_to_line=1, bound_request=64, two_port=True, **changes)
+
+
+def two_port_jobs(seeds, run_lengths):
+    jobs = []
+    for name, seed_cap, changes in TWO_PORT_ATTEMPTS:
+        for run_length in run_lengths:
+            count = (RATE_RAYS // (BANKS * run_length)) * BANKS * run_length
+            for seed in range(1, min(seeds, seed_cap or seeds) + 1):
+                jobs.append((("seed", name, run_length, seed),
+                             varying(seed, run_length=run_length, bound_request=64, two_port=True, **changes),
+                             dict(kind="sustained", order="random", run_length=run_length,
+                                  count=count, seed=1000 + seed)))
+            for case in range(3):
+                jobs.append((("burst", name, run_length, case), burst_config(run_length, **changes),
+                             dict(kind="burst case", run_length=run_length, case=case)))
+                if name == TWO_PORT_ATTEMPTS[0][0]:
+                    jobs.append((("burst", "unbounded", run_length, case),
+                                 burst_config(run_length, staging=64, bypass="next"),
+                                 dict(kind="burst case", run_length=run_length, case=case)))
+            for order in ORDERS + ("mixed",):
+                jobs.append((("order", name, run_length, order),
+                             chosen(run_length=run_length, two_port=True, **changes),
+                             dict(kind="sustained", order=order, run_length=run_length,
+                                  count=SUSTAINED_RAYS, seed=11)))
+    return jobs
+
+
+def two_port_sizing(jobs_allowed, seeds, run_lengths):
+    began = time.time()
+    with multiprocessing.get_context("fork").Pool(jobs_allowed) as pool:
+        results = pool.map(run_job, two_port_jobs(seeds, run_lengths), chunksize=16)
+    failures = [result for result in results if result["check"] != "ok"]
+    by_label = {result["label"]: result for result in results}
+    rows = []
+    chosen_ok = True
+    for name, seed_cap, changes in TWO_PORT_ATTEMPTS:
+        for run_length in run_lengths:
+            picked = [result for result in results if result["label"][1:3] == (name, run_length)]
+            seeds_run = [result for result in picked if result["label"][0] == "seed"]
+            bursts = [result for result in picked if result["label"][0] == "burst"]
+            orders = [result for result in picked if result["label"][0] == "order"]
+            lossy = [result for result in seeds_run if result["bubbles"]]
+            latency = max(result["awaited"] for result in picked)
+            unbounded = [by_label[("burst", "unbounded", run_length, case)]["bubbles"] for case in range(3)]
+            burst_lost = [result["bubbles"] - floor for result, floor in zip(bursts, unbounded)]
+            lost = (sum(result["bubbles"] for result in seeds_run) + sum(burst_lost)
+                    + sum(result["bubbles"] for result in orders))
+            rows.append((name, run_length, len(seeds_run), len(lossy),
+                         sum(result["bubbles"] for result in seeds_run),
+                         " ".join(f"{result['bubbles']}-{floor}" for result, floor in zip(bursts, unbounded)),
+                         " ".join(str(result["bubbles"]) for result in orders),
+                         latency, " ".join(str(result["label"][3]) for result in lossy[:4])))
+            if name.startswith("chosen"):
+                chosen_ok &= lost == 0 and latency <= TWO_PORT_LATENCY
+    print_table(f"Two-port line buffer: seeds 1 to {seeds} (varying L1), burst cases 1 to 3, "
+                "order runs (random ascending descending mixed)",
+                ("attempt", "RUN_LENGTH", "seeds", "seeds with a loss", "lost pairs", "burst cases",
+                 "order runs", "line to pair", "first seeds with a loss"), rows)
+    for result in failures:
+        print("REFERENCE MISMATCH", result["label"], result["check"])
+    print("Burst cases read bubbles less those of an unbounded line path (two ports, 64 staging registers,")
+    print("bypass of the next line), which follow the late line's own arrival.")
+    print(f"{len(results)} runs, {len(failures)} reference mismatches, {time.time() - began:.0f} s")
+    return 0 if chosen_ok and not failures else 1
+
+
+# ----------------------------------------------------------------------------
 # Tables
 # ----------------------------------------------------------------------------
 
@@ -889,9 +1011,15 @@ def main():
                         help="the workload at 400 seeds for each line path attempt")
     parser.add_argument("--seeds", type=int, default=RATE_SEEDS, help="seeds of the rate scan")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--two-port", action="store_true",
+                        help="staging depth and bypass of the two-port line buffer")
+    parser.add_argument("--run-lengths", default="16,48", help="run lengths of the two-port sizing")
     arguments = parser.parse_args()
     if arguments.rate_scan:
         return rate_scan(arguments.jobs, arguments.seeds)
+    if arguments.two_port:
+        return two_port_sizing(arguments.jobs, arguments.seeds,
+                               [int(length) for length in arguments.run_lengths.split(",")])
 
     began = time.time()
     jobs = main_jobs() + ([] if arguments.quick else sizing_jobs())
