@@ -253,3 +253,44 @@ check-ring-phase-rtl:
 	    $(foreach test,$(RING_PHASE_TESTS),$(RING_PHASE_DIR)/$(test).log) > $(RING_PHASE_DIR)/phases.txt 2>&1 || status=1; \
 	cat $(RING_PHASE_DIR)/phases.txt; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Line return against the last pair of the line before
+# ----------------------------------------------------------------------------
+# The directed cases return line n 0 to 4 cycles before the last pair of line
+# n-1 leaves, with the pairing path quiet, in a return burst or reading a
+# backlog from the line buffer, and check the data of every pair. The
+# two-port line buffer's register file model is listed with the other macro
+# models, so the bench also runs on RTL built from it. check-regfile-model
+# tests that model on its own, in both simulators. Verilator has no unknown
+# values, so it runs the data checks only.
+LINE_COLLISION_DIR     = $(CHECKS_DIR)/line_collision
+REGFILE_MODEL          = two_port/fakeregfile_64x64.sv
+REGFILE_MODEL_DIR      = $(CHECKS_DIR)/regfile_model
+
+# The model is listed once, also where MACRO_MODELS already holds it
+LINE_COLLISION_MACROS ?= $(filter-out $(REGFILE_MODEL),$(MACRO_MODELS)) $(REGFILE_MODEL)
+
+.PHONY: check-line-collision-rtl check-regfile-model
+
+check-line-collision-rtl:
+	$(PERIOD_KNOWN)
+	@mkdir -p $(LINE_COLLISION_DIR)
+	printf '%s\n' $(CHECK_RTL) $(CLOCK_GATE_MODEL) $(LINE_COLLISION_MACROS) \
+	    checks/line_collision/line_collision_tb.sv > $(LINE_COLLISION_DIR)/files.f
+	$(call SIM_CHECK,$(LINE_COLLISION_DIR),line_collision_tb,COLLISION PASS,,+period_ns=$(CHECK_PERIOD))
+	@grep -E '^(CASE|COLLISION)' $(LINE_COLLISION_DIR)/sim.log
+
+check-regfile-model:
+	rm -rf $(REGFILE_MODEL_DIR)
+	mkdir -p $(REGFILE_MODEL_DIR)
+	printf '%s\n' $(CLOCK_GATE_MODEL) $(REGFILE_MODEL) \
+	    checks/line_collision/regfile_model_tb.sv > $(REGFILE_MODEL_DIR)/files.f
+	$(call SIM_CHECK,$(REGFILE_MODEL_DIR),regfile_model_tb,REGFILE PASS,,)
+	$(call VERILATOR_BUILD,$(REGFILE_MODEL_DIR)/files.f,regfile_model_tb,$(REGFILE_MODEL_DIR)/verilator_build) \
+	    > $(REGFILE_MODEL_DIR)/verilator_build.log 2>&1 || { tail -20 $(REGFILE_MODEL_DIR)/verilator_build.log; exit 1; }
+	$(call VERILATOR_RUN,$(REGFILE_MODEL_DIR)/verilator_build) > $(REGFILE_MODEL_DIR)/verilator.log 2>&1 \
+	    || { tail -20 $(REGFILE_MODEL_DIR)/verilator.log; exit 1; }
+	@grep -q '^REGFILE PASS' $(REGFILE_MODEL_DIR)/verilator.log \
+	    || { tail -20 $(REGFILE_MODEL_DIR)/verilator.log; echo "no REGFILE PASS in $(REGFILE_MODEL_DIR)/verilator.log"; exit 1; }
+	@grep '^REGFILE' $(REGFILE_MODEL_DIR)/sim.log $(REGFILE_MODEL_DIR)/verilator.log
