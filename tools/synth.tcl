@@ -67,7 +67,7 @@ foreach vt {LVT SLVT} {
     }
 }
 lappend liberty_files $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
+foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64} {
     lappend liberty_files $nldm/$macro.lib
 }
 foreach liberty $liberty_files {
@@ -78,7 +78,7 @@ read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
+foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64} {
     read_lef $platform/lef/$macro.lef
 }
 flow_source $platform/setRC.tcl

@@ -210,6 +210,16 @@ $(GRADE_SYNTH)/node_fetcher.v: build/ghz/tree/applied tools/synth.tcl constraint
 	$(GATESYN) tools/synth.tcl $(GRADE_SYNTH) -files $(GRADE_SYNTH)/files.txt > $(GRADE_SYNTH)/synth.log 2>&1 \
 	    || { tail -20 $(GRADE_SYNTH)/synth.log; rm -f $@; exit 1; }
 
+# The two-port derivative's RTL, synthesized like the grade's with the
+# 900 MHz constraints; its outline is drawn from this netlist
+TWO_PORT_SYNTH = build/2p/synth
+
+$(TWO_PORT_SYNTH)/node_fetcher.v: build/2p/tree/applied tools/synth.tcl constraints/node_fetcher_func.sdc constraints/node_fetcher_clocks.sdc
+	mkdir -p $(TWO_PORT_SYNTH)
+	printf '%s\n' $(TWO_PORT_RTL) > $(TWO_PORT_SYNTH)/files.txt
+	$(GATESYN) tools/synth.tcl $(TWO_PORT_SYNTH) -files $(TWO_PORT_SYNTH)/files.txt > $(TWO_PORT_SYNTH)/synth.log 2>&1 \
+	    || { tail -20 $(TWO_PORT_SYNTH)/synth.log; rm -f $@; exit 1; }
+
 build/eco/patch/%.v: eco/%.sv eco/%.sdc $(SYNTH_DIR)/liberty.txt
 	mkdir -p build/eco/patch
 	$(GATESYN) --top $* $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/liberty.txt)) --sdc eco/$*.sdc \
