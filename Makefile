@@ -365,6 +365,40 @@ check-grade-floorplan: $(LAYOUT)/final.def $(GRADE_LAYOUT)/final.def
 	$(PYTHON) checks/eco_rules.py --base $(LAYOUT)/final.def --revision $(GRADE_LAYOUT)/final.def --floorplan-only
 
 # ----------------------------------------------------------------------------
+# Two-port derivative
+# ----------------------------------------------------------------------------
+# The 1 GHz part with its line buffer in sixteen two-port register files, a
+# product of its own with its own outline. Its tree takes the grade's patches
+# and then its own; its register file and tie cell models stand beside them.
+TWO_PORT_DIR     = build/2p
+TWO_PORT_TREE    = $(TWO_PORT_DIR)/tree
+TWO_PORT_PATCHES = $(GRADE_PATCHES) two_port/two_port.patch
+TWO_PORT_FILES   = $(filter-out rtl/nf_line_ram.sv,$(RTL_FILES)) rtl/nf_line_regfile.sv rtl/nf_tie_high.sv
+TWO_PORT_RTL     = $(addprefix $(TWO_PORT_TREE)/,$(TWO_PORT_FILES))
+TWO_PORT_MODELS  = $(MACRO_MODELS) two_port/fakeregfile_64x64.sv two_port/TIEHIx1_ASAP7_75t_L.sv
+TWO_PORT_CHECK_TREE = CHECKS_DIR=$(TWO_PORT_DIR)/checks CHECK_RTL="$(TWO_PORT_RTL)" \
+                      CHECK_BENCH=$(TWO_PORT_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(TWO_PORT_TREE)/design.json \
+                      MACRO_MODELS="$(TWO_PORT_MODELS)"
+
+.PHONY: two-port-tree check-two-port-rtl
+
+two-port-tree: $(TWO_PORT_TREE)/applied
+
+# The tree's design description must list exactly the sources named here
+$(TWO_PORT_TREE)/applied: $(TWO_PORT_PATCHES) $(ECO_TREE_INPUTS)
+	$(call ECO_APPLY,$(TWO_PORT_TREE),$(TWO_PORT_PATCHES))
+	$(PYTHON) -c 'import json, sys; listed = json.load(open(sys.argv[1]))["files"]; named = sys.argv[2].split(); \
+	    sys.exit(0 if sorted(listed) == sorted(named) else "design.json lists " + " ".join(sorted(set(listed) ^ set(named))))' \
+	    $(TWO_PORT_TREE)/design.json "$(TWO_PORT_RTL)" || { rm -f $@; exit 1; }
+
+$(TWO_PORT_RTL): $(TWO_PORT_TREE)/applied ;
+
+# The derivative's own function checks on its RTL
+check-two-port-rtl: $(TWO_PORT_TREE)/applied
+	$(MAKE) --no-print-directory $(TWO_PORT_CHECK_TREE) check-reset-rtl check-rate-rtl check-rate-listed-rtl \
+	    check-simulators-rtl check-ring-phase-rtl check-line-collision-rtl
+
+# ----------------------------------------------------------------------------
 # Own checks and models
 # ----------------------------------------------------------------------------
 include checks/checks.mk
