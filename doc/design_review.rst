@@ -21,7 +21,9 @@ the same way, by a reviewer who had only the requirements, the plan and the
 change, and its findings are V-4 to V-9. The plan of release 1.3, a spare
 pool in the base and ECO B as a metal-only change, was reviewed in the same
 way, and its findings are MR-1 to MR-5. The plan of the 1 GHz grade was
-reviewed in the same way, and its findings are GR-1 to GR-5. Bench runs are named by their
+reviewed in the same way, and its findings are GR-1 to GR-5. The plan of
+the two-port derivative ``node_fetcher_2p`` was reviewed in the same way, and
+its findings are TP-1 to TP-5. Bench runs are named by their
 plusargs, and the models by the sections of Throughput and protocol models.
 
 .. list-table::
@@ -645,3 +647,66 @@ plusargs, and the models by the sections of Throughput and protocol models.
        1 ps each ring cycle. The locked 900 MHz bench is unchanged.
      - ``make check-ring-phase`` (all 1,000 phases reached, no gap over
        1 ps; one phase at 10.0 ns, where the check fails)
+   * - TP-1 the register files' IR power is half of the requirements' rate
+     - The requirements' 4 mW for a 256-bit access of the 64x256 and 2 mW for
+       a 64-bit read and write of the 128x64 both come to 15.6 uW a bit at
+       900 MHz, against 7.8 uW for the planned 1.11 mW of a 64x64 register
+       file at 1 GHz. At 2.22 mW a register file the line buffer draws
+       35.5 mW and the SRAM load for IR is about 60 mW against 42 mW, which
+       scales the grade's 2.89% to about 3.8% in a die 11% smaller.
+     - high
+     - Each 64x64 register file is taken at 2.22 mW in the derivative's
+       sign-off configuration. The straps and feed points over the end
+       quarters are designed for about 9 mW a quarter, and static IR is run
+       on the placed trial before the outline and grid freeze.
+     - static IR per rail on the placed trial and in the derivative's
+       sign-off run, neither of which has been run yet
+   * - TP-2 dropping the credit pacing changes the L1's interface
+     - After a core reset the derivative could send a credit every cycle, and
+       an L1 built to the released bound of unused credits, with a counter
+       just wide enough for it, wraps and stops returning lines, which
+       deadlocks the block once the match queue fills.
+     - medium
+     - The credit rules stay as the interface description gives them, with
+       its bound on unused credits at the L1. The derivative's patch leaves
+       the credit logic as it is.
+     - the testbench's L1 model, which fails a run on more unused credits
+       than the bound, in the reset tests and the rate runs of the
+       derivative's RTL
+   * - TP-3 a new line's first read can meet its own write
+     - Line n is captured at cycle t and written at t+1. If its slot were
+       readable from capture, a staging fill could read it at t+1, in the
+       write cycle, and the register file's read data would be undefined.
+       The grade's rule that writes win over reads hid this case.
+     - medium
+     - A slot is readable only from the cycle after its write. The
+       derivative has no bypass, so no staging fill takes place in the
+       capture or write cycle. The RTL asserts that no read and write address
+       one slot in one cycle.
+     - the throughput model's read rule (run S1); the two-port pairing
+       model and its variant that reads in the write cycle; the line
+       collision testbench (``make check-line-collision-rtl``, 45 cases with
+       line n 0 to 4 cycles before the last pair of line n-1) on the
+       derivative's RTL with the project's register file model
+   * - TP-4 the staging depth is sized at one run length only
+     - From six staging registers to fewer frees thousands of cells, which
+       return as run former depth, so a result at ``RUN_LENGTH`` 19 says
+       nothing at the new default, and the ring can program any run length
+       from 16 to 48.
+     - medium
+     - The depth is sized at the smallest and largest run length that the
+       ring can program, and again at the final default.
+     - run S1 at 16 and 48 (three registers without a bypass, no lost pair
+       at seeds 1 to 22,000); the run at the final default, which waits for
+       trial placement to set it
+   * - TP-5 the inherited hold margin is smaller than the gap it covers
+     - The grade's routed repair holds 5 ps more at the line buffers' write
+       data, where sign-off read up to 6.2 ps less hold, so a pin repaired to
+       the flow's target can still read -1.2 ps at sign-off. The derivative
+       has more register file inputs on a new pin geometry.
+     - medium
+     - At least 7 ps of routed hold margin at every register file input,
+       until the derivative's own comparison of the flow's and sign-off's
+       hold at FF on its first routed layout replaces it.
+     - the comparison in the derivative's layout record and hold at FF in
+       its sign-off run, neither of which has been run yet

@@ -304,18 +304,18 @@ description, section 5. A model seed is not the testbench's seed of the same
 number. The table gives each attempt on the line path at 400 seeds
 (``--seeds 400``) and at 3,000 (631 s with four jobs).
 
-=================================== ========== ============== ===============
+=================================== ========== =============== ===============
 Attempt                             Run length Lost, 400 seeds Lost, 3,000
-=================================== ========== ============== ===============
-five staging registers              22         0              4 (1 seed)
-``CREDIT_CAP`` 6                    22         1              4 (4 seeds)
-``CREDIT_CAP`` 4                    22         20             196 (147 seeds)
-one credit grant every other cycle  22         0              4 (1 seed)
-ahead into any free register        22         0              4 (1 seed)
-six staging registers               22         0              0
-five staging registers              19         0              4 (2 seeds)
-six staging registers               19         0              0
-=================================== ========== ============== ===============
+=================================== ========== =============== ===============
+five staging registers              22         0               4 (1 seed)
+``CREDIT_CAP`` 6                    22         1               4 (4 seeds)
+``CREDIT_CAP`` 4                    22         20              196 (147 seeds)
+one credit grant every other cycle  22         0               4 (1 seed)
+ahead into any free register        22         0               4 (1 seed)
+six staging registers               22         0               0
+five staging registers              19         0               4 (2 seeds)
+six staging registers               19         0               0
+=================================== ========== =============== ===============
 
 The model loses pairs less often than the RTL, which lost 2 pairs at 400
 seeds with five registers at run length 22, so at 400 seeds it does not tell
@@ -453,9 +453,10 @@ requester.
 5.3 Variants and counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model`` builds each model and four variants, each with one rule of the
-design removed, and fails unless the models pass and every variant reports
-its error. The table lists the results of that run.
+``make model`` builds each released model and four variants of them, each
+with one rule of the design removed, and fails unless the models pass and
+every variant reports its error. The table lists the results of that run at
+the sizes of section 5.2.
 
 ==========================  ==============================  ==========================================================
 Model                       Variant                         Result
@@ -463,7 +464,7 @@ Model                       Variant                         Result
 line protocol               as designed                     no error, 1,118 states
 line protocol               reset keeps accepted requests   line of a request accepted before reset paired with a
                                                             new request
-pairing pipeline            as designed                     no error, 492,031 states
+pairing pipeline            as designed                     no error, 418,255 states
 pairing pipeline            no valid bit at the requester   ray without a new-line flag while no line is held
 pairing pipeline            forget keeps the valid bit      ray without a new-line flag while no line is held
 pairing pipeline            no bypass from capture          line to pair over five cycles without contention

@@ -315,9 +315,10 @@ the carry into bit 29.
 5 Own checks
 ============
 
-Eight checks of the project's own judge the layout, the final netlist, the
-pair rate over 400 workload seeds, the listed rate misses and the agreement
-of the two simulators, as the following
+Ten checks of the project's own judge the layout, the final netlist, the
+pair rate over 400 workload seeds, the listed rate misses, the agreement
+of the two simulators, the two-port line buffer's register file model and the
+line return at the last pair of the line before, as the following
 table shows. Each fails when it cannot run, and each was seen to
 fail once on a spoiled input.
 
@@ -402,6 +403,24 @@ fail once on a spoiled input.
      - the testbench before the pin drivers of section 4 (``core_reset`` and
        ``ring_reset`` differ), and copies of the logs with one count
        changed, one verdict removed and one log deleted
+   * - ``make check-regfile-model``
+     - the register file model of the two-port derivative, in both
+       simulators
+     - the masked write, unknown read data after a cycle without a read, and
+       unknown read data for a read and a write of one word at one edge, in
+       either order of the two clock gates
+     - copies of the model with either half of the collision detection
+       removed, each of which fails once for each clock order
+   * - ``make check-line-collision-rtl``
+     - ``CHECK_RTL`` with the macro models and the register file model
+     - 45 directed cases in which line n returns 0 to 4 cycles before the
+       last pair of line n-1 leaves, with the pairing path quiet, in a return
+       burst and reading a backlog from the line buffer; every pair's ray and
+       line data, no unknown bit, no lost or repeated pair, and the bound of
+       unused credits
+     - a copy of the grade's RTL whose bypass loads a cycle late (230
+       errors, the first a pair of line 6 carrying another line's data), and a copy whose
+       line buffer returns a slot's previous content (146 errors)
 
 On the final layout of run R12 the floorplan check passes every rule, with 10
 channels under 14 um, the longest core chain at 775 flops, 1,245 SLVT cells
