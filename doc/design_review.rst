@@ -696,9 +696,9 @@ plusargs, and the models by the sections of Throughput and protocol models.
      - medium
      - The depth is sized at the smallest and largest run length that the
        ring can program, and again at the final default.
-     - run S1 at 16 and 48 (three registers without a bypass, no lost pair
-       at seeds 1 to 22,000); the run at the final default, which waits for
-       trial placement to set it
+     - runs S1 at 16 and 48 and S2 at the default of 30 (three registers
+       without a bypass, no lost pair at seeds 1 to 22,000), and the
+       testbench's rate scan and listed rate cases on the derivative's RTL
    * - TP-5 the inherited hold margin is smaller than the gap it covers
      - The grade's routed repair holds 5 ps more at the line buffers' write
        data, where sign-off read up to 6.2 ps less hold, so a pin repaired to

@@ -53,10 +53,11 @@ model-rate:
 	cat $(MODEL_DIR)/rate_scan.txt
 
 # Staging depth of the two-port derivative at seeds 1 to 22,000 and the
-# ring's smallest and largest run length, about 35 minutes on ten jobs
+# ring's smallest and largest run length and at the default, about 50
+# minutes on ten jobs
 model-two-port:
 	mkdir -p $(MODEL_DIR)
-	python3 model/nf_throughput.py --two-port --seeds 22000 --jobs 10 --run-lengths 16,48 \
+	python3 model/nf_throughput.py --two-port --seeds 22000 --jobs 10 --run-lengths 16,30,48 \
 	    > $(MODEL_DIR)/two_port.txt; status=$$?; cat $(MODEL_DIR)/two_port.txt; exit $$status
 
 # ----------------------------------------------------------------------------

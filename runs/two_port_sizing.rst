@@ -58,13 +58,37 @@ almost every seed with or without the bypass.
 Three registers in place of six free 3,072 flops and their clock gates,
 which return as run former depth through ``RUN_LENGTH``.
 
+Final run length
+================
+
+The RTL was then written with three registers and no bypass, and its
+synthesis set ``RUN_LENGTH`` 30 (specification, section 17.5). Run S2
+repeated the sizing there, with ``--run-lengths 30`` (46,031 runs in 975 s on
+eight jobs). The following table gives its output.
+
+================================= ====== ====== ============ ========== ============= ========= ========
+Attempt                           Run    Seeds  Seeds with   Lost pairs Burst cases   Order     Line to
+                                  length        a loss                                runs      pair
+================================= ====== ====== ============ ========== ============= ========= ========
+2 registers, bypass               30     1,000  997          4,733      5-1 5-1 3-3   0 0 0 0   3
+2 registers, no bypass            30     1,000  997          4,734      5-1 5-1 4-3   37 31     5
+                                                                                      31 30
+3 registers, bypass               30     22,000 8            8          1-1 1-1 3-3   0 0 0 0   3
+3 registers, no bypass (chosen)   30     22,000 0            0          1-1 1-1 3-3   0 0 0 0   5
+================================= ====== ====== ============ ========== ============= ========= ========
+
+The chosen depth loses no pair at 16, 30 and 48. On the RTL at
+``RUN_LENGTH`` 30 the testbench's rate scan reads 1.000 at seeds 1 to 400,
+and the four listed seeds and the three burst cases, which lose 5 and 9
+pairs on the grade, lose none (``make check-two-port-rtl`` at commit
+c24d41c).
+
 Unchecked
 =========
 
 The model's burst cases do not reproduce the released RTL's losses: with one
 port and six registers the model loses no pair held in the line buffer,
 where the testbench loses 9. The testbench's burst cases on the derivative's
-RTL are therefore the acceptance, with the listed seeds of the workload. The
-run was made at run lengths 16 and 48 only. It must be repeated at the
-derivative's final ``RUN_LENGTH`` default, which is set from trial placement
-and had not been chosen when this record was written.
+RTL are therefore the acceptance, with the listed seeds of the workload.
+``make model-two-port`` runs all three run lengths in one run, which was not
+made in that form: runs S1 and S2 were made by hand with the commands above.
