@@ -84,9 +84,9 @@ clock tree and early sign-off run, the same for the grade, the sign-off
 command's function checks of all five configurations, and the simulator
 runs, the two-port derivative's own RTL checks among them. The derivative
 has no floorplan yet, so its flow, floorplan check and early sign-off run
-are not in CI. Each step logs to `build/ci/NAME.log`. A local run in a fresh clone
-with an empty HOME passed 21 of 21 steps in 12 min 31 s, with other jobs
-loading the machine at the same time.
+are not in CI. Each step logs to `build/ci/NAME.log`. A local run in a fresh clone of commit c8548ca with an empty HOME passed
+24 of 24 steps in 10 min 26 s, with a model run of eight jobs loading the
+machine at the same time.
 
 | Command | Result |
 |---|---|
