@@ -14,11 +14,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they get 10% both ways.
-foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
-}
+# The SRAM macros have a typical view only, so they get 10% both ways. The
+# list takes every macro library loaded, which serves the two-port
+# derivative's register files too.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fake*]
 
 # Bound on every crossing, one core period
 set crossing_bound 1000
