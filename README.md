@@ -67,14 +67,15 @@ Closed:
 - the specification, models, RTL, testbench, constraints and the flow from synthesis to GDS
 - the sign-off and hand-off views of all four configurations from one clean rebuild, with their release runs (release 1.4)
 - the grade's hold margin at FF, since commit d8fcd56 (run G6)
-- every target and own check but the two open items
+- every target and own check of the four released configurations but the first two open items
+- the two-port derivative's RTL (commit c24d41c): its staging depth set with the throughput model (runs S1 and S2), its Murphi model, and no pair lost at the workload seeds, the listed seeds and the burst cases
 
 Open, and listed in `signoff/pending`, with the detail in section 4 of
 `doc/release_notes.rst`:
 
-- `rate_bursts`: a burst of returned lines behind a late line holds the line buffer's port, so pairs are lost at 4 of the seeds 1 to 22,000 and in three directed cases (`make check-rate-listed` fails).
+- `rate_bursts`: in the four released configurations a burst of returned lines behind a late line holds the line buffer's single port, so pairs are lost at 4 of the seeds 1 to 22,000 and in three directed cases (`make check-rate-listed` fails).
 - `hold_cells`: the base has 1,689 hold delay cells against the 728 of release 1.2 (`make check-hold-cells` fails).
-- `two_port_layout`: the derivative's floorplan, power grid, layout and sign-off run are not made; its RTL passes every function check above.
+- `two_port_layout`: the derivative's floorplan, power grid, layout, hand-off views and sign-off run are not made, so release 1.5 is not reached.
 
 ## Build and test
 
