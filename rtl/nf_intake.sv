@@ -11,10 +11,12 @@ module nf_intake (
   output logic        ray_event,
 
   input  logic        cfg_accept,
+  input  logic [5:0]  cfg_run_length,
   input  logic [7:0]  cfg_idle_close,
 
   output logic        out_ray_valid,
   output logic [63:0] out_ray,
+  output logic [5:0]  out_ray_length,
   output logic        out_ray_close,
   output logic        out_close_valid,
   input  logic        out_ray_take,
@@ -26,9 +28,11 @@ module nf_intake (
   logic        transfer;
   logic        head_valid;
   logic [63:0] head_ray;
+  logic [5:0]  head_length;
   logic        head_close;
   logic        spare_valid;
   logic [63:0] spare_ray;
+  logic [5:0]  spare_length;
   logic        spare_close;
   logic        head_free;
   logic        head_from_spare;
@@ -51,6 +55,8 @@ module nf_intake (
 
   // The head slot feeds the run former straight from its flops. ray_ready
   // only rises when a slot would still be free for a ray in the next cycle.
+  // Each slot keeps the RUN_LEN in force at the edge that accepted its ray,
+  // so a run that starts with it has the length of its acceptance.
   assign transfer        = ray_valid & ray_ready;
   assign head_free       = !head_valid | out_ray_take;
   assign head_from_spare = head_free & spare_valid;
@@ -62,12 +68,15 @@ module nf_intake (
 
   always_ff @(posedge clk) begin
     if (head_from_spare) begin
-      head_ray <= spare_ray;
+      head_ray    <= spare_ray;
+      head_length <= spare_length;
     end else if (head_from_port) begin
-      head_ray <= ray_data;
+      head_ray    <= ray_data;
+      head_length <= cfg_run_length;
     end
     if (spare_from_port) begin
-      spare_ray <= ray_data;
+      spare_ray    <= ray_data;
+      spare_length <= cfg_run_length;
     end
   end
 
@@ -87,6 +96,7 @@ module nf_intake (
 
   assign out_ray_valid   = head_valid & !close_pending;
   assign out_ray         = head_ray;
+  assign out_ray_length  = head_length;
   assign out_ray_close   = head_close;
   assign out_close_valid = close_pending;
 
@@ -96,9 +106,10 @@ module nf_intake (
   // Idle close
   // ==========================================================================
 
-  // One event at most in each stretch without a transfer, even when
-  // IDLE_CLOSE changes during the stretch
-  assign idle_match  = idle_count == cfg_idle_close - 1'b1;
+  // The event comes at the first edge at which at least IDLE_CLOSE edges
+  // without a transfer have passed, so a count already past a lowered
+  // IDLE_CLOSE closes at once. One event at most in each stretch.
+  assign idle_match  = idle_count >= cfg_idle_close - 1'b1;
   assign close_event = !transfer & idle_match & !close_done;
 
   always_ff @(posedge clk) begin

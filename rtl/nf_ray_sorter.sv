@@ -35,6 +35,7 @@ module nf_ray_sorter #(
 
   logic                                    intake_ray_valid;
   logic [63:0]                             intake_ray;
+  logic [5:0]                              intake_ray_length;
   logic                                    intake_ray_close;
   logic                                    intake_close_valid;
   logic                                    intake_ray_take;
@@ -84,9 +85,11 @@ module nf_ray_sorter #(
     .ray_ready       (ray_ready),
     .ray_event       (ray_event),
     .cfg_accept      (cfg_accept),
+    .cfg_run_length  (cfg_run_length),
     .cfg_idle_close  (cfg_idle_close),
     .out_ray_valid   (intake_ray_valid),
     .out_ray         (intake_ray),
+    .out_ray_length  (intake_ray_length),
     .out_ray_close   (intake_ray_close),
     .out_close_valid (intake_close_valid),
     .out_ray_take    (intake_ray_take),
@@ -110,11 +113,11 @@ module nf_ray_sorter #(
     .scan_en          (scan_en),
     .ray_valid        (intake_ray_valid),
     .ray              (intake_ray),
+    .ray_length       (intake_ray_length),
     .ray_close        (intake_ray_close),
     .close_valid      (intake_close_valid),
     .ray_take         (intake_ray_take),
     .close_take       (intake_close_take),
-    .cfg_run_length   (cfg_run_length),
     .bank_room        (bank_room),
     .bank_read        (bank_read),
     .run_assign       (run_assign),

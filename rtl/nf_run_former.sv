@@ -14,11 +14,11 @@ module nf_run_former #(
 
   input  logic                                    ray_valid,
   input  logic [63:0]                             ray,
+  input  logic [5:0]                              ray_length,
   input  logic                                    ray_close,
   input  logic                                    close_valid,
   output logic                                    ray_take,
   output logic                                    close_take,
-  input  logic [5:0]                              cfg_run_length,
 
   input  logic [7:0]                              bank_room,
   input  logic [7:0]                              bank_read,
@@ -76,10 +76,11 @@ module nf_run_former #(
   // ==========================================================================
 
   // A run that is moving to a drain buffer no longer counts, so a ray can be
-  // inserted in the same cycle.
+  // inserted in the same cycle. A run's length is the RUN_LEN that was in
+  // force when its first ray was accepted at the port.
   assign occupied   = collect_valid & {RUN_LENGTH{!collect_closed}};
   assign count_base = collect_closed ? '0 : collect_count;
-  assign limit      = occupied[0] ? collect_limit : LENGTH_WIDTH'(cfg_run_length);
+  assign limit      = occupied[0] ? collect_limit : LENGTH_WIDTH'(ray_length);
   assign full       = count_base + 1'b1 == limit;
 
   // Stable insertion: the new ray goes after every ray with an address <= its own

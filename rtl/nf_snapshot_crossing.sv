@@ -102,10 +102,12 @@ module nf_snapshot_crossing (
   // Core side
   // ==========================================================================
 
-  logic snapshot_request_core;
-  logic take;
-  logic held_enable;
-  logic held_clk;
+  logic       snapshot_request_core;
+  logic       take;
+  logic       held_enable;
+  logic       held_clk;
+  logic [7:0] outstanding_seen;
+  logic [7:0] outstanding_counted;
 
   nf_sync u_request_sync (
     .clk   (clk),
@@ -121,6 +123,20 @@ module nf_snapshot_crossing (
       snapshot_acknowledge <= 1'b0;
     end else begin
       snapshot_acknowledge <= snapshot_request_core;
+    end
+  end
+
+  // The three counts follow their port transfers by two edges (the unit's
+  // event register and the counters' own), so the outstanding count, which
+  // changes at the transfer edge, is delayed by two edges as well: the four
+  // held values then all belong to one edge.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      outstanding_seen    <= '0;
+      outstanding_counted <= '0;
+    end else begin
+      outstanding_seen    <= outstanding;
+      outstanding_counted <= outstanding_seen;
     end
   end
 
@@ -141,7 +157,7 @@ module nf_snapshot_crossing (
       held_pairs       <= '0;
       held_requests    <= '0;
     end else begin
-      held_outstanding <= outstanding;
+      held_outstanding <= outstanding_counted;
       held_rays        <= ray_count;
       held_pairs       <= pair_count;
       held_requests    <= request_count;
