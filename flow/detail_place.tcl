@@ -18,6 +18,65 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 hold_test_inputs
 detailed_placement
 improve_placement -random_seed $place_seed
+
+# A wide select net can stay over its slew limit where synthesis ties several
+# pins of each load cell to it, since repair leaves the ECO taps (the merge's
+# head loads) alone. Such a net's loads are split by place into groups behind
+# buffers, whole cells together, and repair then sizes the buffers. A tap
+# keeps its name and driver, so its dont_touch is lifted only for the split.
+estimate_parasitics -placement
+free_test_inputs
+report_check_types -max_slew -violators > $report_dir/placed_split_slew.rpt
+set channel [open $report_dir/placed_split_slew.rpt]
+set slew_lines [split [read $channel] "\n"]
+close $channel
+set slow_nets {}
+foreach line $slew_lines {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {$net ne "" && [lsearch -exact $slow_nets [get_full_name $net]] < 0} {
+            lappend slow_nets [get_full_name $net]
+        }
+    }
+}
+set split_buffers 0
+foreach net_name $slow_nets {
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
+    if {[llength $loads] <= $split_group_pins} continue
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+    if {[llength $driver] != 1 || [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    set held [[[block] findNet $net_name] isDoNotTouch]
+    if {$held} {
+        unset_dont_touch [get_nets $net_name]
+    }
+    set by_cell [dict create]
+    foreach pin $loads {
+        dict lappend by_cell [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+    }
+    set cells [lsort -real -index 1 [lmap cell_name [dict keys $by_cell] {
+        list $cell_name [lindex [[[block] findInst $cell_name] getLocation] 0]}]]
+    set group {}
+    foreach entry $cells {
+        set pins [dict get $by_cell [lindex $entry 0]]
+        if {[llength $group] + [llength $pins] > $split_group_pins} {
+            insert_buffer -buffer_cell $split_buffer -load_pins $group -buffer_name split_buffer -net_name split_net
+            incr split_buffers
+            set group {}
+        }
+        lappend group {*}$pins
+    }
+    insert_buffer -buffer_cell $split_buffer -load_pins $group -buffer_name split_buffer -net_name split_net
+    incr split_buffers
+    if {$held} {
+        set_dont_touch [get_nets $net_name]
+    }
+}
+if {$split_buffers > 0} {
+    estimate_parasitics -placement
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+hold_test_inputs
+detailed_placement
 global_connect
 check_macros placed
 check_supplies placed

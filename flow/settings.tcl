@@ -160,6 +160,8 @@ set clock_ports            {clk ring_clk}
 set test_inputs            {scan_en test_mode}
 set slew_margin            10
 set cap_margin             10
+set split_group_pins       48
+set split_buffer           BUFx4f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Spare cells
