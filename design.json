@@ -69,6 +69,9 @@
       "+test=bursts",
       "+test=backpressure",
       "+test=core_reset",
+      "+test=idle_lowered",
+      "+test=run_length_skid",
+      "+test=snapshot_edge",
       "+test=ring_reset",
       "+test=ring",
       "+test=ties",

@@ -133,12 +133,15 @@ check-rate-1ghz: $(GRADE_TREE)/applied
 # Listed rate misses
 # ----------------------------------------------------------------------------
 # rate_miss runs the workload seeds that lose pairs and rate_burst the
-# directed burst cases (design review V-4 and V-5). Both fail until the line
-# path changes, so they stay out of check-rate. Each run passes only with its
-# bench pass line and a summary of no lost pair, and every revision runs even
-# when another fails.
+# directed burst cases (design review V-4 and V-5). rate_ones runs generations
+# of four rays a line that open with stretches of one-ray lines, and capacity
+# counts the rays taken with the pair output stalled against the 2,048
+# waiting rays of the requirements. All fail while their figures are missed,
+# so they stay out of check-rate. Each run passes only with its bench pass
+# line and a summary of no lost pair or no ray short, and every revision runs
+# even when another fails.
 RATE_LISTED_DIR   = $(CHECKS_DIR)/rate_listed
-RATE_LISTED_TESTS = rate_miss rate_burst
+RATE_LISTED_TESTS = rate_miss rate_burst rate_ones capacity
 
 .PHONY: check-rate-listed check-rate-listed-rtl check-rate-listed-eco check-rate-listed-metal check-rate-listed-1ghz
 
@@ -158,8 +161,8 @@ check-rate-listed-rtl:
 	for test in $(RATE_LISTED_TESTS); do \
 	    log=$(RATE_LISTED_DIR)/$$test.log; \
 	    $(call SIM_RUN,$(RATE_LISTED_DIR)/files.f,node_fetcher_tb,) +test=$$test +period_ns=$(CHECK_PERIOD) > $$log 2>&1; \
-	    grep -E '^RATE (LOSS|MISS|BURST)|^BURST case=[0-9]+ late_line|^ERROR|^BENCH' $$log; \
-	    if ! grep -q '^BENCH PASS' $$log || ! grep -qE '^RATE (MISS|BURST) .* lost_pairs=0$$' $$log; then \
+	    grep -E '^RATE (LOSS|MISS|BURST|ONES)|^BURST case=[0-9]+ late_line|^ONES case=[0-9]+ latency|^CAPACITY|^ERROR|^BENCH' $$log; \
+	    if ! grep -q '^BENCH PASS' $$log || ! grep -qE '^(RATE (MISS|BURST|ONES) .* lost_pairs|CAPACITY .* short)=0$$' $$log; then \
 	        echo "$$test fails in $$log"; status=1; \
 	    fi; \
 	done; \
@@ -188,7 +191,7 @@ check-hold-cells: $(LAYOUT)/final.odb
 # ----------------------------------------------------------------------------
 # Testbench runs in both simulators
 # ----------------------------------------------------------------------------
-# Every run of design.json and the three rate runs must print the same
+# Every run of design.json and the listed and rate runs must print the same
 # SUMMARY line and verdict in the four-state simulator as in Verilator, which
 # the sign-off bench check uses. check-simulators-rtl compares the runs of
 # CHECK_DESIGN, and check-simulators those of the base, the metal revision and
@@ -206,6 +209,7 @@ check-simulators-rtl:
 	$(call VERILATOR_BUILD,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP),$(SIMULATORS_DIR)/verilator_build) \
 	    > $(SIMULATORS_DIR)/verilator_build.log 2>&1 || { tail -20 $(SIMULATORS_DIR)/verilator_build.log; exit 1; }
 	$(PYTHON) checks/compare_simulators.py --design $(CHECK_DESIGN) --logs $(SIMULATORS_DIR) --run +test=rate_miss --run +test=rate_scan --run +test=rate_burst \
+	    --run +test=rate_ones --run +test=capacity \
 	    --simulator simulator '$(call BENCH_SIM_RUN,$(SIMULATORS_DIR)/files.f,$(BENCH_TOP))' \
 	    --simulator verilator '$(call VERILATOR_RUN,$(SIMULATORS_DIR)/verilator_build)' \
 	    > $(SIMULATORS_DIR)/compare.txt 2>&1; status=$$?; cat $(SIMULATORS_DIR)/compare.txt; exit $$status

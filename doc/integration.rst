@@ -154,19 +154,20 @@ following table shows. In shift ``scan_en`` and ``test_mode`` are high and
 both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so
 the tester drives each reset directly on its own clock.
 
-========= ============ ==============
+========= ============ ================================
 Chain     Clock        Flops
-========= ============ ==============
-0 to 22   ``clk``      774 or 775 each
-23        ``ring_clk`` 151
-========= ============ ==============
+========= ============ ================================
+0 to 22   ``clk``      775 each, 776 in chains 7, 15, 22
+23        ``ring_clk`` 165, 14 of them spares
+========= ============ ================================
 
 Chain 23 shifts on ``ring_clk`` and must be hooked to a tester channel timed
 on that clock. The chains are stitched by placed location after the first
 placement, so ``scan_out`` is tied low in the RTL and driven only in the
-netlist from the layout. The lengths above are those of the base's final
-layout (runs R12 and R13 of the layout runs). The ECO revision adds flops to chains 13,
-17 and 23 (section 11). In the functional mode ``scan_en`` and ``test_mode``
+netlist from the layout. The lengths above are those of the base's
+delivered layout. The ECO revision adds 3 flops (ECO A) and 7 flops (ECO B)
+to the core chains beside them and 7 flops to chain 23, which then holds 172
+(section 11). In the functional mode ``scan_en`` and ``test_mode``
 must be held low. While the chains shift, the tester holds ``rst_n`` and
 ``ring_rst_n`` released and drives and samples every port 4 ns from the
 clock.
@@ -175,20 +176,24 @@ clock.
 ========
 
 The chip's supply reaches the block on M9 alone. The block's supply pins are
-M9 straps as tall as the core, 1.6 um wide, as the following table shows. The
-chip's grid must meet every strap along its length.
+M9 straps as tall as the core, 1.6 um wide, in pairs 5 um apart, as the
+following table shows. The chip's grid must meet every strap along its
+length.
 
 ===== ========== ======================================================
 Net   Straps     x of the strap centres (um)
 ===== ========== ======================================================
-VDD   10         31.08, then every 40 um up to 391.08
-VSS   11         11.08, then every 40 um up to 411.08
+VDD   20         31.08 and 36.08, then a pair every 40 um up to 391.08
+                 and 396.08
+VSS   22         11.08 and 16.08, then a pair every 40 um up to 411.08
+                 and 416.08
 ===== ========== ======================================================
 
 The block's static IR limit is 3% on each rail, counted from the feed points
 under the chip's bumps. The analysis feeds each rail on M9 in two rows 54 um
 apart, at y = 19 to 35 um and 73 to 89 um, with three points 8 um apart under
-each 16 um pad, on every VDD strap and on the VSS straps from x = 51.08 um.
+each 16 um pad, on every strap of both rails, 120 points on VDD and 132 on
+VSS.
 The chip's own drop down to these points adds to the block's and must come
 from the chip's share. The 13 SRAMs take 38 mW at full activity, 11.4 mA of it
 under the two line buffers at each end of the block. The block's total power
@@ -224,9 +229,10 @@ pair output (``pair_*``)                    555 ps    555 ps
 control ring (``ring_in*``, ``ring_out*``)  4 ns      4 ns
 =========================================== ========= =========
 
-The block's clock tree brings its port registers within 49.0 ps of the mean
-arrival at the slow corner, with a mean insertion delay of 346.9 ps (sign-off
-of run R13, release 1.2). The line capture registers stand earliest, since
+The block's clock tree brings its port registers within 43.2 ps of the mean
+arrival at the slow corner in the base and 43.0 ps in the ECO revision, with
+a mean insertion delay of 346.9 ps (sign-off of release 1.2, the last that
+reports it). The line capture registers stand earliest, since
 their gates hang about 40 ps up the tree to shorten the ``line_data`` hold
 repair. ``rst_n`` and ``ring_rst_n`` are asynchronous to both
 clocks.
@@ -268,9 +274,11 @@ Item                            Base                             ECO revision
 =============================== ================================ ====================================
 ring register 0x03              reserved, reads 0                ``REQUEST_CAP``, resets to 0x40
 equal head addresses            lowest-numbered bank first       first bank after the tie pointer
-open node requests              up to the match queue's 128      at most ``REQUEST_CAP``
-scan chains 13, 17 and 23       774, 775 and 151 flops           777, 782 and 158 flops
-cells                           48,242                           48,451
+open node requests              up to 131, the match queue's     at most ``REQUEST_CAP``
+                                128 and the 3 rays read ahead
+                                of it
+scan chains                     section 7                        section 7, chain 23 at 172 flops
+placed cells                    47,206, 506 of them spares       47,415
 timing views                    the base's Liberty and SPEF      the revision's own, of the same arcs
 =============================== ================================ ====================================
 

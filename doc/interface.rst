@@ -148,10 +148,11 @@ A run closes when it holds ``RUN_LEN`` rays, where ``RUN_LEN`` is the value in
 force when the run's first ray was accepted. A run also closes at an idle close
 event, if it holds at least one ray.
 
-An idle close event takes place after exactly ``IDLE_CLOSE`` consecutive
-rising edges of ``clk`` without a ray transfer, counted from the last
-transfer, with the core out of reset. Cycles with ``ray_ready`` low count as
-cycles without a transfer. The event is ordered after every ray accepted
+An idle close event takes place at the first rising edge of ``clk`` at which
+at least ``IDLE_CLOSE`` consecutive edges without a ray transfer have passed
+since the last transfer, ``IDLE_CLOSE`` being the copy in force at that edge,
+with the core out of reset. Cycles with ``ray_ready`` low count as cycles
+without a transfer. The event is ordered after every ray accepted
 before it and before every ray accepted after it. An event that finds no open
 run and no open generation changes nothing, and only one event takes place in
 each stretch of cycles without a transfer.
@@ -196,8 +197,9 @@ Every accepted ray leaves exactly once on the pair output, in issue order,
 together with the line returned for its request, or for the request of the
 first ray of its group of equal addresses. A pair leaves at most 5 cycles
 after its line arrived, counted from the edge that samples ``line_valid`` to
-the edge that transfers the pair, when the pair output is ready and every
-earlier pair has left.
+the edge that transfers the pair, when every earlier pair has left by the
+edge that samples ``line_valid`` and ``pair_ready`` stays high from that edge
+on.
 
 4.6 Empty fetcher
 -----------------
@@ -286,7 +288,8 @@ the node when the hop count arrives. The hop count reaches 127 nodes.
 
 A burst of fewer than four bytes changes no register, although byte 1 is
 changed as it passes. The write takes effect when byte 3 arrives. Bytes after
-the fourth pass unchanged and change nothing.
+the fourth pass unchanged and change nothing. A ring reset ends a burst
+(section 8.2).
 
 6.2 Registers
 -------------
@@ -309,7 +312,7 @@ Address   Name          Access Reset          Function
 ========= ============= ====== ============== ====================================================
 
 ``RUN_LEN`` and ``IDLE_CLOSE`` read back the written value, before it is
-taken as 1 or as ``RUN_LENGTH``.
+taken as 1 or as ``RUN_LENGTH``. Bits 7:1 of ``SNAPSHOT`` read 0.
 
 6.3 Counters and snapshot
 -------------------------
@@ -317,12 +320,14 @@ taken as 1 or as ``RUN_LENGTH``.
 The counters count in the core domain, wrap at 2\ :sup:`32` and are cleared by
 the core reset. The outstanding count is requests transferred minus lines
 received since the last core reset. A write to ``SNAPSHOT`` clears its bit 0
-and requests a snapshot. The core copies all four values at one edge of
-``clk``, and bit 0 of ``SNAPSHOT`` then reads 1. The values stay until the next
-snapshot. A snapshot that a core reset interrupts may hold a mix of old and
-cleared values, and the next snapshot is exact again. While the core is in
-reset no snapshot is taken, and bit 0 of ``SNAPSHOT`` reads 1 only after the
-core has left reset and copied the values.
+and requests a snapshot. The core copies all four values as they stood at
+one edge of ``clk``, and bit 0 of ``SNAPSHOT`` then reads 1. While the core is
+out of reset, bit 0 reads 1 within 16 cycles of ``ring_clk`` after byte 3 of
+the write. The values stay until the next snapshot. A snapshot that a core
+reset interrupts may hold a mix of old and cleared values, and the next
+snapshot is exact again. While the core is in reset no snapshot is taken,
+and bit 0 of ``SNAPSHOT`` reads 1 only after the core has left reset and
+copied the values.
 
 7 Configuration in the core
 ===========================
@@ -352,17 +357,22 @@ synchronizer shows as ``ray_ready`` rising earlier.
 7.3 Run length and idle count
 -----------------------------
 
-A run uses the ``RUN_LEN`` copy in force when its first ray is accepted. The
-idle count uses the ``IDLE_CLOSE`` copy in force in each cycle.
+A run uses the ``RUN_LEN`` copy in force at the edge that accepts its first
+ray, even when that ray waits inside the block before the run starts. The idle
+count is compared at each edge with the ``IDLE_CLOSE`` copy in force at that
+edge, so a copy lowered below the running count gives an idle close event at
+once (section 4.1).
 
 7.4 Ring write against core use
 -------------------------------
 
 For a run whose first ray is accepted within 64 cycles after a write to
 ``RUN_LEN``, the old value or the new one applies, and the order is free
-between the two outcomes. A write to ``IDLE_CLOSE`` within 64 cycles of an
-idle close event likewise leaves free whether the event takes place. Outside
-these windows the outcome is exact.
+between the two outcomes. After a write to ``IDLE_CLOSE`` the core takes the
+new copy at a free edge within 64 cycles, and section 4.1 applies at each edge
+with the copy in force there, so an idle close event that either value places
+within those 64 cycles may take place at the edge that either value gives.
+Outside these windows the outcome is exact.
 
 8 Resets
 ========
@@ -372,8 +382,9 @@ these windows the outcome is exact.
 
 ``rst_n`` passes through a two-flop synchronizer. The core is in reset from
 the second rising edge of ``clk`` after ``rst_n`` falls to the second rising
-edge after it rises. ``rst_n`` must stay low for at least 4 cycles of
-``clk``. At power-up ``rst_n`` is released only after ``ring_rst_n`` has
+edge after it rises. That second edge after the rise is the last edge in
+reset, and the third is the first out of it. ``rst_n`` must stay low for at
+least 4 cycles of ``clk``. At power-up ``rst_n`` is released only after ``ring_rst_n`` has
 been low for at least 4 cycles of ``ring_clk`` (40 ns), because the core otherwise
 loads its configuration from ring registers that are not yet reset.
 
@@ -393,7 +404,9 @@ requested whatever its address, and its generation starts at bank 0.
 ``ring_rst_n`` passes through a two-flop synchronizer on ``ring_clk``. The
 ring is in reset from the second rising edge of ``ring_clk`` after
 ``ring_rst_n`` falls to the second rising edge after it rises, and
-``ring_rst_n`` must stay low for at least 3 cycles of ``ring_clk``. A ring
+``ring_rst_n`` must stay low for at least 3 cycles of ``ring_clk``. That
+second edge after the rise is the last edge in reset, so a ring byte sampled
+there is dropped, and the third is the first that takes a ring byte. A ring
 reset returns every ring register to its reset value, and ``ring_out_valid``
 is low during it. Frames that arrive during it are dropped. During a ring reset
 the core may keep its copy or load the reset values. From 64 cycles of
@@ -405,6 +418,10 @@ the core are not affected.
 When a core reset ends while the ring is in reset, the core loads its copy
 only after the ring reset ends, and ``ray_ready`` stays low until then. The
 64 cycles of section 7.1 then count from the end of the ring reset.
+
+A ring reset cancels a pending snapshot, and ``SNAPSHOT`` and the values read
+0 after it. A burst of ring bytes that runs through the end of a ring reset is
+taken as a new burst from its first byte after the reset.
 
 8.3 Scan
 --------

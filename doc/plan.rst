@@ -109,7 +109,8 @@ cells, because no optimization crosses a unit boundary there.
      - Cells
      - Flops
    * - intake (``u_intake``)
-     - skid buffer behind ``ray_ready``, which comes from a flop, and the idle
+     - skid buffer behind ``ray_ready``, which comes from a flop, each slot
+       with the ``RUN_LEN`` in force when its ray was accepted, and the idle
        counter that places close events in the ray stream
      - 2 x 64 flops, 8-bit idle count
      - 498
@@ -197,11 +198,14 @@ edge without a bubble.
 3.3 Runs and generations
 ------------------------
 
-A run closes when it holds ``RUN_LEN`` rays, taken when its first ray arrives,
-or at a close event if it holds a ray (the node fetcher interface description,
-section 4.1). It then moves to a free drain buffer when three conditions hold:
-its bank has room for a whole run, no other drain buffer still writes that
-bank, and the generation queue has a free entry. A generation closes at eight
+A run closes when it holds ``RUN_LEN`` rays or at a close event if it holds a
+ray (the node fetcher interface description, section 4.1). Each of the
+intake's two skid slots keeps the ``RUN_LEN`` in force at the edge that
+accepted its ray, and a run takes the length carried by its first ray, so a
+ray that waits in the skid behind a closed run keeps its length. A closed
+run moves to a free drain buffer when three conditions hold: its bank has
+room for a whole run, no other drain buffer still writes that bank, and the
+generation queue has a free entry. A generation closes at eight
 runs, or at a close event if it holds at least one run, whether or not the
 event also closed a run. Run *k* of a generation goes to bank (*s* + *k*) mod
 8, and the bank pointer simply continues from one generation to the next, so a
@@ -683,7 +687,11 @@ until the synchronized bit has changed.
      - core to ring
      - held counters and outstanding count
      - the core copies all four values at one edge, the ring copies them
-       after the acknowledge
+       after the acknowledge. Each counter changes two edges after its port
+       transfer, because the unit registers its event pulse and the counters
+       register it again, so the outstanding count, which changes at the
+       transfer edge, is delayed by two edges before the copy and all four
+       values belong to one edge
 
 Every data path of a crossing is bounded to one core period, 1,111 ps, in the
 constraints, and no hold relation is timed between the clocks. After a core
@@ -1043,9 +1051,8 @@ Chains                           Clock        Flops each   Flops in all
 ================================ ============ ============ ================
 
 Clock gates (``ICGx1_ASAP7_75t_L`` behind ``nf_clock_gate``, sized up by the
-layout's repair) sit on every group of registers with a common enable, 93 in
-all at ``RUN_LENGTH`` 19, as the following table shows. ``scan_en`` holds
-every gate open.
+layout's repair) sit on the groups of registers in the following table, 93 in
+all at ``RUN_LENGTH`` 19. ``scan_en`` holds every gate open.
 
 ================================================ ====== ==========================
 Register group                                   Gates  Enable
@@ -1059,6 +1066,30 @@ capture, six staging, pair quarter, per lane     32     line_valid, stage load,
 match queue read ahead, pair ray part            4      read data, pop
 snapshot held values, ring copy                  2      take, capture
 ================================================ ====== ==========================
+
+Every other register is clocked in every cycle, whether it loads or not. In
+run R12 these were 2,336 flops, which took 2.80 mW of its 14.880 mW of cell
+power, 0.6 mW of it in the merge heads (the run records of the power baseline
+and of the power and hold cell attempts). The largest groups at
+``RUN_LENGTH`` 19 are given in the following table, with the reason that they
+have no gate.
+
+============================================= ===== ==========================================
+Register group                                Flops Reason
+============================================= ===== ==========================================
+merge heads (``head_ray``, ``head_last``)     520   loaded on ``head_load``, which ends the
+                                                    merge loop, and a gate needs its enable
+                                                    about 100 ps earlier (section 9)
+intake skid slots                             140   load in every cycle that takes a ray
+merge issue and spare rays                    128   load in every cycle that issues a ray
+match queue line flags                        128   one flop an entry, written in every cycle
+                                                    with room
+bank length queues                            160   5 flops on each enable
+generation queue masks and totals             128   16 flops on each enable
+merge prefetch pointers and counts            112   a few flops on each enable
+event counters                                96    count in most cycles under traffic
+spare flops                                   36    free-running (section 15.1)
+============================================= ===== ==========================================
 
 LVT is the default and SLVT is used only where timing repair needs it, at most
 25% of all cells. Synthesis at commit a9a0399 has 566 SLVT cells, 1.38%, and

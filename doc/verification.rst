@@ -141,6 +141,18 @@ models.
      - core resets with misses owed and credits held, after 1, 2 and 3 ring writes, with the intake disabled and during a ring frame, with a ray at address 0 offered from the first cycle after each reset, a reset straight from the pin in test mode under traffic, and snapshots interrupted by core resets 0 to 36 cycles after the write, a snapshot written during a 400-cycle core reset, which must stay incomplete until the reset ends and then copy the cleared counters, and a core reset that ends inside a ring reset with rays offered, where ``ray_ready`` must stay low until the ring reset ends and rise within the load bound after it
      - 6.3, 7.1, 7.2, 8.1, 8.2
      - DR-5, DR-6, DR-7
+   * - ``+test=idle_lowered``
+     - eight rays after ``IDLE_CLOSE`` was written to 255, then ``IDLE_CLOSE`` written to 10 more than 64 cycles after the last ray, when the idle count has passed 10, and in a second case a ring reset 40 cycles after the last ray, which brings it back to 16; in both the rays must be requested and paired within the load bound of section 7.1 and 100 cycles more
+     - 4.1, 7.3, 7.4, 8.2
+     - 
+   * - ``+test=run_length_skid``
+     - ``RUN_LEN`` 1 with ``pair_ready`` low until ``ray_ready`` stays low, so that two accepted rays wait in the intake's skid registers behind a closed run, then ``RUN_LEN`` written to 9 and 216 more rays on the same two addresses; the scoreboard takes each run's length at the acceptance of its first ray, so the pair order fails when a waiting ray takes the later value
+     - 4.1, 7.3
+     - 
+   * - ``+test=snapshot_edge``
+     - eight snapshots under traffic; the four values of each must equal the ray, pair and request counts and the outstanding count of one edge of ``clk`` between the write and the completion, as the testbench records them at every edge
+     - 6.3
+     - 
    * - ``+test=ring_reset``
      - ring resets in mid-traffic at the reset values, after 1 and 2 writes, with a frame inside the reset and with the intake disabled, a read in the first ring cycle after each reset, and a reset straight from the pin in test mode that cuts a read frame
      - 7.1, 8.2
@@ -295,8 +307,32 @@ line, when a line arrives later than the bound after its request, or when the
 late line arrives before the line answered at the bound. Each case prints
 ``BURST case=N`` with the burst length and the lost pairs, and the run ends
 with one ``RATE BURST`` line. It is a listed miss of rows V-4 and V-5 and
-fails until the line path changes. Neither test is in ``design.json``, and
-``make check-rate-listed`` runs both (section 5).
+fails until the line path changes. At ``RUN_LENGTH`` 17 to 19 the worst case
+loses 6 or 7 pairs in one generation, and from 20 to 48 it loses 8, over
+late-line latencies of 24 to 55 cycles. At ``RUN_LENGTH`` 16 the window of
+interface section 5 holds fewer than 2,000 pairs, and the run fails without a
+figure.
+
+The test ``+test=rate_ones`` runs generations of four rays a line in
+ascending address order, one ray a cycle, with both outputs ready. Every
+fourth generation opens with 35 one-ray lines and puts its other rays evenly
+on its other lines. The L1 model has each line's data ready a fixed 24, 42,
+60 or 78 cycles after its request and sends the line exactly
+``L1_CREDIT_LATENCY`` cycles after the later of its credit and its data. A
+stretch of one-ray lines needs a line in every cycle, which the eight credits
+of interface section 6 cannot carry, so lines arrive after the latency bound
+and pairs are lost. The run ends with one ``RATE ONES`` line and is a listed
+miss (``rate_line_credits``).
+
+The test ``+test=capacity`` offers 3,000 rays with random addresses one a
+cycle at the default configuration, holds ``pair_ready`` low for 8,000 cycles
+with the L1 answering within 30 cycles, and counts the rays inside the block
+(accepted and not yet paired) once ``ray_ready`` stays low. It fails below the
+2,048 waiting rays of the requirements, prints ``CAPACITY`` with the count
+and is a listed miss (``bank_capacity``).
+
+None of these tests is in ``design.json``, and ``make check-rate-listed`` runs
+all four (section 5).
 
 The test ``+test=counters`` runs only by hand on the RTL, in a build with
 ``+define+NF_BENCH_DEPOSIT``. It writes values into the three event counter
@@ -367,12 +403,15 @@ fail once on a spoiled input.
        pair at seeds 76 and 139 (0.999759) on both revisions
    * - ``make check-rate-listed``
      - RTL of the base, the ECO revision and the metal revision, by hand
-     - ``+test=rate_miss`` and ``+test=rate_burst`` each end with ``BENCH
-       PASS`` and a summary of no lost pair, in about 7 s for the three
-       revisions
+     - ``+test=rate_miss``, ``+test=rate_burst`` and ``+test=rate_ones``
+       each end with ``BENCH PASS`` and a summary of no lost pair, and
+       ``+test=capacity`` with no ray short of 2,048
      - fails today: the RTL with six staging registers loses 5 pairs at the
-       four seeds and 9 in the three burst cases on every revision (listed
-       as ``rate_bursts``)
+       four seeds, 9 in the three burst cases and 137 in the four one-ray
+       cases, and takes 933 rays (838 in the ECO revision, the metal
+       revision and the grade), on every revision (listed as
+       ``rate_bursts``, ``rate_line_credits`` and ``bank_capacity``); with the
+       least count set to 900 the capacity run passes
    * - ``checks/eco_rules.py``
      - final layouts of the base and the ECO revision, sign-off
      - macros, pins and special nets equal to the base, clock tree cells

@@ -1,7 +1,8 @@
-diff -ruN a/model/nf_reference.py b/model/nf_reference.py
+diff --git a/model/nf_reference.py b/model/nf_reference.py
+index 99a8bcb..899dbf7 100644
 --- a/model/nf_reference.py
 +++ b/model/nf_reference.py
-@@ -80,14 +80,25 @@
+@@ -107,14 +107,25 @@ def form_generations(transfers, run_length=32, idle_close=16, final_close=True,
      return generations
  
  
@@ -35,7 +36,7 @@ diff -ruN a/model/nf_reference.py b/model/nf_reference.py
  
  
  # ----------------------------------------------------------------------------
-@@ -136,8 +147,10 @@
+@@ -165,8 +176,10 @@ def reference(transfers, run_length=32, idle_close=16, pair_cycles=None,
      pairs = []
      banks = []
      generation_of = []
@@ -47,10 +48,11 @@ diff -ruN a/model/nf_reference.py b/model/nf_reference.py
              pairs.append(ray)
              banks.append(bank)
              generation_of.append(index)
-diff -ruN a/model/nf_throughput.py b/model/nf_throughput.py
+diff --git a/model/nf_throughput.py b/model/nf_throughput.py
+index 2679174..598284b 100644
 --- a/model/nf_throughput.py
 +++ b/model/nf_throughput.py
-@@ -127,6 +127,7 @@
+@@ -128,6 +128,7 @@ def simulate(config, workload, cycle_limit=None):
      bank_peak = [0] * BANKS
      drain_blocked = 0
      merge_generation = 0
@@ -58,7 +60,7 @@ diff -ruN a/model/nf_throughput.py b/model/nf_throughput.py
      merge_waiting = True
      start_at = None
      start_delay = config.delay()
-@@ -408,6 +409,12 @@
+@@ -412,6 +413,12 @@ def simulate(config, workload, cycle_limit=None):
                      break
                  if best is None or entry[0][0] < head[best][0][0]:
                      best = bank
@@ -71,10 +73,11 @@ diff -ruN a/model/nf_throughput.py b/model/nf_throughput.py
              if missing:
                  merge_idle["head missing"] += 1
                  merge_reason = "head missing"
-diff -ruN a/rtl/nf_merge.sv b/rtl/nf_merge.sv
+diff --git a/rtl/nf_merge.sv b/rtl/nf_merge.sv
+index 72a98e2..03ab943 100644
 --- a/rtl/nf_merge.sv
 +++ b/rtl/nf_merge.sv
-@@ -49,6 +49,12 @@
+@@ -49,6 +49,12 @@ module nf_merge #(
    (* keep *)
    logic [6:0][7:0]        equal;
    logic [7:0][7:0]        beats;
@@ -87,7 +90,7 @@ diff -ruN a/rtl/nf_merge.sv b/rtl/nf_merge.sv
    logic [7:0]             win;
    logic [7:0]             pop;
    logic [7:0][63:0]       win_ray;
-@@ -319,13 +325,26 @@
+@@ -319,13 +325,26 @@ module nf_merge #(
    // Winner
    // ==========================================================================
  
@@ -117,7 +120,7 @@ diff -ruN a/rtl/nf_merge.sv b/rtl/nf_merge.sv
        end else begin : g_self
          assign beats[i][j] = 1'b1;
        end
-@@ -339,6 +358,46 @@
+@@ -339,6 +358,46 @@ module nf_merge #(
      assign win_ray[i] = win[i] ? head_ray[i] : '0;
    end
  

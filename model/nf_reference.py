@@ -1,16 +1,18 @@
 # ============================================================================
 # nf_reference.py : reference pair order and request sequence
 # ============================================================================
-"""The pair order depends only on the cycles of the ray transfers, the run
-length and the idle close count.  The request sequence also needs the cycles at
-which pairs leave, because they tell when the fetcher was empty.  One call
-covers the traffic between two core resets.
+"""The pair order depends only on the cycles of the ray transfers and on the
+run length and idle close count in force at each edge.  The request sequence
+also needs the cycles at which pairs leave, because they tell when the fetcher
+was empty.  One call covers the traffic between two core resets.
 
 Log format read by check_log, one event a line, cycles decimal, data hex:
 
     R <cycle> <ray>        ray transfer at the intake
     P <cycle> <ray>        pair transfer, ray part
     Q <cycle> <address>    request transfer
+    C <cycle> <run> <idle> run length and idle close count, both decimal and
+                           as the core uses them, in force from that edge
 """
 
 import argparse
@@ -30,8 +32,15 @@ def ray_address(ray):
 # Runs and generations
 # ----------------------------------------------------------------------------
 
-def form_generations(transfers, run_length=32, idle_close=16, final_close=True):
-    """Return a list of generations, each a list of runs (bank, [rays])."""
+def form_generations(transfers, run_length=32, idle_close=16, final_close=True, changes=()):
+    """Return a list of generations, each a list of runs (bank, [rays]).
+
+    changes lists (cycle, run_length, idle_close) in cycle order, the values
+    in force from that edge on.  A run holds at most the run length in force
+    at the edge that accepted its first ray.  An idle close event comes at the
+    first edge at which at least the idle close count in force at that edge
+    has passed without a transfer, once in each stretch without one.
+    """
     generations = []
     runs = []
     collect = []
@@ -60,11 +69,29 @@ def form_generations(transfers, run_length=32, idle_close=16, final_close=True):
             close_run()
         close_generation()
 
+    def in_force(cycle):
+        length, idle = run_length, idle_close
+        for start, new_length, new_idle in changes:
+            if start > cycle:
+                break
+            length, idle = new_length, new_idle
+        return length, idle
+
+    # The count saturates, and no copy exceeds 255
+    def idle_closes(previous, cycle):
+        for edge in range(previous + 1, min(cycle, previous + 256)):
+            if edge - previous >= in_force(edge)[1]:
+                return True
+        return False
+
     previous = None
+    limit = run_length
     for cycle, ray in transfers:
-        if previous is not None and cycle - previous - 1 >= idle_close:
+        if previous is not None and idle_closes(previous, cycle):
             close_event()
         previous = cycle
+        if not collect:
+            limit = in_force(cycle)[0]
 
         # Stable insertion: a ray goes after every ray with an address <= its own.
         address = ray_address(ray)
@@ -72,7 +99,7 @@ def form_generations(transfers, run_length=32, idle_close=16, final_close=True):
         while position > 0 and ray_address(collect[position - 1]) > address:
             position -= 1
         collect.insert(position, ray)
-        if len(collect) == run_length:
+        if len(collect) == limit:
             close_run()
 
     if final_close:
@@ -119,7 +146,7 @@ def forget_points(order, transfer_cycle, pair_cycles, forget_delay):
 # ----------------------------------------------------------------------------
 
 def reference(transfers, run_length=32, idle_close=16, pair_cycles=None,
-              forget_delay=4, forget_before=None, final_close=True):
+              forget_delay=4, forget_before=None, final_close=True, changes=()):
     """Pair order and requests for one reset period.
 
     transfers    : list of (cycle, ray) in transfer order; ray is an int
@@ -127,12 +154,14 @@ def reference(transfers, run_length=32, idle_close=16, pair_cycles=None,
                    address
     pair_cycles  : optional cycles of the pair transfers, in pair order, to
                    find the empty periods; forget_before may name them instead
+    changes      : (cycle, run_length, idle_close) values in force from each
+                   cycle on, as for form_generations
 
     Returns a dict with pairs (rays in pair order), banks (bank of each pair),
     generation (index of each pair's generation), requests (addresses in
     order) and lines (line number of each pair, counted from 0).
     """
-    generations = form_generations(transfers, run_length, idle_close, final_close)
+    generations = form_generations(transfers, run_length, idle_close, final_close, changes)
     pairs = []
     banks = []
     generation_of = []
@@ -171,10 +200,13 @@ def reference(transfers, run_length=32, idle_close=16, pair_cycles=None,
 # ----------------------------------------------------------------------------
 
 def read_log(path):
-    rays, pairs, requests = [], [], []
+    rays, pairs, requests, changes = [], [], [], []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
+            if len(fields) == 4 and fields[0] == "C":
+                changes.append((int(fields[1]), int(fields[2]), int(fields[3])))
+                continue
             if len(fields) != 3:
                 continue
             kind, cycle, value = fields[0], int(fields[1]), int(fields[2], 16)
@@ -184,15 +216,15 @@ def read_log(path):
                 pairs.append((cycle, value))
             elif kind == "Q":
                 requests.append((cycle, value))
-    return rays, pairs, requests
+    return rays, pairs, requests, sorted(changes)
 
 
 def check_log(path, run_length, idle_close, forget_delay):
-    rays, pairs, requests = read_log(path)
+    rays, pairs, requests, changes = read_log(path)
     observed_pairs = [value for _, value in pairs]
     expected = reference(rays, run_length, idle_close,
                          pair_cycles=[cycle for cycle, _ in pairs],
-                         forget_delay=forget_delay)
+                         forget_delay=forget_delay, changes=changes)
     errors = []
     if len(set(value for _, value in rays)) != len(rays):
         errors.append("rays in the log are not unique, order check is ambiguous")

@@ -80,6 +80,44 @@ module node_fetcher_tb;
   localparam int BURST_GENERATIONS          = 30;
   localparam int BURST_HIT_LATENCY          = 16;
 
+  // Stretches of one-ray lines (rate_ones), a listed miss. Every fourth
+  // generation opens with a stretch of one-ray lines and puts its other rays
+  // on the rest of its 2 x RUN_LENGTH lines. The L1 has each line's data
+  // ready a fixed latency after the request and sends it L1_CREDIT_LATENCY
+  // cycles after the later of its credit and its data.
+  localparam int ONES_CASES                 = 4;
+  localparam int ONES_LATENCY [ONES_CASES]  = '{24, 42, 60, 78};
+  localparam int ONES_RAYS                  = 7200;
+  localparam int ONES_EVERY                 = 4;
+
+  // Pending capacity with the pair output stalled (capacity), a listed miss
+  localparam int CAPACITY_RAYS              = 3000;
+  localparam int CAPACITY_STALL             = 8000;
+  localparam int CAPACITY_LEAST             = 2048;
+
+  // IDLE_CLOSE lowered below the running idle count (idle_lowered). The
+  // write starts IDLE_WRITE_AFTER cycles after the last ray, so that the
+  // core has the new value well before the old count runs out, and the ring
+  // reset comes IDLE_RESET_AFTER cycles after it. The rays must have left
+  // IDLE_EXIT_CYCLES after the write's window of LOAD_CYCLES.
+  localparam int IDLE_RAYS                  = 8;
+  localparam int IDLE_HIGH                  = 255;
+  localparam int IDLE_LOW                   = 10;
+  localparam int IDLE_WRITE_AFTER           = 80;
+  localparam int IDLE_RESET_AFTER           = 40;
+  localparam int IDLE_EXIT_CYCLES           = 100;
+
+  // RUN_LEN changed while accepted rays wait in the intake (run_length_skid)
+  localparam logic [23:0] SKID_ADDRESS      = 24'h07df16;
+  localparam int SKID_OFFERED               = 400;
+  localparam int SKID_QUIET                 = 150;
+  localparam int SKID_NEW_LENGTH            = 9;
+  localparam int SKID_AFTER_RAYS            = 3 * RUNS_PER_GEN * SKID_NEW_LENGTH;
+
+  // Snapshots under traffic (snapshot_edge)
+  localparam int SNAPSHOT_TAKES             = 8;
+  localparam int SNAPSHOT_RAYS              = 8000;
+
   // Request classes of issued rays
   localparam int NEW  = 0;
   localparam int SAME = 1;
@@ -1349,6 +1387,28 @@ module node_fetcher_tb;
     end else begin
       ring_in_valid <= 1'b0;
       ring_in_data  <= 8'(next_random(RING));
+    end
+  end
+
+  // ==========================================================================
+  // Port counts of every edge during a snapshot
+  // ==========================================================================
+  // Taken at the falling edge, once the monitor has counted the transfers of
+  // the rising edge before it
+  typedef struct packed {
+    longint rays;
+    longint pairs;
+    longint requests;
+    longint outstanding;
+  } edge_counts_t;
+
+  bit           edge_history_on = 1'b0;
+  edge_counts_t edge_history [$];
+
+  always @(negedge clk) begin : edge_counts
+    if (edge_history_on) begin
+      edge_history.push_back('{rays: rays_accepted, pairs: pair_index, requests: longint'(request_address.size()),
+                               outstanding: longint'(request_address.size() - line_arrival.size())});
     end
   end
 
@@ -2973,6 +3033,340 @@ module node_fetcher_tb;
       snapshot_check(1'b1);
     endtask
 
+    // ==========================================================================
+    // IDLE_CLOSE lowered below the running idle count
+    // ==========================================================================
+    // Eight rays fill less than a run under IDLE_CLOSE 255. Before that count
+    // runs out, IDLE_CLOSE falls below the count already reached, by a write
+    // or by a ring reset to 16. The run and its generation must close as soon
+    // as the core has the lower value, and the rays must leave.
+    task idle_lowered_case(bit by_reset);
+      string  name;
+      longint last_ray;
+      longint written;
+      longint deadline;
+      longint held;
+      name = by_reset ? "ring_reset" : "write";
+      change_config(IDLE_CLOSE, 8'(IDLE_HIGH));
+      for (int k = 0; k < IDLE_RAYS; k++) begin
+        offer_ray(24'h060000 + 24'(k / 2));
+      end
+      wait_source_idle();
+      last_ray = last_ray_cycle;
+
+      if (by_reset) begin
+        while (cycle < last_ray + IDLE_RESET_AFTER) begin
+          @(negedge clk);
+        end
+        ring_reset(4, 1'b0, 1'b0);
+      end else begin
+        while (cycle < last_ray + IDLE_WRITE_AFTER) begin
+          @(negedge clk);
+        end
+        ring_write(IDLE_CLOSE, 8'(IDLE_LOW));
+      end
+      written = cycle;
+      config_from_shadow();
+
+      deadline = written + LOAD_CYCLES + IDLE_EXIT_CYCLES;
+      while (pair_index < rays_accepted && cycle < deadline) begin
+        @(negedge clk);
+      end
+      held = rays_accepted - pair_index;
+      $display("IDLE LOWERED case=%s last_ray=%0d idle_close=%0d change_done=%0d old_close_due=%0d rays=%0d inside=%0d at cycle %0d",
+               name, last_ray, config_idle_close, written, last_ray + IDLE_HIGH, IDLE_RAYS, held, cycle);
+      if (held > 0) begin
+        fail($sformatf("idle_lowered (%s): %0d of %0d rays still inside %0d cycles after IDLE_CLOSE fell to %0d below an idle count of %0d, with no request for them",
+                       name, held, IDLE_RAYS, cycle - written, config_idle_close, cycle - last_ray));
+
+        // Clear the held rays, which would otherwise join the next case
+        core_reset(8, -1);
+      end
+    endtask
+
+    task test_idle_lowered();
+      start_up(1'b0);
+      l1_default();
+      l1_latency_min        = 2;
+      l1_latency_max        = 8;
+      l1_credit_latency_max = 2;
+      idle_lowered_case(1'b0);
+      idle_lowered_case(1'b1);
+      drain();
+      wait_core(60);
+      snapshot_check(1'b1);
+    endtask
+
+    // ==========================================================================
+    // RUN_LEN changed while accepted rays wait in the intake
+    // ==========================================================================
+    // With RUN_LEN 1 and the pair output stalled, the intake fills and its
+    // skid registers hold accepted rays behind a closed run. RUN_LEN then
+    // changes to SKID_NEW_LENGTH. The held rays must still form runs of one
+    // ray, so the next generations start at the right bank, which the pair
+    // order shows through ties between banks.
+    task test_run_length_skid();
+      longint accepted;
+      longint held;
+      longint quiet_from;
+      start_up(1'b0);
+      l1_default();
+      l1_latency_min        = 2;
+      l1_latency_max        = 8;
+      l1_credit_latency_max = 2;
+      change_config(RUN_LEN, 8'd1);
+
+      pair_stall_until = cycle + 1000000;
+      accepted         = rays_accepted;
+      for (int k = 0; k < SKID_OFFERED; k++) begin
+        offer_ray(SKID_ADDRESS + 24'(random_below(SEQUENCE, 2)));
+      end
+      while ((rays_accepted == accepted || cycle - last_ray_cycle < SKID_QUIET) && (source_items.size() > 0 || source_busy)) begin
+        @(negedge clk);
+      end
+      source_hold = 1'b1;
+      accepted    = rays_accepted;
+      held      = rays_accepted - pair_index;
+      quiet_from  = last_ray_cycle;
+      if (!source_busy) begin
+        fail($sformatf("run_length_skid: all %0d rays were accepted with the pair output stalled, so none waits in the intake", SKID_OFFERED));
+      end
+
+      ring_write(RUN_LEN, 8'(SKID_NEW_LENGTH));
+      wait_core(LOAD_CYCLES + 8);
+      config_from_shadow();
+      if (rays_accepted != accepted) begin
+        fail("run_length_skid: a ray was accepted while the pair output was stalled after RUN_LEN changed");
+      end
+      $display("RUN LENGTH SKID accepted=%0d inside=%0d last_ray=%0d run_len=%0d from cycle %0d",
+               accepted, held, quiet_from, config_run_length, cycle);
+
+      pair_stall_until = cycle;
+      resume_source();
+      for (int k = 0; k < SKID_AFTER_RAYS; k++) begin
+        offer_ray(SKID_ADDRESS + 24'(random_below(SEQUENCE, 2)));
+      end
+      drain();
+      $display("RUN LENGTH SKID pairs=%0d generations=%0d", pair_index, generations_closed);
+      change_config(RUN_LEN, 8'(run_length));
+      wait_core(60);
+      snapshot_check(1'b1);
+    endtask
+
+    // ==========================================================================
+    // Snapshot values of one edge
+    // ==========================================================================
+    // Each snapshot under traffic must equal the port counts of a single edge
+    // during it: rays, pairs, requests and the requests whose line has not
+    // arrived.
+    task test_snapshot_edge();
+      logic [7:0]  data;
+      logic [7:0]  outstanding;
+      logic [31:0] counts [3];
+      int          consistent;
+      int          rays_only;
+      int          found;
+      start_up(1'b0);
+      l1_default();
+      l1_latency_min = 16;
+      l1_latency_max = 48;
+      offer_pool(generation_rays(SNAPSHOT_RAYS), 2 * run_length, RUNS_PER_GEN * run_length);
+      wait_core(400);
+
+      consistent = 0;
+      for (int take = 0; take < SNAPSHOT_TAKES; take++) begin
+        edge_history.delete();
+        edge_history_on = 1'b1;
+        wait_core(4);
+        ring_write(SNAPSHOT, 8'h01);
+        snapshot_wait(data);
+        wait_core(2);
+        edge_history_on = 1'b0;
+        if (!data[0]) begin
+          fail("snapshot_edge: SNAPSHOT bit 0 never read 1 after a write");
+          continue;
+        end
+        ring_read(OUTSTANDING, outstanding);
+        for (int counter = 0; counter < 3; counter++) begin
+          counter_read(counter, counts[counter]);
+        end
+
+        // An edge with all four values, or at least with the three counts
+        found     = -1;
+        rays_only = -1;
+        foreach (edge_history[index]) begin
+          if (32'(edge_history[index].rays) == counts[0] && 32'(edge_history[index].pairs) == counts[1]
+              && 32'(edge_history[index].requests) == counts[2]) begin
+            rays_only = index;
+            if (8'(edge_history[index].outstanding) == outstanding) begin
+              found = index;
+            end
+          end
+        end
+        $display("SNAPSHOT take=%0d rays=%0d pairs=%0d requests=%0d outstanding=%0d edges=%0d match=%0d",
+                 take + 1, counts[0], counts[1], counts[2], outstanding, edge_history.size(), found);
+        if (found >= 0) begin
+          consistent++;
+        end else if (rays_only >= 0) begin
+          fail($sformatf("snapshot %0d: rays=%0d pairs=%0d requests=%0d fit one edge, which had %0d requests outstanding, but OUTSTANDING reads %0d",
+                         take + 1, counts[0], counts[1], counts[2], edge_history[rays_only].outstanding, outstanding));
+        end else begin
+          fail($sformatf("snapshot %0d: rays=%0d pairs=%0d requests=%0d outstanding=%0d fit no single edge of the %0d edges during it",
+                         take + 1, counts[0], counts[1], counts[2], outstanding, edge_history.size()));
+        end
+      end
+      $display("SNAPSHOT EDGE takes=%0d consistent=%0d", SNAPSHOT_TAKES, consistent);
+      edge_history.delete();
+      drain();
+      wait_core(60);
+      snapshot_check(1'b1);
+    endtask
+
+    // ==========================================================================
+    // Listed miss: stretches of one-ray lines
+    // ==========================================================================
+    // One case after a core reset. Addresses ascend, so the lines are
+    // requested in the order the rays arrive, and every generation averages
+    // exactly four rays a line. A lost pair is counted, not failed, so the
+    // error limit cannot end the run early.
+    task ones_case(int index, int latency);
+      int          group;
+      int          lines;
+      int          generations;
+      int          ones;
+      int          ones_least;
+      int          ones_most;
+      int          shared_rays;
+      int          shared_lines;
+      logic [23:0] address;
+      core_reset(8, -1);
+      while (ray_ready !== 1'b1) begin
+        @(negedge clk);
+      end
+      seed_streams(seed + index);
+
+      l1_default();
+      ports_open();
+      l1_latency_min        = latency;
+      l1_latency_max        = latency;
+      l1_credit_latency_min = L1_CREDIT_LATENCY;
+      l1_credit_latency_max = L1_CREDIT_LATENCY;
+      l1_fixed_latency      = latency;
+      l1_bound_request      = BOUND_REQUEST;
+
+      // Generations
+      group       = RUNS_PER_GEN * run_length;
+      lines       = 2 * run_length;
+      generations = (ONES_RAYS + group - 1) / group;
+      address     = 24'h200000;
+      ones_least  = group;
+      ones_most   = 0;
+      for (int generation = 0; generation < generations; generation++) begin
+        if (generation % ONES_EVERY != ONES_EVERY - 1) begin
+          offer_sloped(group, 4, address, 1);
+          address += 24'(group / 4);
+        end else begin
+          ones = random_range(SEQUENCE, (6 * run_length + 4) / 5, lines - 3);
+          ones_least = (ones < ones_least) ? ones : ones_least;
+          ones_most  = (ones > ones_most) ? ones : ones_most;
+          offer_sloped(ones, 1, address, 1);
+          address     += 24'(ones);
+          shared_rays  = group - ones;
+          shared_lines = lines - ones;
+          for (int k = 0; k < shared_lines; k++) begin
+            repeat (shared_rays / shared_lines + ((k < shared_rays % shared_lines) ? 1 : 0)) begin
+              offer_ray(address);
+            end
+            address++;
+          end
+        end
+      end
+      $display("ones case %0d: %0d generations of %0d rays, every %0dth opening with %0d to %0d one-ray lines, data ready %0d cycles after each request",
+               index + 1, generations, group, ONES_EVERY, ones_least, ones_most, latency);
+      measure_start();
+      count_lines_start();
+      drain();
+      count_lines_stop($sformatf("ONES case=%0d", index + 1));
+      steady_rate($sformatf("ones case %0d", index + 1), 1'b0);
+      $display("ONES case=%0d latency=%0d ones=%0d-%0d lost_pairs=%0d pair_rate=%0d.%06d lines_over_bound=%0d latency_most=%0d",
+               index + 1, latency, ones_least, ones_most, rate_measured ? rate_lost : -1,
+               rate_micro / 1000000, rate_micro % 1000000, l1_over_bound, l1_latency_most);
+
+      l1_bound_request = 0;
+      l1_fixed_latency = -1;
+      wait_core(60);
+      snapshot_check(1'b1);
+    endtask
+
+    // Every case of ONES_LATENCY, or the one latency of +ones_latency
+    task test_rate_ones();
+      int     latencies [$];
+      int     latency;
+      int     with_loss;
+      longint lost;
+      foreach (ONES_LATENCY[index]) begin
+        latencies.push_back(ONES_LATENCY[index]);
+      end
+      if ($value$plusargs("ones_latency=%d", latency)) begin
+        latencies = '{latency};
+      end
+      cycle_limit = cycle + longint'(latencies.size() + 1) * 2 * SCAN_SEED_CYCLES;
+      start_up(1'b0);
+      rate_scanning = 1'b1;
+      with_loss     = 0;
+      lost          = 0;
+      foreach (latencies[index]) begin
+        ones_case(index, latencies[index]);
+        if (rate_measured && rate_lost > 0) begin
+          with_loss++;
+          lost += rate_lost;
+        end
+      end
+      rate_scanning = 1'b0;
+
+      // Summary
+      $display("RATE ONES run_length=%0d cases=%0d with_loss=%0d lost_pairs=%0d", run_length, latencies.size(), with_loss, lost);
+      if (lost > 0) begin
+        fail($sformatf("rate_ones: %0d of %0d cases with stretches of one-ray lines lost %0d pairs in the steady state of interface section 5 (listed miss)",
+                       with_loss, latencies.size(), lost));
+      end
+    endtask
+
+    // ==========================================================================
+    // Listed miss: pending capacity
+    // ==========================================================================
+    // Random addresses offered one a cycle into the default configuration
+    // with the pair output stalled. The rays inside once ray_ready stays low
+    // must reach CAPACITY_LEAST.
+    task test_capacity();
+      longint held;
+      longint stall_end;
+      cycle_limit = cycle + 4 * CAPACITY_STALL;
+      start_up(1'b0);
+      l1_default();
+      l1_latency_min        = 8;
+      l1_latency_max        = 30 - L1_CREDIT_LATENCY;
+      l1_credit_latency_max = L1_CREDIT_LATENCY;
+      stall_end        = cycle + CAPACITY_STALL;
+      pair_stall_until = stall_end;
+      offer_single(CAPACITY_RAYS);
+      while (cycle < stall_end - 2) begin
+        @(negedge clk);
+      end
+      held = rays_accepted - pair_index;
+      $display("CAPACITY run_length=%0d run_len=%0d idle_close=%0d offered=%0d accepted=%0d paired=%0d last_ray=%0d ray_ready_low_for=%0d inside=%0d least=%0d short=%0d",
+               run_length, config_run_length, config_idle_close, CAPACITY_RAYS, rays_accepted, pair_index, last_ray_cycle,
+               (ray_ready === 1'b1) ? 0 : cycle - last_ray_cycle, held, CAPACITY_LEAST,
+               (held < CAPACITY_LEAST) ? CAPACITY_LEAST - held : 0);
+      if (held < CAPACITY_LEAST) begin
+        fail($sformatf("capacity: ray_ready stays low with %0d rays inside, under the %0d waiting rays of the requirements (listed miss)",
+                       held, CAPACITY_LEAST));
+      end
+      drain();
+      wait_core(60);
+      snapshot_check(1'b1);
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2988,19 +3382,25 @@ module node_fetcher_tb;
     reference_reset();
     phase = test_name;
 
-    // The rate scan and the burst cases are started here rather than in the
+    // The rate runs and the later tests are started here rather than in the
     // case list below, because the ECO revision's patch replaces that list
     // whole. The disable keeps the list from running after finish_run, since
     // after $finish Verilator goes on until the block waits.
-    if (test_name == "rate_scan" || test_name == "rate_burst") begin
+    if (test_name == "rate_scan" || test_name == "rate_burst" || test_name == "rate_ones" || test_name == "capacity"
+        || test_name == "idle_lowered" || test_name == "run_length_skid" || test_name == "snapshot_edge") begin
       tests = new();
       tests.l1_default();
       tests.ports_open();
-      if (test_name == "rate_scan") begin
-        tests.test_rate_scan();
-      end else begin
-        tests.test_rate_burst();
-      end
+      case (test_name)
+        "rate_scan":       tests.test_rate_scan();
+        "rate_burst":      tests.test_rate_burst();
+        "rate_ones":       tests.test_rate_ones();
+        "capacity":        tests.test_capacity();
+        "idle_lowered":    begin cycle_limit = 20000; tests.test_idle_lowered();    end
+        "run_length_skid": begin cycle_limit = 20000; tests.test_run_length_skid(); end
+        "snapshot_edge":   begin cycle_limit = 30000; tests.test_snapshot_edge();   end
+        default:           fail($sformatf("unknown test %s", test_name));
+      endcase
       tests.wait_core(20);
       finish_run();
       disable main;
