@@ -400,9 +400,31 @@ check_endpoints cts
 set cells_before [llength [[block] getInsts]]
 repair_timing -setup -setup_margin $setup_margin
 set cells_after_setup [llength [[block] getInsts]]
+# The registers of an extra group take its extra hold margin in this repair,
+# as more hold uncertainty on their clock pins, which is put back after it.
+set extra_pins {}
+foreach {pattern extra} $cts_hold_extra {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+        error "tree hold margin: no register matches $pattern"
+    }
+    set pins [get_pins -of_objects $cells -filter "is_clock"]
+    set path [lindex [find_timing_paths -path_delay min -to $cells] 0]
+    set before [sta::time_sta_ui [$path slack]]
+    set_clock_uncertainty -hold 0 $pins
+    set path [lindex [find_timing_paths -path_delay min -to $cells] 0]
+    set uncertainty [expr {[sta::time_sta_ui [$path slack]] - $before}]
+    set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $pins
+    puts [format "tree hold margin: %d clock pins of %s at %.1f ps of hold uncertainty, %.1f more" \
+              [llength $pins] $pattern [expr {$uncertainty + $extra}] $extra]
+    lappend extra_pins $pins $uncertainty
+}
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use [get_lib_cells $hold_cells]
+foreach {pins uncertainty} $extra_pins {
+    set_clock_uncertainty -hold $uncertainty $pins
+}
 set hold_buffers [expr {[llength [[block] getInsts]] - $cells_after_setup}]
 set port_buffers [buffer_bare_ports]
 detailed_placement

@@ -273,8 +273,8 @@ proc finish_eco {eco_name added_cells start_places chains_added} {
     place_new_cells $added_cells
     legalize_new_cells $added_cells
 
-    # Setup repair sizes and buffers the new cells and their nets alone: every
-    # other cell and net is held by dont_touch for the while
+    # Limit and setup repair size and buffer the new cells and their nets
+    # alone: every other cell and net is held by dont_touch for the while
     set held {}
     set own_nets [dict create]
     foreach inst $added_cells {
@@ -300,6 +300,7 @@ proc finish_eco {eco_name added_cells start_places chains_added} {
     file mkdir $::report_dir
     report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
         > $::report_dir/${eco_name}_placed_setup.rpt
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
     repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
     foreach inst $held {
         $inst setDoNotTouch 0

@@ -21,6 +21,11 @@ set decap_keep_sites       4
 # under 4 ps at FF.
 set routed_hold_margin     4
 
+# The grade's global routes take no such hold back at the west lanes' line
+# capture registers (41 delay cells on global routes), so its tree stage
+# keeps no extra margin there.
+set cts_hold_extra         {}
+
 # Sign-off's extraction reads less hold than the flow's at the line buffers'
 # write data than elsewhere: over the 279 ends under 30 ps of run G4, 1.9 ps
 # less at the median and up to 6.2 ps less, against 0.4 to 1.0 ps at the

@@ -193,16 +193,18 @@ set spare_mix(general)     {INVx1 2 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1 AO22x
 set spare_flops(ring)      {ring_clk 7}
 set spare_flops(crossing)  {gate 7}
 
-# name kind anchor offset. The requester's clusters stand on the way from
-# the open-request count (north, by the configuration crossing) to the ready
-# flop (in the merge channel), where the adder and compare of ECO B go.
+# name kind anchors offset. A cluster stands at the mean of its anchors'
+# centres. The requester's clusters stand halfway between the open-request
+# count (north, by the configuration crossing) and the ready flop, wherever
+# placement puts that flop, so that neither the inputs nor the output of ECO
+# B's adder and compare run the whole way on spare cells.
 set spare_clusters {
     ring_0       ring       {u_ring.u_registers.*}               {-4.0  5.0}
     ring_1       ring       {u_ring.u_registers.*}               { 6.0  5.0}
     crossing_0   crossing   {u_ring.u_config.*}                  {-8.0  6.0}
     crossing_1   crossing   {u_ring.u_config.*}                  { 2.0  8.0}
-    requester_0  requester  {u_fetch.u_requester.issue_ready*}   {30.0 10.0}
-    requester_1  requester  {u_fetch.u_requester.issue_ready*}   {30.0  2.0}
+    requester_0  requester  {u_fetch.u_requester.outstanding* u_fetch.u_requester.issue_ready*} {0.0  4.0}
+    requester_1  requester  {u_fetch.u_requester.outstanding* u_fetch.u_requester.issue_ready*} {0.0 -4.0}
 }
 
 # The clusters that a change of ECO B may draw on; the general grid is kept
@@ -267,7 +269,14 @@ set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP
 # cells, so only the ends that miss the margin are repaired.
 set setup_margin           10
 set hold_margin            2
-set routed_hold_margin     $hold_margin
+# Register groups that keep more hold margin in the tree stage's repair, in
+# ps. At the two west lanes' line capture registers the global routes took
+# back up to 20.2 ps of hold at FF, and the global route stage then added a
+# third delay cell at 597 ends, where this margin costs 87 cells at the tree.
+set cts_hold_extra         [list {u_fetch.u_line_lane_0.capture*} 20 {u_fetch.u_line_lane_1.capture*} 20]
+# Sign-off's extraction read up to 0.7 ps less hold at FF than the flow's on
+# scan inputs, so the routed repair keeps 1 ps more.
+set routed_hold_margin     3
 # Ends captured at these macros get this much more hold margin in the routed
 # repair, in ps, for each macro name. None in the 900 MHz grade.
 set routed_hold_extra      [dict create]

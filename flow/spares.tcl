@@ -28,21 +28,28 @@ proc place_at {inst x y} {
 }
 
 # Mean place of the instances whose names match a pattern
-proc anchor_of {pattern} {
+proc anchor_of {patterns} {
     set sum_x 0.0
     set sum_y 0.0
-    set count 0
-    foreach inst [[block] getInsts] {
-        if {![string match $pattern [$inst getName]]} continue
-        lassign [$inst getLocation] x y
-        set sum_x [expr {$sum_x + [um $x]}]
-        set sum_y [expr {$sum_y + [um $y]}]
-        incr count
+    foreach pattern $patterns {
+        set pattern_x 0.0
+        set pattern_y 0.0
+        set count 0
+        foreach inst [[block] getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            set pattern_x [expr {$pattern_x + [um $x]}]
+            set pattern_y [expr {$pattern_y + [um $y]}]
+            incr count
+        }
+        if {$count == 0} {
+            error "spares: no instance matches $pattern"
+        }
+        set sum_x [expr {$sum_x + $pattern_x / $count}]
+        set sum_y [expr {$sum_y + $pattern_y / $count}]
     }
-    if {$count == 0} {
-        error "spares: no instance matches $pattern"
-    }
-    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set patterns_count [llength $patterns]
+    return [list [expr {$sum_x / $patterns_count}] [expr {$sum_y / $patterns_count}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -141,8 +148,8 @@ proc add_cluster {name kind centre mix flop_clock flop_count} {
 # ----------------------------------------------------------------------------
 set clusters {}
 set spare_tie_nets {}
-foreach {name kind pattern offset} $spare_clusters {
-    lassign [anchor_of $pattern] anchor_x anchor_y
+foreach {name kind patterns offset} $spare_clusters {
+    lassign [anchor_of $patterns] anchor_x anchor_y
     lassign $offset offset_x offset_y
     set flop_clock ""
     set flop_count 0
