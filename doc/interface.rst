@@ -201,6 +201,15 @@ the edge that transfers the pair, when every earlier pair has left by the
 edge that samples ``line_valid`` and ``pair_ready`` stays high from that edge
 on.
 
+While ``pair_ready`` is held low at the default configuration (``RUN_LEN``
+equal to ``RUN_LENGTH``, ``IDLE_CLOSE`` 16) and rays with random addresses
+are offered in every cycle, the block takes 933 rays at ``RUN_LENGTH`` 19
+before ``ray_ready`` stays low, counting every ray accepted and not yet paired.
+A bank takes a new run only while fewer than four of its runs wait, and the
+generation queue holds eight generations of at most eight runs, so the eight
+pending banks hold far fewer than their 2,048 entries. A scheduler that holds
+its pairs back must size for this figure.
+
 4.6 Empty fetcher
 -----------------
 
@@ -250,8 +259,11 @@ holds while all of the following hold.
 
 The issue side and the pair output each move at most one ray per cycle, so a
 line that arrives later after its request than every earlier line may hold
-the pair output for the difference. Once a line has arrived at the bound, no
-later line can arrive later than that.
+the pair output for the difference. The eight credits of section 3.3 carry at
+most 0.8 lines a cycle (specification, section 6), so a stretch of one-ray
+lines longer than the credits in hand makes later lines arrive after the
+bound, even when the generation averages four rays a line. Pairs are then
+lost, and the sustained rate stays below 1.000 for such a workload.
 
 The sustained rate is the number of pairs divided by the number of cycles over
 a window of the steady state. The window opens at the 1,000th pair since the

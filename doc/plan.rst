@@ -610,7 +610,11 @@ A cap of 2 fails outright, since 0.20 lines a cycle is below the average need.
 A cap of 4 carries the average but still loses up to 4 cycles in local runs of
 short lines, and 3 loses up to 9. A cap of 7 is the smallest with no bubble on
 six seeds, and 8 is chosen, which supplies 0.8 lines a cycle, 3.2 times the
-average need. Lines of a single ray then run at 0.8 pairs a cycle. The unused
+average need. Lines of a single ray then run at 0.8 pairs a cycle, and a
+generation of four rays a line that opens with a stretch of 35 one-ray lines
+spends the credits in hand and loses pairs behind it (up to 37 in one case
+of the testbench at ``RUN_LENGTH`` 19 and 191 at 48). This falls short of one
+pair a cycle on every workload of four rays a line and is an open item. The unused
 count needs 4 bits. An L1 slower than the agreed latency lengthens the loop
 and lowers the limit to 8 / (latency + 2), so the interface description makes
 the latency a rule for the L1 (the node fetcher interface description,
