@@ -143,26 +143,29 @@ proc place_decap {} {
     return [list $placed $area $free_total]
 }
 
-# Ends captured at the named macros are padded further in the routed repair:
-# their clock pins take a hold uncertainty of their own, the constraints'
-# hold uncertainty there plus the extra. The constraints' value is read from
-# the timer as the rise of the macros' worst hold slack with the pins' own
-# uncertainty at 0. Returns the pins, whose own uncertainty is removed after
-# the repair.
+# Ends captured at the named macros, or at the registers that a pattern
+# names, are padded further in the routed repair: their clock pins take a
+# hold uncertainty of their own, the constraints' hold uncertainty there plus
+# the extra. The constraints' value is read from the timer as the rise of the
+# group's worst hold slack with the pins' own uncertainty at 0. Returns the
+# pins, whose own uncertainty is removed after the repair.
 proc raise_macro_hold_margin {extras} {
     set raised {}
-    dict for {master extra} $extras {
-        set macros [get_cells -quiet -hierarchical -filter "ref_name == $master"]
-        if {[llength $macros] == 0} {
-            error "routed hold margin: no instance of $master"
+    dict for {group extra} $extras {
+        set cells [get_cells -quiet -hierarchical -filter "ref_name == $group"]
+        if {[llength $cells] == 0} {
+            set cells [get_cells -quiet $group]
         }
-        set clock_pins [get_pins -of_objects $macros -filter "direction == input && is_clock"]
-        set before [macro_hold_slack $macros]
+        if {[llength $cells] == 0} {
+            error "routed hold margin: no instance of $group"
+        }
+        set clock_pins [get_pins -of_objects $cells -filter "direction == input && is_clock"]
+        set before [macro_hold_slack $cells]
         set_clock_uncertainty -hold 0 $clock_pins
-        set uncertainty [expr {[macro_hold_slack $macros] - $before}]
+        set uncertainty [expr {[macro_hold_slack $cells] - $before}]
         set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $clock_pins
         puts [format "routed hold margin: %d clock pins of %s at %.1f ps of hold uncertainty, the constraints' %.1f plus %.1f" \
-                  [llength $clock_pins] $master [expr {$uncertainty + $extra}] $uncertainty $extra]
+                  [llength $clock_pins] $group [expr {$uncertainty + $extra}] $uncertainty $extra]
         lappend raised {*}$clock_pins
     }
     return $raised

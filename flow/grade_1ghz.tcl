@@ -32,4 +32,10 @@ set cts_hold_extra         {}
 # median on register and scan ends, whose worst is 3.8 ps at sign-off. The
 # routed repair pads the ends at the line buffers' SRAMs 5 ps further, 9 ps
 # in all, which keeps them over 1.9 ps at sign-off at the largest gap seen.
-set routed_hold_extra      [dict create fakeram7_64x256 5]
+#
+# On the grade of the mended RTL sign-off read up to 7.3 ps less hold at FF
+# than the flow at the pair quarter registers of lanes 3 and 1 (median 6.3
+# and 4.4 ps), behind the pair gates, and at most 3.4 ps less at every other
+# register end under 12 ps. Those registers are padded 6 ps further, 10 ps in
+# all.
+set routed_hold_extra      [dict create fakeram7_64x256 5 {u_fetch.u_line_lane_*.pair_quarter*} 6]
