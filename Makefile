@@ -380,7 +380,7 @@ TWO_PORT_CHECK_TREE = CHECKS_DIR=$(TWO_PORT_DIR)/checks CHECK_RTL="$(TWO_PORT_RT
                       CHECK_BENCH=$(TWO_PORT_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(TWO_PORT_TREE)/design.json \
                       MACRO_MODELS="$(TWO_PORT_MODELS)"
 
-.PHONY: two-port-tree check-two-port-rtl
+.PHONY: two-port-tree check-two-port-rtl check-rate-listed-2p
 
 two-port-tree: $(TWO_PORT_TREE)/applied
 
@@ -393,10 +393,17 @@ $(TWO_PORT_TREE)/applied: $(TWO_PORT_PATCHES) $(ECO_TREE_INPUTS)
 
 $(TWO_PORT_RTL): $(TWO_PORT_TREE)/applied ;
 
-# The derivative's own function checks on its RTL
+# The derivative's own function checks on its RTL. Its two-port line buffer
+# removes the burst losses, so the listed seeds and burst cases must pass
+# here. The one-ray line and capacity cases stay listed misses of the
+# derivative too, and check-rate-listed-2p runs them with the rest.
 check-two-port-rtl: $(TWO_PORT_TREE)/applied
-	$(MAKE) --no-print-directory $(TWO_PORT_CHECK_TREE) check-reset-rtl check-rate-rtl check-rate-listed-rtl \
+	$(MAKE) --no-print-directory $(TWO_PORT_CHECK_TREE) RATE_LISTED_TESTS="rate_miss rate_burst" \
+	    check-reset-rtl check-rate-rtl check-rate-listed-rtl \
 	    check-simulators-rtl check-ring-phase-rtl check-line-collision-rtl
+
+check-rate-listed-2p: $(TWO_PORT_TREE)/applied
+	$(MAKE) --no-print-directory $(TWO_PORT_CHECK_TREE) check-rate-listed-rtl
 
 # ----------------------------------------------------------------------------
 # Own checks and models
