@@ -69,10 +69,7 @@
       "+test=bursts",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=idle_lowered",
-      "+test=run_length_skid",
-      "+test=snapshot_edge",
-      "+test=ring_reset",
+      "+test=idle_lowered+run_length_skid+snapshot_edge+ring_reset",
       "+test=ring",
       "+test=ties",
       "+test=empty",

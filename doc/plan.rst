@@ -97,7 +97,10 @@ macros, 17,963 of the cells registers, and 19,491.2 um2 including the macros'
 Liberty area. Its flat netlist keeps only the 28 comparator modules, so the
 counts by unit in the following table come from a synthesis of the same
 design at the same commit with every unit kept whole. That run gives 42,105
-cells, because no optimization crosses a unit boundary there.
+cells, because no optimization crosses a unit boundary there. Commit
+1b13531 adds 12 flops to the intake, the ``RUN_LEN`` of each skid slot, and
+16 to the snapshot crossing, the outstanding count's two-edge delay. Synthesis
+of that RTL gives 41,212 standard cells, 17,989 of them registers.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +112,7 @@ cells, because no optimization crosses a unit boundary there.
      - Cells
      - Flops
    * - intake (``u_intake``)
-     - skid buffer behind ``ray_ready``, which comes from a flop, each slot
-       with the ``RUN_LEN`` in force when its ray was accepted, and the idle
+     - skid buffer behind ``ray_ready``, which comes from a flop, and the idle
        counter that places close events in the ray stream
      - 2 x 64 flops, 8-bit idle count
      - 498

@@ -108,7 +108,9 @@ cycles after the write. The testbench then takes the new value in force.
 ======
 
 The runs are selected by ``+test`` and listed in ``design.json``, as the
-following table shows. The last column names the rows of the design review that each
+following table shows. A run may join tests with '+', which then run one
+after the other, so that the list keeps the twelve runs that the sign-off
+bench takes. The last column names the rows of the design review that each
 run covers. Rows DR-8 and DR-9 concern the netlist and the clock tree and have
 no run, and row DR-4 is covered by every run, which uses the project's macro
 models.
@@ -141,15 +143,15 @@ models.
      - core resets with misses owed and credits held, after 1, 2 and 3 ring writes, with the intake disabled and during a ring frame, with a ray at address 0 offered from the first cycle after each reset, a reset straight from the pin in test mode under traffic, and snapshots interrupted by core resets 0 to 36 cycles after the write, a snapshot written during a 400-cycle core reset, which must stay incomplete until the reset ends and then copy the cleared counters, and a core reset that ends inside a ring reset with rays offered, where ``ray_ready`` must stay low until the ring reset ends and rise within the load bound after it
      - 6.3, 7.1, 7.2, 8.1, 8.2
      - DR-5, DR-6, DR-7
-   * - ``+test=idle_lowered``
+   * - ``+test=idle_lowered``, in the run ``+test=idle_lowered+run_length_skid+snapshot_edge+ring_reset``
      - eight rays after ``IDLE_CLOSE`` was written to 255, then ``IDLE_CLOSE`` written to 10 more than 64 cycles after the last ray, when the idle count has passed 10, and in a second case a ring reset 40 cycles after the last ray, which brings it back to 16; in both the rays must be requested and paired within the load bound of section 7.1 and 100 cycles more
      - 4.1, 7.3, 7.4, 8.2
      - 
-   * - ``+test=run_length_skid``
+   * - ``+test=run_length_skid``, in the same run
      - ``RUN_LEN`` 1 with ``pair_ready`` low until ``ray_ready`` stays low, so that two accepted rays wait in the intake's skid registers behind a closed run, then ``RUN_LEN`` written to 9 and 216 more rays on the same two addresses; the scoreboard takes each run's length at the acceptance of its first ray, so the pair order fails when a waiting ray takes the later value
      - 4.1, 7.3
      - 
-   * - ``+test=snapshot_edge``
+   * - ``+test=snapshot_edge``, in the same run
      - eight snapshots under traffic; the four values of each must equal the ray, pair and request counts and the outstanding count of one edge of ``clk`` between the write and the completion, as the testbench records them at every edge
      - 6.3
      - 

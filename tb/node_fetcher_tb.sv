@@ -3374,6 +3374,8 @@ module node_fetcher_tb;
   // ==========================================================================
   initial begin : main
     test_sequence tests;
+    string        sequence_names [$];
+    string        sequence_name;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     debug = $test$plusargs("debug");
@@ -3384,24 +3386,41 @@ module node_fetcher_tb;
 
     // The rate runs and the later tests are started here rather than in the
     // case list below, because the ECO revision's patch replaces that list
-    // whole. The disable keeps the list from running after finish_run, since
-    // after $finish Verilator goes on until the block waits.
-    if (test_name == "rate_scan" || test_name == "rate_burst" || test_name == "rate_ones" || test_name == "capacity"
-        || test_name == "idle_lowered" || test_name == "run_length_skid" || test_name == "snapshot_edge") begin
+    // whole. A name may join several of these tests with '+', one after the
+    // other, and ring_reset may join them, so that the design's list keeps
+    // its twelve runs. The disable keeps the list from running after
+    // finish_run, since after $finish Verilator goes on until the block waits.
+    sequence_names.delete();
+    sequence_name = "";
+    foreach (test_name[i]) begin
+      if (test_name[i] == "+") begin
+        sequence_names.push_back(sequence_name);
+        sequence_name = "";
+      end else begin
+        sequence_name = {sequence_name, test_name.substr(i, i)};
+      end
+    end
+    sequence_names.push_back(sequence_name);
+    if (sequence_names[0] inside {"rate_scan", "rate_burst", "rate_ones", "capacity",
+                                  "idle_lowered", "run_length_skid", "snapshot_edge"}) begin
       tests = new();
       tests.l1_default();
       tests.ports_open();
-      case (test_name)
-        "rate_scan":       tests.test_rate_scan();
-        "rate_burst":      tests.test_rate_burst();
-        "rate_ones":       tests.test_rate_ones();
-        "capacity":        tests.test_capacity();
-        "idle_lowered":    begin cycle_limit = 20000; tests.test_idle_lowered();    end
-        "run_length_skid": begin cycle_limit = 20000; tests.test_run_length_skid(); end
-        "snapshot_edge":   begin cycle_limit = 30000; tests.test_snapshot_edge();   end
-        default:           fail($sformatf("unknown test %s", test_name));
-      endcase
-      tests.wait_core(20);
+      foreach (sequence_names[i]) begin
+        phase = sequence_names[i];
+        case (sequence_names[i])
+          "rate_scan":       tests.test_rate_scan();
+          "rate_burst":      tests.test_rate_burst();
+          "rate_ones":       tests.test_rate_ones();
+          "capacity":        tests.test_capacity();
+          "idle_lowered":    begin cycle_limit = cycle + 20000; tests.test_idle_lowered();    end
+          "run_length_skid": begin cycle_limit = cycle + 20000; tests.test_run_length_skid(); end
+          "snapshot_edge":   begin cycle_limit = cycle + 30000; tests.test_snapshot_edge();   end
+          "ring_reset":      begin cycle_limit = cycle + 60000; tests.test_ring_reset();      end
+          default:           fail($sformatf("unknown test %s", sequence_names[i]));
+        endcase
+        tests.wait_core(20);
+      end
       finish_run();
       disable main;
     end
