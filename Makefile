@@ -134,11 +134,14 @@ report-path-classes: $(LAYOUT)/final.odb
 # The project's own checks first, then the sign-off command on the layout
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+# SIGNOFF_RUN=true runs every own check and equivalence run of make signoff
+# without the sign-off command, so that they can run beside its whole runs
+SIGNOFF_RUN  ?= signoff run
 
 .PHONY: signoff check-final
 signoff: $(LAYOUT)/final.gds handoff
 	$(MAKE) check-final check-scan check-reset check-rate-rtl check-simulators-rtl
-	signoff run signoff/node_fetcher.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/node_fetcher.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) equiv-final
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-metal
@@ -150,7 +153,7 @@ signoff-eco: eco-tree eco-gds eco-handoff build/eco/synth/node_fetcher.v
 	    CHECK_RTL="$(ECO_RTL)" CHECK_BENCH=$(ECO_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(ECO_TREE)/design.json \
 	    check-final check-scan check-reset check-rate-rtl check-simulators-rtl
 	$(PYTHON) checks/eco_rules.py --base $(LAYOUT)/final.def --revision $(ECO_LAYOUT)/final.def --reports $(ECO_LAYOUT)/reports
-	signoff run signoff/node_fetcher_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/node_fetcher_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) equiv-eco_a equiv-eco_b
 
 # The metal revision's own checks, and its clock nets against the base's
@@ -159,7 +162,7 @@ signoff-metal: metal-tree metal-gds metal-handoff build/metal/synth/node_fetcher
 	    CHECK_RTL="$(METAL_RTL)" CHECK_BENCH=$(METAL_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(METAL_TREE)/design.json \
 	    check-final check-scan check-reset check-rate-rtl check-simulators-rtl
 	$(MAKE) check-clock-wiring
-	signoff run signoff/node_fetcher_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/node_fetcher_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) equiv-metal
 
 .PHONY: signoff-metal check-clock-wiring
@@ -357,7 +360,7 @@ signoff-1ghz: grade-tree grade-gds grade-handoff
 	    CHECK_RTL="$(GRADE_RTL)" CHECK_BENCH=$(GRADE_TREE)/tb/node_fetcher_tb.sv CHECK_DESIGN=$(GRADE_TREE)/design.json \
 	    check-final check-scan check-reset check-rate-rtl check-simulators-rtl
 	$(MAKE) check-grade-floorplan check-ring-phase
-	signoff run signoff/node_fetcher_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/node_fetcher_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) equiv-1ghz
 
 # Macro places, the supply grid and the pins' shapes against the base's
