@@ -226,9 +226,11 @@ build/eco/patch/%.v: eco/%.sv eco/%.sdc $(SYNTH_DIR)/liberty.txt
 	    --threads 4 $(addprefix --dont-use ,$(PATCH_DONT_USE)) --same-polarity -o $@ eco/$*.sv \
 	    > build/eco/patch/$*.log 2>&1 || { tail -20 build/eco/patch/$*.log; rm -f $@; exit 1; }
 
-# The ECO netlists grow from the base's synthesis, whose hints they take
-$(eval $(call EQUIV_NETLIST,eco_a,build/eco/layout/eco_a.v,scan_en=0,scan_out,$(ECO_RTL_A)))
-$(eval $(call EQUIV_NETLIST,eco_b,build/eco/layout/eco_b.v,scan_en=0,scan_out,$(ECO_RTL_AB)))
+# Each ECO netlist is proved with the hints of its own RTL's synthesis. With
+# the base's hints eqcheck found no register relation on the ECO netlists of
+# the RTL of commit 1b13531 (INCONCLUSIVE, exit 2).
+$(eval $(call EQUIV_NETLIST,eco_a,build/eco/layout/eco_a.v,scan_en=0,scan_out,$(ECO_RTL_A),$(ECO_SYNTH_A)))
+$(eval $(call EQUIV_NETLIST,eco_b,build/eco/layout/eco_b.v,scan_en=0,scan_out,$(ECO_RTL_AB),$(ECO_SYNTH)))
 $(ECO_RTL_A): build/eco/tree_a/applied ;
 $(ECO_RTL_AB): build/eco/tree/applied ;
 $(EQ_DIR)/eco_a/eq.inputs: $(ECO_SYNTH_A)/node_fetcher.v
