@@ -157,7 +157,7 @@ the tester drives each reset directly on its own clock.
 ========= ============ ================================
 Chain     Clock        Flops
 ========= ============ ================================
-0 to 22   ``clk``      775 each, 776 in chains 7, 15, 22
+0 to 22   ``clk``      776 or 777 each
 23        ``ring_clk`` 165, 14 of them spares
 ========= ============ ================================
 
@@ -165,8 +165,8 @@ Chain 23 shifts on ``ring_clk`` and must be hooked to a tester channel timed
 on that clock. The chains are stitched by placed location after the first
 placement, so ``scan_out`` is tied low in the RTL and driven only in the
 netlist from the layout. The lengths above are those of the base's
-delivered layout. The ECO revision adds 3 flops (ECO A) and 7 flops (ECO B)
-to the core chains beside them and 7 flops to chain 23, which then holds 172
+delivered layout. The ECO revision adds 3 flops (ECO A) to chain 13 and 7
+flops (ECO B) to chain 17 and to chain 23, which then holds 172
 (section 11). In the functional mode ``scan_en`` and ``test_mode``
 must be held low. While the chains shift, the tester holds ``rst_n`` and
 ``ring_rst_n`` released and drives and samples every port 4 ns from the
@@ -229,10 +229,10 @@ pair output (``pair_*``)                    555 ps    555 ps
 control ring (``ring_in*``, ``ring_out*``)  4 ns      4 ns
 =========================================== ========= =========
 
-The block's clock tree brings its port registers within 43.2 ps of the mean
-arrival at the slow corner in the base and 43.0 ps in the ECO revision, with
-a mean insertion delay of 346.9 ps (sign-off of release 1.2, the last that
-reports it). The line capture registers stand earliest, since
+The block's clock tree brings its port registers within 46.7 ps of the mean
+arrival at the slow corner in the base and 46.8 ps in the ECO revision, with
+a mean insertion delay of 353.3 ps to its registers on the routed base (run
+R16). The line capture registers stand earliest, since
 their gates hang about 40 ps up the tree to shorten the ``line_data`` hold
 repair. ``rst_n`` and ``ring_rst_n`` are asynchronous to both
 clocks.
@@ -278,7 +278,7 @@ open node requests              up to 131, the match queue's     at most ``REQUE
                                 128 and the 3 rays read ahead
                                 of it
 scan chains                     section 7                        section 7, chain 23 at 172 flops
-placed cells                    47,206, 506 of them spares       47,415
+placed cells                    47,734, 506 of them spares       47,951
 timing views                    the base's Liberty and SPEF      the revision's own, of the same arcs
 =============================== ================================ ====================================
 

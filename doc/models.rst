@@ -372,9 +372,12 @@ rotate through all eight banks.
 ``model/nf_reference.py`` gives the pair order, the bank and generation of
 each pair, the request sequence and the line number of each pair from the
 transfers at the intake. Function ``reference(transfers, run_length,
-idle_close, pair_cycles, forget_delay)`` takes a list of ``(cycle, ray)``
-pairs for one reset period. A close event falls between two transfers with at
-least ``IDLE_CLOSE`` idle cycles between them, and after the last transfer. The
+idle_close, pair_cycles, forget_delay, changes)`` takes a list of ``(cycle,
+ray)`` pairs for one reset period, and ``changes`` lists the run length and
+idle count in force from given cycles. A close event falls between two
+transfers once at least ``IDLE_CLOSE`` idle cycles have passed, with the
+value in force at each cycle, and after the last transfer. A run takes the
+run length in force when its first ray was transferred. The
 request sequence also needs the cycles of the pair transfers: the fetcher is
 empty in a cycle when every ray transferred in an earlier cycle has left as a
 pair in an earlier cycle, and it forgets the previous address at the end of
@@ -383,8 +386,9 @@ of its transfers with
 ``python3 model/nf_reference.py --run-length N --idle-close N --forget-delay N LOG``,
 which prints ``reference check PASS`` or the first mismatch and exits non-zero.
 The log holds one line per event: ``R cycle ray`` for a ray transfer,
-``P cycle ray`` for a pair transfer (ray part) and ``Q cycle address`` for a
-request, with cycles in decimal and data in hexadecimal. Rays in a log must be
+``P cycle ray`` for a pair transfer (ray part), ``Q cycle address`` for a
+request and ``C cycle run idle`` for the values in force from a cycle, with
+cycles in decimal and data in hexadecimal. Rays in a log must be
 unique.
 
 5 Protocol models

@@ -95,6 +95,16 @@ The following table lists the releases and their runs, which the record
        from a fresh clone with ``--record``). The 900 MHz revisions build to
        release 1.4's layouts there. The grade of that build passed
        ``signoff run --release`` too (29 checks passed).
+   * - mends
+     - c7b052c to 53ede23
+     - R16, E16, M16, G7
+     - Mends the idle close after a lowered ``IDLE_CLOSE``, the run length of
+       rays waiting in the intake's skid registers and the snapshot's
+       outstanding count (commit 1b13531), with a testbench test of each,
+       and lays out all four configurations again (*Intake, run former and
+       snapshot mends*). All four ended with SIGNOFF PASS from one whole sign-off
+       run each with ``--record`` at commit 333624e, and their own checks
+       passed. No release run was made.
 
 2.1 Release 1.4
 ---------------
@@ -177,10 +187,13 @@ The specification and models, the RTL at full size, the testbench, the
 constraints of both modes, the flow from synthesis to GDS and the hand-off
 views of the four configurations are complete. All four were signed off
 from one clean rebuild and passed their release runs in release 1.4. The
+RTL with the intake, run former and snapshot mends is laid out again in all
+four and signed off (runs R16, E16, M16 and G7). The
 spare pool stands in the base and in the grade. The metal revision of ECO B
 is signed off as a metal-only change. The 1 GHz grade is signed off at
 1.0 ns from its own synthesis, with decap placed before routing, and its
-hold at FF has stood above +1.9 ps at sign-off since commit d8fcd56. The
+hold at FF has stood above +1.9 ps at sign-off since commit d8fcd56 (+3.29 ps
+in run G7). The
 cell power and cell count targets of every configuration are met, and so
 are the project's own checks, except the listed rate misses and the hold
 cell count.
@@ -198,8 +211,8 @@ and *Design review*, finding V-1).
 4 Open items
 ============
 
-Three items are open. All are listed in ``signoff/pending``. The first two
-each have an own check that fails on them, and the third is the unbuilt
+Five items are open. All are listed in ``signoff/pending``. The first four
+each have an own check that fails on them, and the fifth is the unbuilt
 layout of the two-port derivative.
 
 4.1 Rate bursts
@@ -210,24 +223,50 @@ staging registers read 1.000 at every workload seed from 1 to 400, but a
 burst of returned lines behind a late line still holds the line buffer's
 single port for writes. The workload loses 5 pairs at 4 of the seeds 1 to
 22,000 (0.99953 at worst), and three directed cases whose generations
-average four rays a line lose 9 (0.997274 after ten one-ray lines). No
-number of staging registers removes it (*Design review*, finding V-4).
-``make check-rate-listed`` fails on it.
+average four rays a line lose 9 (0.997274 after ten one-ray lines). Over
+late-line latencies of 24 to 55 cycles the worst case loses up to 7 pairs in
+one generation at ``RUN_LENGTH`` 17 to 19 and 8 at 20 to 48. At 16 the
+case's window is too short for a figure, and no bound on the loss under
+other L1 timings is known. No number of staging registers removes it
+(*Design review*, finding V-4). ``make check-rate-listed`` fails on it.
 
-4.2 Hold cells
+4.2 One-ray lines and credits
+-----------------------------
+
+The pending row ``rate_line_credits`` covers generations of four rays a line
+that open with a stretch of one-ray lines. The eight credits carry at most
+0.8 lines a cycle (specification, section 6), so such a stretch spends the
+credits in hand, and the lines after it arrive later than the latency bound.
+The testbench's four cases of 35 one-ray lines lose 137 pairs at
+``RUN_LENGTH`` 19 (up to 37 in one case, a rate of 0.9931) and up to 191 at
+48 (0.965). A larger credit cap would change the interface's credit rule,
+and it was not tried in the RTL. ``make check-rate-listed`` fails on it.
+
+4.3 Pending bank capacity
+-------------------------
+
+The pending row ``bank_capacity`` covers the rays that the block takes with
+the pair output stalled. The requirements give the eight pending banks 2,048
+waiting rays. A bank takes a new run only while fewer than four of its runs
+wait, and the generation queue holds 64 runs, so at the default
+configuration the block takes 933 rays at ``RUN_LENGTH`` 19 and 838 with
+ECO B (1,970 at 48). The interface description, section 4.5, gives the
+figure. ``make check-rate-listed`` fails on it.
+
+4.4 Hold cells
 --------------
 
 The pending row ``hold_cells`` covers the hold delay cell count. Release 1.2
 asks for at most 728 hold delay cells, a quarter of run R12's 2,912. The
-base of release 1.3 (run R14) has 1,689, because the hold repair also takes
-RVT delay cells. Of these, 1,537 stand between ``line_data`` and the line
-capture registers, whose 0 ps minimum input delay from the mean clock
+base of run R16 has 2,076 (release 1.4 had 1,689), because the hold repair
+also takes RVT delay cells. Of these, 1,624 stand between ``line_data`` and
+the line capture registers, whose 0 ps minimum input delay from the mean clock
 arrival asks 38 to 60 ps at FF at registers up to 400 um from the clock pin.
 Earlier attempts reached 1,875 at best (*Power and hold cell attempts
 (C1-C8, H1-H6)*, section "2 Hold delay cells"). ``make check-hold-cells``
 fails on it.
 
-4.3 Two-port derivative
+4.5 Two-port derivative
 -----------------------
 
 The pending row ``two_port_layout`` covers the derivative ``node_fetcher_2p``,
@@ -258,29 +297,33 @@ run records.
    * - Weakness
      - Detail
    * - release runs
-     - Release 1.3 had no release run of its own build, and release 1.4's
-       release runs cover its revisions. At commit d8fcd56 only the grade
-       had a whole sign-off run and a release run. The 900 MHz revisions
-       rest on release 1.4's runs, since their final DEF and GDS there equal
-       release 1.4's.
+     - The layouts of the mended RTL (runs R16, E16, M16 and G7) have one
+       whole sign-off run each and no release run. Release 1.4's release
+       runs cover the RTL before the mends.
    * - grade hold at FF
-     - The grade's hold at FF rests on margins in the flow's routed repair,
-       4 ps everywhere and 5 ps more at the line buffers' SRAM write data,
-       where sign-off's extraction read up to 6.2 ps less hold than the
-       flow's on run G4. The flow's extraction was not brought closer to
+     - The grade's hold at FF rests on margins in the flow's routed repair:
+       4 ps everywhere, 5 ps more at the line buffers' SRAM write data and
+       6 ps more at the line lanes' pair quarter registers, where sign-off's
+       extraction read up to 6.2 and 7.3 ps less hold than the flow's (runs
+       G4 and G7). The flow's extraction was not brought closer to
        sign-off's, so a layout whose gaps are larger elsewhere could miss
-       again (*1 GHz grade (runs G1 to G3, G5 and G6)*, section "Third
-       attempt (G5 and G6)").
+       again.
    * - grade decap
      - The grade's decap is lifted for the routed repair and put back where
        its sites stay free. The share of half the free sites was not varied.
    * - hold margin at FF
-     - Hold at FF is +1.91 ps at sign-off in the 900 MHz revisions, 0.01 ps
-       above the +1.9 ps kept from release 1.1.
+     - Hold at FF is +3.34 ps at sign-off in the base and +2.67 ps in the
+       ECO revision, over the +1.9 ps kept; the flow's routed repair keeps
+       3 ps, against sign-off reading up to 0.7 ps less on scan inputs.
+   * - tree hold margin
+     - The tree stage keeps 20 ps more hold margin at the west line lanes'
+       capture registers, the worst loss on global routes of one layout
+       (R16c). The figure was not varied, and a placement whose loss is
+       larger could again add a third delay cell at those inputs.
    * - port registers
-     - The port registers stand up to 43 ps from the mean clock arrival,
-       against the 55 ps bar, because the line capture gates hang 40 ps
-       early on the tree.
+     - The port registers stand up to 46.8 ps from the mean clock arrival,
+       against the 55 ps bar, because the line capture gates hang about
+       40 ps early on the tree.
    * - hold cell count
      - The hold cell count of the base moves by hundreds of cells with small
        changes of placement, since the line capture gates' place on the
@@ -322,4 +365,13 @@ run records.
        derivative's RTL are the acceptance of the staging depth. The line
        collision testbench holds the five-cycle bound only for a line whose
        pairing unit has no earlier pair waiting.
-
+   * - mend tests
+     - No test checks directly that one idle close event at most takes
+       place in each stretch; a second event would show only through the
+       pair order. ``+test=snapshot_edge`` finds the old two-edge skew at
+       3 of its 8 snapshots at seed 1, so it depends on where the
+       snapshots fall.
+   * - ECO equivalence hints
+     - The ECO netlists are proved with the hints of the ECO tree's own
+       synthesis; with the base's hints the equivalence checker gave no
+       answer on the mended RTL.
