@@ -223,11 +223,12 @@ staging registers read 1.000 at every workload seed from 1 to 400, but a
 burst of returned lines behind a late line still holds the line buffer's
 single port for writes. The workload loses 5 pairs at 4 of the seeds 1 to
 22,000 (0.99953 at worst), and three directed cases whose generations
-average four rays a line lose 9 (0.997274 after ten one-ray lines). Over
-late-line latencies of 24 to 55 cycles the worst case loses up to 7 pairs in
-one generation at ``RUN_LENGTH`` 17 to 19 and 8 at 20 to 48. At 16 the
-case's window is too short for a figure, and no bound on the loss under
-other L1 timings is known. No number of staging registers removes it
+average four rays a line lose 9 (0.997274 after ten one-ray lines). The
+worst case loses 6 pairs in one generation at ``RUN_LENGTH`` 17, 7 at 18
+and 19 and 8 at 20 to 48, and no more than 8 over late-line latencies of 24
+to 55 cycles. At 16 the case's window is too short for a figure, and no
+bound on the loss under other L1 timings is known (*Intake, run former and
+snapshot mends*, section "Listed misses by run length"). No number of staging registers removes it
 (*Design review*, finding V-4). ``make check-rate-listed`` fails on it.
 
 4.2 One-ray lines and credits
@@ -238,8 +239,8 @@ that open with a stretch of one-ray lines. The eight credits carry at most
 0.8 lines a cycle (specification, section 6), so such a stretch spends the
 credits in hand, and the lines after it arrive later than the latency bound.
 The testbench's four cases of 35 one-ray lines lose 137 pairs at
-``RUN_LENGTH`` 19 (up to 37 in one case, a rate of 0.9931) and up to 191 at
-48 (0.965). A larger credit cap would change the interface's credit rule,
+``RUN_LENGTH`` 19 (up to 37 in one case, a rate of 0.9931). The worst case
+loses from 14 pairs at ``RUN_LENGTH`` 17 to 191 at 48 (0.965). A larger credit cap would change the interface's credit rule,
 and it was not tried in the RTL. ``make check-rate-listed`` fails on it.
 
 4.3 Pending bank capacity
@@ -250,7 +251,7 @@ the pair output stalled. The requirements give the eight pending banks 2,048
 waiting rays. A bank takes a new run only while fewer than four of its runs
 wait, and the generation queue holds 64 runs, so at the default
 configuration the block takes 933 rays at ``RUN_LENGTH`` 19 and 838 with
-ECO B (1,970 at 48). The interface description, section 4.5, gives the
+ECO B, from 786 at 16 to 1,970 at 48. The interface description, section 4.5, gives the
 figure. ``make check-rate-listed`` fails on it.
 
 4.4 Hold cells

@@ -218,6 +218,57 @@ most 3.4 ps less. The grade's routed repair now pads those registers 6 ps
 further, and sign-off's slack check then read +3.29 ps (14 cells added by
 the routed repair).
 
+Listed misses by run length
+---------------------------
+
+The following table gives the three listed figures at every ``RUN_LENGTH``
+from 16 to 48, measured with the testbench's ``rate_burst``, ``rate_ones``
+and ``capacity`` runs on copies of the base's mended RTL and bench with
+``RUN_LENGTH`` changed. No make target repeats it. The burst cases ran at
+their own late-line latencies (49, 49 and 51 cycles) and the one-ray cases
+at data latencies of 24, 42, 60 and 78 cycles. Over late-line latencies of
+24 to 55 cycles, tried at every ``RUN_LENGTH`` for five of them and at seven
+values for the rest, no burst case lost more than 8 pairs, and at 34 cycles
+none lost any.
+
+=========== ================ ==================== ========== ========
+RUN_LENGTH  Burst cases lost One-ray cases lost   Worst rate Capacity
+=========== ================ ==================== ========== ========
+16          no figure        16/11/16/12          0.996988   786
+17          6/1/1            14/12/14/8           0.997319   835
+18          7/1/1            33/35/33/33          0.993315   884
+19          7/1/1            35/35/30/37          0.993063   933
+20          8/1/1            37/36/34/36          0.992936   922
+21          8/0/0            39/39/36/39          0.992591   863
+22          8/0/0            45/37/44/70          0.986759   904
+23          8/0/0            43/43/47/47          0.991309   945
+24          8/0/0            49/45/45/58          0.989169   986
+25          8/0/0            51/45/48/73          0.986158   1,027
+26          8/0/0            52/47/47/83          0.984526   1,068
+27          8/0/0            53/49/54/102         0.981274   1,109
+28          8/0/0            54/61/59/101         0.981616   1,150
+29          8/0/0            58/55/62/110         0.980126   1,191
+30          8/0/0            57/58/52/64          0.987844   1,232
+31          8/0/0            58/61/53/74          0.986582   1,273
+32          8/0/0            57/64/71/128         0.976949   1,314
+33          8/0/0            64/64/70/128         0.976815   1,355
+34          8/0/0            65/73/110/129        0.976434   1,396
+35          8/0/0            65/58/84/119         0.977962   1,437
+36          8/0/0            67/60/92/127         0.976163   1,478
+37          8/0/0            74/71/93/142         0.974382   1,519
+38          8/0/0            80/83/114/134        0.975326   1,560
+39          8/0/0            87/93/107/132        0.976516   1,601
+40          8/0/0            96/85/109/161        0.970843   1,642
+41          8/0/0            90/84/106/148        0.972413   1,683
+42          8/0/0            87/111/140/163       0.970662   1,724
+43          8/0/0            107/89/119/144       0.973179   1,765
+44          8/0/0            111/89/139/119       0.974873   1,806
+45          8/0/0            103/113/131/149      0.972149   1,847
+46          8/0/0            108/117/138/156      0.971723   1,888
+47          8/0/0            104/146/144/135      0.974236   1,929
+48          8/0/0            105/102/134/191      0.965196   1,970
+=========== ================ ==================== ========== ========
+
 Not done
 ========
 
