@@ -201,14 +201,26 @@ the edge that transfers the pair, when every earlier pair has left by the
 edge that samples ``line_valid`` and ``pair_ready`` stays high from that edge
 on.
 
-While ``pair_ready`` is held low at the default configuration (``RUN_LEN``
-equal to ``RUN_LENGTH``, ``IDLE_CLOSE`` 16) and rays with random addresses
-are offered in every cycle, the block takes 933 rays at ``RUN_LENGTH`` 19
-before ``ray_ready`` stays low, counting every ray accepted and not yet paired.
-A bank takes a new run only while fewer than four of its runs wait, and the
-generation queue holds eight generations of at most eight runs, so the eight
-pending banks hold far fewer than their 2,048 entries. A scheduler that holds
-its pairs back must size for this figure.
+While ``pair_ready`` is held low from a time at which the fetcher is empty
+(section 4.6), at the default configuration (``RUN_LEN`` equal to
+``RUN_LENGTH``, ``IDLE_CLOSE`` 16), and a ray is offered in every cycle, the
+block takes at least ``41 x RUN_LENGTH + 2`` rays before ``ray_ready`` stays
+low, counting every ray accepted and not yet paired. This holds for any
+addresses and any L1 that keeps the rules of section 3.3.
+It gives 781 rays at ``RUN_LENGTH`` 19.
+A bank frees a place in its queue of four waiting runs only when it begins to
+read its next run, so the run former can stop at the first generation's start
+bank while every bank holds the run it reads and four waiting runs, with one
+run more in the run former and two rays in the intake. Addresses and L1
+timings that let banks begin their second run before the merge unit stops give
+up to eight runs more. The eight pending banks therefore hold far fewer rays
+than their 2,048 entries, and a scheduler that holds its pairs back must size
+for the least figure.
+
+A hold that begins while rays are inside is not covered by this figure. The
+rays that left as pairs before the hold no longer count but free no place in a
+bank's queue, and a run that an idle close ended short takes a whole place, so
+fewer rays can be inside when ``ray_ready`` stays low.
 
 4.6 Empty fetcher
 -----------------

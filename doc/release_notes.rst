@@ -248,11 +248,15 @@ and it was not tried in the RTL. ``make check-rate-listed`` fails on it.
 
 The pending row ``bank_capacity`` covers the rays that the block takes with
 the pair output stalled. The requirements give the eight pending banks 2,048
-waiting rays. A bank takes a new run only while fewer than four of its runs
-wait, and the generation queue holds 64 runs, so at the default
-configuration the block takes 933 rays at ``RUN_LENGTH`` 19 and 838 with
-ECO B, from 786 at 16 to 1,970 at 48. The interface description, section 4.5, gives the
-figure. ``make check-rate-listed`` fails on it.
+waiting rays. A bank frees a place in its queue of four waiting runs only when
+it begins to read its next run, so with the pair output held low from an
+empty fetcher at the default configuration the block takes at least
+``41 x RUN_LENGTH + 2`` rays, for any addresses and any L1 that keeps its
+rules. This is 781 at ``RUN_LENGTH`` 19 in the base, the ECO and metal
+revisions and the grade, from 658 at 16 to 1,970 at 48, and 1,232 in the
+two-port derivative at 30. A stall that begins with rays inside can end with
+fewer, and no least figure is given for it. The interface description,
+section 4.5, gives the figure. ``make check-rate-listed`` fails on it.
 
 4.4 Hold cells
 --------------
@@ -376,3 +380,10 @@ run records.
      - The ECO netlists are proved with the hints of the ECO tree's own
        synthesis; with the base's hints the equivalence checker gave no
        answer on the mended RTL.
+   * - least bank capacity
+     - The least count of interface section 4.5, ``41 x RUN_LENGTH + 2``,
+       rests on reading the RTL and on testbench cases from reset on scratch
+       copies of the bench (pending bank capacity record). It was not proved
+       by a formal tool, and no figure is given for a hold of ``pair_ready``
+       that begins with rays inside, where the testbench read as few as 774
+       rays with ECO B.

@@ -331,7 +331,9 @@ cycle at the default configuration, holds ``pair_ready`` low for 8,000 cycles
 with the L1 answering within 30 cycles, and counts the rays inside the block
 (accepted and not yet paired) once ``ray_ready`` stays low. It fails below the
 2,048 waiting rays of the requirements, prints ``CAPACITY`` with the count
-and is a listed miss (``bank_capacity``).
+and is a listed miss (``bank_capacity``). Its addresses give 933 rays in the
+base and 838 with ECO B, above the least figure of interface section 4.5,
+which other addresses reach.
 
 None of these tests is in ``design.json``, and ``make check-rate-listed`` runs
 all four (section 5).
@@ -410,8 +412,8 @@ fail once on a spoiled input.
        ``+test=capacity`` with no ray short of 2,048
      - fails today: the RTL with six staging registers loses 5 pairs at the
        four seeds, 9 in the three burst cases and 137 in the four one-ray
-       cases, and takes 933 rays (838 in the ECO revision, the metal
-       revision and the grade), on every revision (listed as
+       cases, and takes 933 rays at its addresses (838 in the ECO
+       revision, the metal revision and the grade), on every revision (listed as
        ``rate_bursts``, ``rate_line_credits`` and ``bank_capacity``); with the
        least count set to 900 the capacity run passes
    * - ``checks/eco_rules.py``
@@ -528,3 +530,10 @@ the design, and are not closed.
        pads those ends 5 ps further; the margin rests on the gaps measured
        on one layout (run G4), not on an extraction that matches
        sign-off's.
+   * - least bank capacity
+     - The least count of interface section 4.5, ``41 x RUN_LENGTH + 2``,
+       rests on reading the RTL and on testbench cases from reset on scratch
+       copies of the bench (pending bank capacity record). It was not proved
+       by a formal tool, and no figure is given for a hold of ``pair_ready``
+       that begins with rays inside, where the testbench read as few as 774
+       rays with ECO B.

@@ -229,7 +229,9 @@ their own late-line latencies (49, 49 and 51 cycles) and the one-ray cases
 at data latencies of 24, 42, 60 and 78 cycles. Over late-line latencies of
 24 to 55 cycles, tried at every ``RUN_LENGTH`` for five of them and at seven
 values for the rest, no burst case lost more than 8 pairs, and at 34 cycles
-none lost any.
+none lost any. The capacity column is the count of the capacity case at its
+own addresses, not the least count, which the record of the pending bank
+capacity derives as ``41 x RUN_LENGTH + 2``.
 
 =========== ================ ==================== ========== ========
 RUN_LENGTH  Burst cases lost One-ray cases lost   Worst rate Capacity

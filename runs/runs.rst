@@ -144,3 +144,4 @@ Records of the runs that decided something are listed below.
 * Ring phase spread of the grade's bench.
 * Sign-off of release 1.4 (runs R15, E15, M15 and G4).
 * Intake, run former and snapshot mends (runs R16a to R16c, R16, E16, M16 and G7).
+* Pending bank capacity from an empty fetcher (testbench cases, no layout).

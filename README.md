@@ -38,7 +38,9 @@ one whole sign-off run each with `--record` at commit 333624e
 runs at commit 53ede23. The base and the ECO and metal revisions are the
 layouts of commit c7b052c, which the later flow commits leave unchanged;
 the grade is that of commit 39fdaf0. The derivative's figures are from its
-RTL, and "not built" marks a target that needs its layout. The status column
+RTL, and "not built" marks a target that needs its layout. The waiting rays
+are the least counts derived and simulated on the RTL of commit c76f329
+(`runs/bank_capacity.rst`), which later commits leave unchanged. The status column
 covers the four laid-out configurations. SRAM timing, power and IR figures
 rest on the macros' typical-only views and are estimates.
 
@@ -54,7 +56,7 @@ rest on the macros' typical-only views and are estimates.
 | Ring clock | 100 MHz, asynchronous to the core | crossings check passes | crossings check passes | crossings check passes | crossings check passes; bench ring at 10.001 ns reaches all 1,000 phases (`make check-ring-phase`) | bench ring at 10.001 ns reaches all 1,000 phases; crossings not run | met |
 | Port budgets | outside 445, 500, 555 ps and 4 ns from the mean clock arrival; port registers within 55 ps (grade 50 ps) of the mean | 46.7 ps | 46.8 ps | 46.7 ps | 33.6 ps | not built | met |
 | Pair rate | 1 pair per cycle on a workload of four or more rays per line | 1.000 at workload seeds 1 to 400; 5 pairs lost at 4 of the seeds 1 to 22,000, 9 in three directed burst cases, and 137 in four cases of generations that open with 35 one-ray lines | the same | the same | the same at 1.0 ns | 1.000 at seeds 1 to 400; no pair lost at the 4 listed seeds and in the 3 burst cases; 2 lost in the one-ray line cases | 400 seeds met; bursts and one-ray lines open (listed misses) |
-| Waiting rays | eight pending banks, 2,048 waiting rays | 933 rays taken with the pair output stalled | 838 | 838 | 838 | 1,232 | missed, listed |
+| Waiting rays | eight pending banks, 2,048 waiting rays | at least 781 rays (41 x `RUN_LENGTH` + 2) taken with the pair output stalled from an empty fetcher | at least 781 | at least 781 | at least 781 | at least 1,232 | missed, listed |
 | Outline, pins, layers | 4:1, locked die; sides per interface; M1 to M7 signals, M8 and M9 power | floorplan check passes | frozen to the base | frozen to the base | frozen to the base (ports, pins, pin order, outline); macros and grid as the base's (`make check-grade-floorplan`) | not built | met |
 | Starting utilization, SLVT | 46 +- 0.5% after the scan swap; SLVT at most 25% | 46.33%; SLVT 1.66% | the base's; SLVT 1.72% | the base's | 46.36%; SLVT 1.82% | not built | met |
 | Static IR drop | at most 3% per rail (grade: SRAM power scaled to 1 GHz) | 2.54% | 2.55% | 2.55% | 2.92% | not built | met |
@@ -82,7 +84,7 @@ Open, and listed in `signoff/pending`, with the detail in section 4 of
 
 - `rate_bursts`: in the four laid-out configurations a burst of returned lines behind a late line holds the line buffer's single port, so pairs are lost at 4 of the seeds 1 to 22,000 and in three directed cases, up to 8 in one generation at `RUN_LENGTH` 20 to 48 (`make check-rate-listed` fails).
 - `rate_line_credits`: eight credits carry 0.8 lines a cycle, so a stretch of one-ray lines in generations of four rays a line makes later lines late; 137 pairs lost in four cases at `RUN_LENGTH` 19 and up to 191 in one at 48 (`make check-rate-listed` fails).
-- `bank_capacity`: with the pair output stalled the block takes 933 rays (838 with ECO B) against the 2,048 waiting rays of the requirements, because a bank takes a run only while fewer than four wait (`make check-rate-listed` fails).
+- `bank_capacity`: with the pair output stalled from an empty fetcher the block takes at least 781 rays (41 x `RUN_LENGTH` + 2, in every revision) against the 2,048 waiting rays of the requirements, because a bank frees a place in its queue of four waiting runs only when it begins to read its next run (`make check-rate-listed` fails).
 - `hold_cells`: the base has 2,076 hold delay cells against the 728 of release 1.2 (`make check-hold-cells` fails).
 - `two_port_layout`: the derivative's floorplan, power grid, layout, hand-off views and sign-off run are not made.
 
