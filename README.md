@@ -97,7 +97,7 @@ command's function checks of all five configurations, and the simulator
 runs, the two-port derivative's own RTL checks among them. The derivative
 has no floorplan yet, so its flow, floorplan check and early sign-off run
 are not in CI. Each step logs to `build/ci/NAME.log`. A local run in a fresh clone of commit
-53ede23 with an empty HOME passed 24 of 24 steps in 5 min 32 s on an idle
+4008cb0 with an empty HOME passed 24 of 24 steps in 6 min 4 s on an idle
 machine.
 
 | Command | Result |
